@@ -683,6 +683,23 @@ package sctp_demux_tests_pkg;
       return association;
     endfunction
 
+    // With AGE_STEP 2 an idle entry ages within two sweeps of 256 visits
+    task wait_aged(int index);
+      bit [31:0] value;
+      longint start;
+      start = cycle;
+      forever begin
+        read_register(REG_COUNTERS + 12'(4 * AGED), value);
+        if (value == model.counter[AGED] + 1) break;
+        if (value != model.counter[AGED] || cycle - start > 2 * 256 * 2 + 200) begin
+          fail($sformatf("entry %0d: AGED reads %0d %0d cycles after its last hit, expected %0d",
+                         index, value, cycle - start, model.counter[AGED] + 1));
+          break;
+        end
+      end
+      model.age_idle_entries();
+    endtask
+
     task test_associations();
       tb_association base;
       tb_association keys[4];
@@ -778,6 +795,22 @@ package sctp_demux_tests_pkg;
       write_register(REG_AGE_STEP, 0);
       model.age_idle_entries();
       check_counters();
+
+      // Every fourth aged entry in turn takes a hit as the last lookup of the
+      // table and must age again with no lookup after it. Taking the entries
+      // 20 apart keeps each wait near one sweep.
+      write_register(REG_AGE_STEP, 2);
+      for (int k = 0; k < 64; k++) begin
+        int i;
+        i = 4 * ((5 * k) % 64) + 2;
+        send(data_packet(every_entry[i], 40));
+        wait_ingress_idle();
+        wait_aged(i);
+      end
+      write_register(REG_AGE_STEP, 0);
+      settle();
+      check_counters();
+
       foreach (every_entry[i]) send(close_packet(every_entry[i], (i % 2) ? TYPE_ABORT : TYPE_SHUTDOWN_COMPLETE));
       settle();
       check_counters();
