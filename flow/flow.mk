@@ -38,7 +38,7 @@ VIEW_MAKE = $(FLOW_BASE) OPENROAD_EXE=$$(command -v $(VIEW_EXE))
 FLOORPLAN_DEFS := $(foreach stage,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan,$(FLOW_RESULTS)/$(stage).def)
 PLACE_DEFS     := $(FLOORPLAN_DEFS) $(foreach stage,3_3_place_gp 3_4_place_resized 3_place,$(FLOW_RESULTS)/$(stage).def)
 
-.PHONY: flow-tool floorplan place cts globalroute route final flow-ci flow-ci-bad place-report check-floorplan check-floorplan-bad
+.PHONY: flow-tool floorplan place cts globalroute route final flow-ci flow-ci-bad place-report final-picture check-floorplan check-floorplan-bad
 
 flow-tool:
 	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set (tools/tools.mk)"; exit 1; }
@@ -49,7 +49,10 @@ flow-tool:
 # A new netlist, constraint or flow script restarts the flow at the netlist.
 # The constraints are sourced where they lie, so that their own source lines
 # still resolve.
-$(FLOW_WORK)/inputs.stamp: $(FLOW_INPUTS)
+STAMP_INPUTS_flow := $(FLOW_INPUTS)
+$(STAMP_DIR)/flow.sha256: $(FLOW_NETLIST)
+
+$(FLOW_WORK)/inputs.stamp: $(STAMP_DIR)/flow.sha256
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/*.odb $(FLOW_RESULTS)/*.def $(FLOW_RESULTS)/*.v
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
@@ -81,7 +84,9 @@ route: flow-tool $(FLOW_RESULTS)/4_cts.odb
 
 # The GDS is merged by KLayout from the final DEF. The flow extracts one
 # SPEF, since the kit has one set of extraction rules for every corner.
-final: flow-tool $(FLOW_RESULTS)/5_route.odb
+final: flow-tool $(FINAL_DIR)/$(DESIGN).gds
+
+$(FINAL_DIR)/$(DESIGN).gds: $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_MAKE) do-finish
 	$(FLOW_MAKE) do-gds
 	mkdir -p $(FINAL_DIR)
@@ -90,14 +95,16 @@ final: flow-tool $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/6_final.v    $(FINAL_DIR)/$(DESIGN).v
 	cp $(FLOW_RESULTS)/6_final.spef $(FINAL_DIR)/$(DESIGN).spef
 
-$(FLOW_RESULTS)/3_place.odb:
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_WORK)/inputs.stamp
 	$(MAKE) --no-print-directory place
 
-$(FLOW_RESULTS)/4_cts.odb:
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory cts
 
-$(FLOW_RESULTS)/5_route.odb:
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 	$(MAKE) --no-print-directory route
+
+$(FLOW_RESULTS)/6_final.odb: $(FINAL_DIR)/$(DESIGN).gds
 
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 	DEF_IN=$< DEF_OUT=$@ $(PNR_EXE) -no_init -exit flow/write_def.tcl > $(FLOW_LOGS)/$*.def.log 2>&1 \
@@ -137,6 +144,10 @@ place-report: flow-tool $(FLOW_RESULTS)/3_place.def
 	$(FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/flow/congestion.tcl RUN_LOG_NAME_STEM=3_congestion
 	$(VIEW_MAKE) run RUN_SCRIPT=$(ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=3_picture
 
+# The routed layout's picture
+final-picture: flow-tool $(FLOW_RESULTS)/6_final.def
+	$(VIEW_MAKE) run RUN_SCRIPT=$(ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=6_picture PICTURE_STAGE=6_final
+
 # ---------------------------------------------------------------- floorplan check
 # On the placed design, or on the globally placed one in CI
 FLOORPLAN_STAGE ?= 3_place
@@ -152,4 +163,26 @@ check-floorplan-bad: flow-tool
 	  echo "check-floorplan-bad: the check passed a bad input"; exit 1; fi
 	grep -q "FAIL  macro row, orientation, channels" $(FLOW_LOGS)/check_floorplan_bad.out
 	grep -q "FAIL  pin sides, order and layers" $(FLOW_LOGS)/check_floorplan_bad.out
+	grep -q "FAIL  signal routing layers .*m_axis_tdata\[0\] on M8" $(FLOW_LOGS)/check_floorplan_bad.out
 	@echo "check-floorplan-bad: the check failed as it should"
+
+# ---------------------------------------------------------------- clock tree check
+# Skew at the registers of each domain, and the two domains and the SRAM clock
+# pins at one insertion delay, in functional mode at each corner
+CLOCK_CHECK_LIMITS := CLOCK_SPREAD_LIMIT_PS=60 CLOCK_GAP_LIMIT_PS=30 SRAM_GAP_LIMIT_PS=40
+
+.PHONY: check-clocks check-clocks-bad
+check-clocks: flow-tool $(FLOW_RESULTS)/6_final.odb
+	$(FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=6_check_clocks \
+	  CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  CHECK_SDC=$(ROOT)/constraints/func.sdc $(CLOCK_CHECK_LIMITS)
+
+# The placed design before the tree, with its clocks propagated, must fail.
+check-clocks-bad: flow-tool
+	test -f $(FLOW_RESULTS)/3_3_place_gp.odb
+	if $(FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=check_clocks_bad \
+	     CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(ROOT)/constraints/func.sdc \
+	     $(CLOCK_CHECK_LIMITS) > $(FLOW_LOGS)/check_clocks_bad.out 2>&1; then \
+	  echo "check-clocks-bad: the check passed a design with no clock tree"; exit 1; fi
+	grep -q "^FAIL  axil_clk against clk insertion delay" $(FLOW_LOGS)/check_clocks_bad.out
+	@echo "check-clocks-bad: the check failed as it should"

@@ -48,6 +48,9 @@ set cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
+  } elseif {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    # Fill added after routing occupies no logic area
+    continue
   } else {
     lappend cells $inst
   }
@@ -289,24 +292,34 @@ set faults {}
 if {$::env(MIN_ROUTING_LAYER) ne "M2" || $::env(MAX_ROUTING_LAYER) ne "M7"} {
   lappend faults "signal layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), not M2 to M7"
 }
+# Signal wiring is read from the DEF's NETS section, which holds no supply.
 set top_number [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_number} {
-      lappend faults "[$net getName] on [$layer getName]"
-      break
+set high_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_number} {
+    lappend high_layers [$layer getName]
+  }
+}
+set handle [open $::env(CHECK_DEF)]
+set text [read $handle]
+close $handle
+set start [string first "\nNETS " $text]
+set end   [string first "\nEND NETS" $text]
+if {$start >= 0 && $end > $start && [llength $high_layers]} {
+  set pattern "\\m(ROUTED|NEW)\\s+([join $high_layers |])\\M"
+  foreach net_text [split [string range $text $start $end] ";"] {
+    if {[regexp $pattern $net_text -> kind layer_name]} {
+      regexp {^\s*-\s+(\S+)} $net_text -> net_name
+      lappend faults "$net_name on $layer_name"
     }
   }
 }
+unset text
 verdict "signal routing layers" $faults "$::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
 
 # ---------------------------------------------------------------- scan chains
 # Each chain is traced from scan_in[i] through SI pins and the lockup latch
-# to scan_out[i], across any buffers that repair put on the way.
+# to scan_out[i], across any buffers and inverters that repair put on the way.
 proc net_loads {net} {
   set loads {}
   set ports {}
@@ -322,7 +335,7 @@ proc net_loads {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         lappend pending [[$inst getFirstOutput] getNet]
       } else {
         lappend loads $iterm
@@ -389,7 +402,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       break
     }
     if {[llength $next] != 1} {
-      lappend faults "chain $chain: [llength $next] scan loads after $flops flip-flops"
+      set seen {}
+      foreach iterm [lrange $loads 0 3] {
+        lappend seen "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+      }
+      lappend faults "chain $chain: [llength $next] scan loads after $flops flip-flops (loads [join $seen {, }])"
       break
     }
     set inst [lindex $next 0]

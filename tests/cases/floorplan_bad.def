@@ -1,7 +1,8 @@
 # ============================================================================
 # floorplan_bad.def : placement that the floorplan check must refuse
 # ============================================================================
-# Its macro is rotated and its data pin sits on M4 on the north edge.
+# Its macro is rotated, its data pin sits on M4 on the north edge and one
+# net is routed on M8.
 
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
@@ -36,7 +37,8 @@ PINS 4 ;
 END PINS
 NETS 4 ;
     - s_axis_tdata[0] ( PIN s_axis_tdata[0] ) ( u_ingress_slice.data_q_reg_0 D ) + USE SIGNAL ;
-    - m_axis_tdata[0] ( PIN m_axis_tdata[0] ) ( u_ingress_slice.data_q_reg_1 QN ) + USE SIGNAL ;
+    - m_axis_tdata[0] ( PIN m_axis_tdata[0] ) ( u_ingress_slice.data_q_reg_1 QN ) + USE SIGNAL
+      + ROUTED M8 ( 10000 100 ) ( 10000 3000 ) ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_ingress_slice.data_q_reg_1 SI ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( u_ingress_slice.data_q_reg_0 QN ) + USE SIGNAL ;
 END NETS
