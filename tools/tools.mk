@@ -21,7 +21,8 @@ synth: $(SYNTH_NETLIST)
 	python3 scripts/cell_report.py --top $(DESIGN) $(SYNTH_NETLIST) | tee $(SYNTH_DIR)/cell_report.txt; \
 	  exit $${PIPESTATUS[0]}
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc design.json $(RTL_FILES)
+STAMP_INPUTS_synth := tools/synth.tcl constraints/func.sdc design.json $(RTL_FILES)
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha256
 	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
 	rm -rf $@ $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
