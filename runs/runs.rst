@@ -23,6 +23,8 @@ on the placed design. Area is the die.
    R2    (tree)      global route  full RTL    +45.1    0         +10.1     4         --   35,869
    R3    (tree)      detail route  full RTL    +28.0    0         +10.1     8         3    35,869
    R4    (tree)      final         tkeep fix   +40.5    0         +7.9      1         0    35,869
+   S1    1a04044     sign-off      tkeep fix   +47.7    0         +7.3      --        0    35,869
+   S2    ee13029     sign-off      frozen RTL  +57.4    0         +6.9      --        0    35,869
    ====  ==========  ============  ==========  =======  ========  ========  ========  ===  ===========
 
 P1 ran on an uncommitted tree, with the byte rotators and several units still
@@ -33,3 +35,7 @@ netlist of bf11ab4 and R4 on that of e14f3b1, all with layout scripts not yet
 committed. R4's slack is extracted, the others' are estimated. Overflow after
 the tree counts gcell edges over the router's derated capacity, all of which
 had free tracks.
+
+S1 and S2 are whole sign-off runs on the routed GDS, with the sign-off
+command's own extraction and timing in every mode and corner. Their DRC
+count is that of the rules the command judges.
