@@ -17,6 +17,15 @@ const
   DRAIN_CYCLES : 64;
   BYPASS       : true;
 
+  -- protective rules, switched off one at a time in the counterexample runs
+  HOLD_SWEEP   : true;
+  DROP_COPIES  : true;
+  CLOSE_SWEEPS : true;
+  SWEEP_QUEUED : true;
+  AGE_RESTART  : true;
+  SWEEP_FIRST  : true;
+  FREE_ON_READ : true;
+
 type
   assoc_t       : scalarset(ASSOCS);
   block_t       : scalarset(BLOCKS);
@@ -273,7 +282,7 @@ begin
     discard_chunk(o.first, o.size);
     return;
   endif;
-  if d < SLOTS then
+  if DROP_COPIES & d < SLOTS then
     if w.window[d].valid then
       discard_chunk(o.first, o.size);
       return;
@@ -352,7 +361,9 @@ begin
       case SWEEP:
         release_window(a, w);
       case CLOSE:
-        release_window(a, w);
+        if CLOSE_SWEEPS then
+          release_window(a, w);
+        endif;
         undefine w;
         order[a].live := false;
         undefine order[a].last;
@@ -365,7 +376,7 @@ begin
       aged[a] := false;
     else
       occupied[a] := occupied_word(w);
-      if w.cum != old_cum | was_empty & occupied[a] then
+      if AGE_RESTART & w.cum != old_cum | was_empty & occupied[a] then
         aged[a] := false;
       endif;
       if !occupied[a] then
@@ -402,6 +413,19 @@ begin
   return occupied[a] & aged[a];
 end;
 
+-- A sweep that reads and writes the macros itself, outside the pipeline
+procedure sweep_in_place(a : assoc_t);
+var
+  w : word_r;
+begin
+  w := sram[a];
+  release_window(a, w);
+  sram[a] := w;
+  occupied[a] := false;
+  aged[a] := false;
+  rebase(a, w.cum);
+end;
+
 -- Read the state and window words for one operation.  A sweep takes the
 -- slot ahead of the next chunk, and the rule guard picks which one.
 procedure read_stage(pick : assoc_t);
@@ -412,7 +436,11 @@ begin
     return;
   endif;
   undefine o;
-  if sweep_wanted(pick) then
+  if sweep_wanted(pick) & !SWEEP_QUEUED then
+    sweep_in_place(pick);
+    return;
+  endif;
+  if sweep_wanted(pick) & (SWEEP_FIRST | !request.valid) then
     o.kind := SWEEP;
     o.assoc := pick;
     o.learn := false;
@@ -533,6 +561,17 @@ begin
     egress.busy := true;
     egress.current := queue[0].first;
     egress.left := queue[0].size;
+    if !FREE_ON_READ then
+      b := queue[0].first;
+      for i := 1 to CHUNK_BLOCKS do
+        if i <= queue[0].size then
+          free_block(b);
+          if i < queue[0].size then
+            b := link[b];
+          endif;
+        endif;
+      end;
+    endif;
     for i := 0 to QUEUE_DEPTH - 2 do
       queue[i] := queue[i + 1];
     end;
@@ -542,7 +581,9 @@ begin
 
   if egress.busy then
     b := egress.current;
-    free_block(b);
+    if FREE_ON_READ then
+      free_block(b);
+    endif;
     if egress.left > 1 then
       egress.current := link[b];
       egress.left := egress.left - 1;
@@ -595,7 +636,7 @@ ruleset header : header_t; a : assoc_t; expire : boolean; e : assoc_t;
   rule "cycle"
     (header = 0 | !odd & !writer.busy)
     & (header != (SENDER_SPAN + 1) * CHUNK_BLOCKS + 1 | lookup_live[a] & !request.valid)
-    & (!expire | !odd & occupied[e] & !aged[e])
+    & (!expire | HOLD_SWEEP & !odd & occupied[e] & !aged[e])
     & (odd | sweep_wanted(pick) | !exists x : assoc_t do sweep_wanted(x) endexists)
   ==>
   begin
@@ -783,7 +824,7 @@ begin
       if sweep_wanted(x) then
         pick := x;
       endif;
-      if !odd & occupied[x] & !aged[x] then
+      if HOLD_SWEEP & !odd & occupied[x] & !aged[x] then
         expire := true;
         e := x;
       endif;

@@ -15,6 +15,13 @@ const
   PENDING_DEPTH : 1;
   HOLD_SWEEP    : true;
 
+  -- protective rules, switched off one at a time in the counterexample runs
+  DROP_OLD      : true;
+  DROP_COPIES   : true;
+  CLOSE_SWEEPS  : true;
+  CLOSE_QUEUED  : true;
+  ERROR_LEARNS  : true;
+
 type
   assoc_t   : scalarset(ASSOCS);
   block_t   : scalarset(BLOCKS);
@@ -224,11 +231,11 @@ begin
     d := (o.tsn + TSN_VALUES - e.cum - 1) % TSN_VALUES;
 
     -- duplicate
-    if d >= HALF_RANGE then
+    if DROP_OLD & d >= HALF_RANGE then
       discard_chunk(o.first);
       return;
     endif;
-    if d < SLOTS then
+    if DROP_COPIES & d < SLOTS then
       if e.window[d].valid then
         discard_chunk(o.first);
         return;
@@ -267,7 +274,9 @@ end;
 procedure commit_truncated(o : op_r);
 begin
   if o.learn then
-    learn(o.assoc, o.tsn);
+    if ERROR_LEARNS then
+      learn(o.assoc, o.tsn);
+    endif;
   else
     assert entry[o.assoc].live "chunk for a freed entry";
   endif;
@@ -277,7 +286,9 @@ end;
 procedure commit_close(o : op_r);
 begin
   assert entry[o.assoc].live "close of a freed entry";
-  release_window(o.assoc);
+  if CLOSE_SWEEPS then
+    release_window(o.assoc);
+  endif;
   clear_entry(o.assoc);
 end;
 
@@ -446,7 +457,7 @@ end;
 
 ruleset a : assoc_t do
   rule "close seen"
-    !writer.busy & lookup_live[a] & pending_count < PENDING_DEPTH
+    !writer.busy & lookup_live[a] & (pending_count < PENDING_DEPTH | !CLOSE_QUEUED)
   ==>
   var
     o : op_r;
@@ -456,7 +467,11 @@ ruleset a : assoc_t do
     o.assoc := a;
     o.learn := false;
     lookup_live[a] := false;
-    push_pending(o);
+    if CLOSE_QUEUED then
+      push_pending(o);
+    elsif entry[a].live then
+      commit_close(o);
+    endif;
   end;
 end;
 
