@@ -75,7 +75,8 @@
       "+test=resets",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=invariants +seed=1"
+      "+test=invariants +seed=1",
+      "+test=model_traces"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1916,6 +1916,342 @@ package sctp_demux_tests_pkg;
     endtask
 
     // =========================================================================
+    // Run 12: counterexamples of the protocol models
+    // =========================================================================
+
+    // A key whose first hash index is the lowest free one at or above low, so
+    // that a flush reaches its entry within a few cycles of starting
+    function tb_association association_at(int low, bit [31:0] first_tsn);
+      tb_association association;
+      int index;
+      index = low;
+      while (index_reserved[index] || model.entry_state[index] != ENTRY_FREE) index++;
+      association = new();
+      forever begin
+        association.sport = 16'(random.range(1024, 65535));
+        association.dport = 16'd3868;
+        association.vtag  = random.next();
+        association.vtag[7:0] ^= key_hash0(association.key()) ^ 8'(index);
+        if (key_hash1(association.key()) != index && !index_reserved[key_hash1(association.key())]) break;
+      end
+      reserve_index(8'(index));
+      reserve_index(key_hash1(association.key()));
+      association.tsn = first_tsn;
+      return association;
+    endfunction
+
+    // A key on the same two indexes as base, which takes over its entry once
+    // base is closed and so meets the words that base left in the macros
+    function tb_association successor(tb_association base, int variant, bit [31:0] first_tsn);
+      tb_association association;
+      association = collision_variant(base, variant);
+      association.tsn = first_tsn;
+      return association;
+    endfunction
+
+    task wait_flush_done();
+      bit [31:0] value;
+      for (int polls = 0; polls < 2000; polls++) begin
+        read_register(REG_CONTROL, value);
+        if (value[0] === 1'b0) return;
+      end
+      fail("CONTROL.FLUSH never returned to 0");
+    endtask
+
+    task test_model_traces();
+      tb_association a;
+      tb_association b;
+      tb_association r;
+      tb_association x;
+      tb_association y;
+      tb_association holders[$];
+      tb_packet_builder builder;
+      longint start;
+      longint packets_before;
+      bit [31:0] records_before;
+      bit [31:0] duplicates_before;
+      bit [31:0] chunks_before;
+      bit [31:0] value;
+
+      configure(0, 0, 0, 8'h5A);
+      r = new_association(32'd20000);
+      establish(r);
+      settle();
+
+      // ------------------------------------------------------------ first chunk held by the backoff
+      // A new association's first chunk waits behind the LEARN_BACKOFF TSNs
+      // until the hold sweep releases it.
+      note("first chunk held by the backoff");
+      write_register(REG_LEARN_BACKOFF, 2);
+      a = new_association(32'd3000);
+      send(data_packet(a, 64));
+      settle();
+      if (model.occupied_entries() != 1) fail("bench: the first chunk of a new association is not held");
+      model.hold_sweep(entry_index(a));
+      watch_stream = entry_index(a);
+      watch_cycle = 0;
+      write_register(REG_HOLD_TICK, 40);
+      start = cycle;
+      settle();
+      expect_sweep(entry_index(a), start, 2 * 40 - 10, 3 * 40 + 40);
+      write_register(REG_HOLD_TICK, 0);
+
+      // ------------------------------------------------------------ windows take the buffer
+      // Fourteen first chunks of four blocks are held, 56 blocks in all, and
+      // no sweep runs. A new association's first chunk of one block would
+      // make 57, so it is forced out, and in-order chunks of eight blocks
+      // then pass through the reserve.
+      note("windows take the buffer");
+      for (int k = 0; k < 14; k++) begin
+        holders.push_back(new_association(32'(random.range(1, 1000000))));
+        send(data_packet(holders[k], 1024));
+      end
+      settle();
+      check_register(REG_STATUS, 1'b1);
+      a = new_association(32'd44000);
+      send(data_packet(a, 64));
+      for (int k = 0; k < 3; k++) send(data_packet(r, 2048));
+      settle();
+      check_register(REG_STATUS, 1'b1);
+
+      // ------------------------------------------------------------ blocks freed as they are read
+      // With egress stopped, a forced chunk of eight blocks waits in the
+      // rewriter. Its unread blocks stay allocated, so the next in-order
+      // chunk of eight blocks waits at ingress and cannot write over them.
+      note("blocks freed as they are read");
+      out_stop = 1'b1;
+      packets_before = in_packets_total;
+      a = new_association(32'd45000);
+      send(data_packet(a, 2048));
+      send(data_packet(r, 2048));
+      wait_cycles(600);
+      if (in_packets_total - packets_before != 1)
+        fail($sformatf("%0d packets entered with the reserve in a stalled record, expected 1",
+                       in_packets_total - packets_before));
+      out_stop = 1'b0;
+      out_ready_percent = 25;
+      settle();
+      out_ready_percent = 100;
+      flush_windows();
+      check_idle();
+      check_counters();
+
+      // ------------------------------------------------------------ copies of a held TSN
+      // Copies of a held first chunk come through the bypass right behind it
+      // and two operations later. Each is a duplicate, and the held chunk
+      // itself leaves once the TSNs below it arrive.
+      note("copies of a held TSN");
+      a = new_association(32'd52000);
+      builder = start_packet(a);
+      add_data(builder, a.tsn, 40);
+      add_data(builder, a.tsn, 40);
+      send(builder.packet);
+      send(data_packet(r, 40));
+      send(tsn_packet(a, a.tsn, 40));
+      settle();
+      send(tsn_packet(a, a.tsn - 2, 40));
+      send(tsn_packet(a, a.tsn - 1, 40));
+      a.tsn++;
+      settle();
+      check_idle();
+
+      // ------------------------------------------------------------ chunk right behind a learn
+      // x leaves its words in the macros when it closes, and y learns over
+      // x's entry 1,000 TSNs ahead. The chunk right behind y's learning one
+      // must see y's fresh words through the bypass, not x's.
+      note("chunk right behind a learn");
+      write_register(REG_LEARN_BACKOFF, 0);
+      x = new_association(32'd7000);
+      establish(x);
+      send(close_packet(x, TYPE_ABORT));
+      settle();
+      write_register(REG_LEARN_BACKOFF, 2);
+      y = successor(x, 1, x.tsn + 1000);
+      builder = start_packet(y);
+      add_data(builder, y.tsn, 40);
+      add_data(builder, y.tsn, 40);
+      send(builder.packet);
+      settle();
+      send(tsn_packet(y, y.tsn - 2, 40));
+      send(tsn_packet(y, y.tsn - 1, 40));
+      y.tsn++;
+      send(close_packet(y, TYPE_ABORT));
+      settle();
+
+      // in order, with no backoff
+      write_register(REG_LEARN_BACKOFF, 0);
+      y = successor(x, 2, y.tsn + 500);
+      builder = start_packet(y);
+      for (int k = 0; k < 3; k++) add_data(builder, y.tsn + k, 40);
+      y.tsn += 3;
+      send(builder.packet);
+      send(close_packet(y, TYPE_ABORT));
+      settle();
+      check_idle();
+
+      // ------------------------------------------------------------ truncated chunk that learns
+      // A truncated first chunk is dropped but still writes its entry's fresh
+      // words, so its retransmission leaves at once with no GAP, although
+      // the entry held another association's words before.
+      note("truncated chunk that learns");
+      x = new_association(32'd11000);
+      establish(x);
+      send(close_packet(x, TYPE_SHUTDOWN_COMPLETE));
+      settle();
+      y = successor(x, 3, x.tsn + 3000);
+      builder = start_packet(y);
+      add_data(builder, y.tsn, 200);
+      builder.cut(12 + 120);
+      send(builder.packet);
+      settle();
+      send(data_packet(y, 200));
+      send(close_packet(y, TYPE_ABORT));
+      settle();
+      check_counters();
+
+      // ------------------------------------------------------------ close of a held window
+      // The close releases the held chunks, swept and past their gaps, and
+      // returns every block. The key then learns a fresh entry.
+      note("close of a held window");
+      write_register(REG_LEARN_BACKOFF, 2);
+      a = new_association(32'd60000);
+      send(data_packet(a, 300));
+      send(tsn_packet(a, a.tsn + 1, 300));
+      settle();
+      send(close_packet(a, TYPE_ABORT));
+      settle();
+      check_idle();
+      a.tsn += 2;
+      send(data_packet(a, 64));
+      send(close_packet(a, TYPE_SHUTDOWN_COMPLETE));
+      settle();
+      check_idle();
+
+      // ------------------------------------------------------------ close right behind the learning chunk
+      // The close follows the association's first chunk in one packet. It
+      // must act after that chunk's learn and release the chunk.
+      note("close right behind the learning chunk");
+      a = new_association(32'd61000);
+      builder = start_packet(a);
+      add_data(builder, a.tsn, 64);
+      a.tsn++;
+      builder.add_control(TYPE_ABORT, 4);
+      send(builder.packet);
+      send(data_packet(a, 64));
+      send(close_packet(a, TYPE_ABORT));
+      settle();
+      check_idle();
+      check_counters();
+
+      // ------------------------------------------------------------ release batches with egress stopped
+      // With egress stopped, a copy is discarded through the release queue,
+      // a chunk beyond the window releases seven and a gap fill releases
+      // eight, followed at once by another association's release. Each
+      // operation must wait for room rather than overrun the queue.
+      note("release batches with egress stopped");
+      write_register(REG_LEARN_BACKOFF, 0);
+      a = new_association(32'd70000);
+      b = new_association(32'd80000);
+      establish(a);
+      establish(b);
+      settle();
+      out_stop = 1'b1;
+      for (int k = 1; k < WINDOW_SLOTS; k++) send(tsn_packet(a, a.tsn + k, 40));
+      for (int k = 1; k < WINDOW_SLOTS; k++) send(tsn_packet(b, b.tsn + k, 40));
+      send(tsn_packet(a, a.tsn + 3, 40));
+      send(tsn_packet(a, a.tsn + WINDOW_SLOTS + 1, 40));
+      builder = start_packet(b);
+      add_data(builder, b.tsn, 40);
+      add_data(builder, b.tsn + WINDOW_SLOTS, 40);
+      send(builder.packet);
+      builder = start_packet(a);
+      add_data(builder, a.tsn + WINDOW_SLOTS, 40);
+      send(builder.packet);
+      a.tsn += WINDOW_SLOTS + 2;
+      b.tsn += WINDOW_SLOTS + 1;
+      wait_cycles(400);
+      out_stop = 1'b0;
+      settle();
+      check_counters();
+      check_idle();
+
+      // ------------------------------------------------------------ sweep against a commit
+      // A held chunk and a copy of its TSN, the copy sent at each offset from
+      // -24 to 24 cycles around a flush that sweeps the window. Either order
+      // gives one swept record and one duplicate. A sweep that the copy's
+      // write-back undid would send the chunk again or lose its block.
+      note("sweep against a commit");
+      a = association_at(1, 32'd90000);
+      establish(a);
+      settle();
+      for (int offset = -24; offset <= 24; offset++) begin
+        send(tsn_packet(a, a.tsn + 1, 40));
+        settle();
+        model.flush();
+        fork
+          begin
+            if (offset > 0) wait_cycles(offset);
+            write_register(REG_CONTROL, 32'h1);
+          end
+          begin
+            if (offset < 0) wait_cycles(-offset);
+            send(tsn_packet(a, a.tsn + 1, 40));
+          end
+        join
+        wait_flush_done();
+        a.tsn += 2;
+        settle();
+      end
+      check_idle();
+      check_counters();
+
+      // ------------------------------------------------------------ sweep against a changing window
+      // As above, but the chunk next to the sweep fills the gap or adds a
+      // held chunk, so the order decides the records. From here on only the
+      // invariants are checked: each chunk sent once or counted as a
+      // duplicate, TSN order within the entry, and GAP where TSNs were passed.
+      // A second flush leaves the entry at one cumulative TSN either way.
+      note("sweep against a changing window");
+      read_register(REG_COUNTERS + 4 * RECORDS, records_before);
+      read_register(REG_COUNTERS + 4 * DUPLICATES, duplicates_before);
+      read_register(REG_COUNTERS + 4 * DATA_CHUNKS, chunks_before);
+      start_invariants();
+      for (int offset = -24; offset <= 24; offset++) begin
+        send(tsn_packet(a, a.tsn + 1, 40));
+        settle();
+        fork
+          begin
+            if (offset > 0) wait_cycles(offset);
+            write_register(REG_CONTROL, 32'h1);
+          end
+          begin
+            if (offset < 0) wait_cycles(-offset);
+            if (offset % 2 == 0) send(tsn_packet(a, a.tsn, 40));
+            else send(tsn_packet(a, a.tsn + 3, 40));
+          end
+        join
+        wait_flush_done();
+        settle();
+        write_register(REG_CONTROL, 32'h1);
+        wait_flush_done();
+        a.tsn += (offset % 2 == 0) ? 2 : 4;
+        settle();
+      end
+      check_idle();
+
+      read_register(REG_COUNTERS + 4 * RECORDS, value);
+      if (value - records_before != seen_uid.num())
+        fail($sformatf("RECORDS rose by %0d, %0d records were seen", value - records_before, seen_uid.num()));
+      read_register(REG_COUNTERS + 4 * DATA_CHUNKS, value);
+      if (value - chunks_before != model.tracked.num())
+        fail($sformatf("DATA_CHUNKS rose by %0d, %0d chunks were sent", value - chunks_before, model.tracked.num()));
+      read_register(REG_COUNTERS + 4 * DUPLICATES, value);
+      if (value - duplicates_before != model.tracked.num() - seen_uid.num())
+        fail($sformatf("%0d chunks never left, but DUPLICATES rose by %0d",
+                       model.tracked.num() - seen_uid.num(), value - duplicates_before));
+    endtask
+
+    // =========================================================================
     // Dispatch
     // =========================================================================
 
@@ -1931,6 +2267,7 @@ package sctp_demux_tests_pkg;
         "resets":       test_resets();
         "random":       test_random();
         "invariants":   test_invariants();
+        "model_traces": test_model_traces();
         default:        fail($sformatf("no test named %s", test_name));
       endcase
     endtask

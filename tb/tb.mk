@@ -13,7 +13,7 @@ TB_PERIOD_NS := 1.0
 
 # One run per entry; a seed follows a dash
 TB_RUNS      := workload reordering malformed associations fragments backpressure \
-                registers resets random-1 random-2 invariants-1
+                registers resets random-1 random-2 invariants-1 model_traces
 tb_plusargs   = +test=$(word 1,$(subst -, ,$(1)))$(if $(word 2,$(subst -, ,$(1))), +seed=$(word 2,$(subst -, ,$(1))))
 
 # A run passes when the simulator exits with 0, its own last line is BENCH
