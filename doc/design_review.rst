@@ -97,3 +97,34 @@ Each held for the plan and is now fixed in the specification.
                   that two of twenty live keys collide, and     cycles of each chunk; learn into a free one   same first index
                   the second one lost its window and routing
    =====  ======  ============================================  ============================================  ==========================================
+
+4. Findings of the protocol models
+==================================
+
+The two Murphi models of the window protocol were also run with each
+protective rule of the design switched off (*sctp_demux Block
+Specification*, section 5.4.7). Four of the cases that failed are hazards
+that the findings above do not name. The specification already held each
+rule, so the fix column gives that rule.
+
+.. table:: Findings DR-19 to DR-22
+
+   =====  ======  ============================================  ============================================  ==========================================
+   ID     Sev.    Failing case                                  Fix                                           Covered by
+   =====  ======  ============================================  ============================================  ==========================================
+   DR-19  high    A new association's first chunk cut short by  A LEARN writes its fresh words also for a     Murphi message model; ``model_traces``:
+                  ``tlast`` was learned at the lookup but,      chunk with ``wr_error``                       truncated chunk that learns
+                  being dropped, wrote no words, so the entry
+                  kept another association's cumulative TSN
+   DR-20  high    A sweep that read and wrote the macros        Sweeps and flushes issue as operations in     Murphi pipeline model; ``model_traces``:
+                  outside the commit pipeline was undone by     the commit slot and take the bypass           sweep against a commit and against a
+                  the pending write-back of the operation                                                     changing window
+                  before it, and its released chunk stayed in
+                  the window
+   DR-21  high    Freeing a chunk's blocks when its read        Each block is freed after its last beat is    Murphi pipeline model; ``model_traces``:
+                  started let the writer take a block whose     read                                          blocks freed as they are read
+                  beats were not yet read
+   DR-22  high    With egress stalled, a release batch overran  An operation waits while the serializer is    Murphi pipeline model with a two-entry
+                  the release queue and its records were lost   busy                                          queue; ``model_traces``: release batches
+                                                                                                              with egress stopped
+   =====  ======  ============================================  ============================================  ==========================================

@@ -162,25 +162,25 @@ clock-gated through ``clock_gate``, enabled by their valid bits.
 
 .. table:: Units and their memories
 
-   ==================  =========================================  ==================
-   Unit                Function                                   Memories
-   ==================  =========================================  ==================
-   ``ingress_slice``   Register slice on the ingress ports,       none
-                       resynchronization after a core reset
-   ``chunk_splitter``  Common header, chunk walk, realignment     none
-                       with its byte rotator, counts by type
-   ``assoc_lookup``    Two-way hashed key table, learn, close,    keys 256x64
-                       aging
-   ``reorder_manager`` Commit pipeline, windows, hold sweep,      state 256x64,
-                       flush, release queue                       window 2 x 256x128
-   ``chunk_buffer``    Two banks, write queue, block allocator,   4 x 256x128
-                       link table, metadata store
-   ``session_stage``   Session-Id fold, XOR tree, port map        port map 256x32
-   ``rewriter``        Record header, byte rotator, egress,       none
-                       block freeing
-   ``axil_bridge``     AXI4-Lite slave (``axil_clk``)             none
-   ``core_regs``       Registers, counters, table clear           none
-   ==================  =========================================  ==================
+   ===================  =========================================  ==================
+   Unit                 Function                                   Memories
+   ===================  =========================================  ==================
+   ``ingress_slice``    Register slice on the ingress ports,       none
+                        resynchronization after a core reset
+   ``chunk_splitter``   Common header, chunk walk, realignment     none
+                        with its byte rotator, counts by type
+   ``assoc_lookup``     Two-way hashed key table, learn, close,    keys 256x64
+                        aging
+   ``reorder_manager``  Commit pipeline, windows, hold sweep,      state 256x64,
+                        flush, release queue                       window 2 x 256x128
+   ``chunk_buffer``     Two banks, write queue, block allocator,   4 x 256x128
+                        link table, metadata store
+   ``session_stage``    Session-Id fold, XOR tree, port map        port map 256x32
+   ``rewriter``         Record header, byte rotator, egress,       none
+                        block freeing
+   ``axil_bridge``      AXI4-Lite slave (``axil_clk``)             none
+   ``core_regs``        Registers, counters, table clear           none
+   ===================  =========================================  ==================
 
 5.1 Ingress slice
 -----------------
@@ -219,7 +219,7 @@ counted by its type (types 15 and above in one counter) and then handled:
                                                     ``ck_error``; counted in TRUNCATED
    ABORT (6), SHUTDOWN COMPLETE (14)                A close item
    Any other type                                   Dropped after its type count
-   Length under 4, or DATA with length under 17    Malformed: the rest of the packet is
+   Length under 4, or DATA with length under 17     Malformed: the rest of the packet is
                                                     dropped; counted in MALFORMED
    Packet of 12 bytes or fewer                      Counted in MALFORMED, nothing emitted
    ===============================================  ==========================================
@@ -465,6 +465,129 @@ to the rewriter one a cycle through a release queue of four entries. An
 operation waits while the serializer is busy. From taking a chunk's three
 results to its release entry takes three cycles.
 
+5.4.7 Protocol model results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window protocol is checked by two Murphi models, which ``make model``
+runs outside CI. The message model takes each commit operation as one step
+and lets ingress, the lookup, the commit, closes, hold sweeps and egress act
+in any order. The pipeline model runs the commit loop cycle by cycle, with the
+state and window macros, the bypass register, the pending write-back, the
+occupied and age flip-flops, the free list, a release queue and the egress
+ready of each cycle. Both hold two associations, two window slots, a 4-bit
+TSN, a learn backoff of one TSN and chunks of one or two blocks. The message
+model has four blocks with a reserve of two, and the pipeline model three
+blocks with a reserve of one and a release queue of three entries. These are
+the smallest sizes at which chunks compete for slots and blocks.
+
+Both models check that releases within an association follow TSN order with
+every skipped TSN counted, that every buffer block has exactly one holder,
+and that the held-block count matches the windows and keeps the reserve. An
+operation that a state does not expect fails an assertion. Every state must
+also drain once no new chunk arrives. In the message model ingress and the
+commit requests must then complete without a sweep, and sweeps must empty
+every window. In the pipeline model the pipeline, the windows and the queue
+must empty with egress ready and each age expiring as soon as it may.
+Fragments, ``tdest``, the lookup's hashing and aging, and the counters are
+left out, and TSNs wrap at 16 values.
+
+Each protective rule of the design was switched off in a copy of its model.
+The table below gives what then fails, the shortest counterexample, the part
+of the design that holds the rule, and the section of the ``model_traces``
+bench run that replays the counterexample on the block at its own sizes
+(eight slots, 64 blocks, a reserve of eight). Each replay is built to fail on
+a block without the rule, and the run was seen to fail on copies of the RTL
+with each rule but the close in chunk order taken out. At the pipeline
+model's own bound the release queue holds as many chunks as the buffer has
+blocks and cannot overflow (658,509 states with no wait), so the queue is cut
+to two entries for that case. The last four rows found nothing at these
+bounds.
+
+.. table:: Protocol model findings
+
+   ======================  ==========================  ==========================================  ========================  ================================
+   Rule                    Without it                  Counterexample, or why none                 Held by                   Bench section
+   ======================  ==========================  ==========================================  ========================  ================================
+   Hold sweep              Windows never drain (both   A new association's first chunk waits       Hold ages and the SWEEP   First chunk held by the backoff:
+                           models)                     behind the LEARN_BACKOFF TSNs, and no       operation (section        released swept two to three
+                                                       other chunk of it follows.                  5.4.5)                    HOLD_TICK periods later
+   In-order reserve        Ingress waits for a block   Two associations hold their first chunks    Forced rule above 56      Windows take the buffer: first
+                           that only a sweep frees     in three of the four blocks, and the next   held blocks (section      chunks hold 56 blocks with no
+                           (message model), also with  chunk of two blocks finds one block free.   5.4.3)                    sweep, a one-block first chunk
+                           a reserve one block                                                                               is forced, and in-order chunks
+                           smaller than the largest                                                                          of 2,048 bytes pass
+                           chunk
+   Copy of a held TSN      Windows never drain         A copy of a held first chunk, right behind  Duplicate rule for a      Copies of a held TSN: in the
+                           (message model), a block    it through the bypass, takes over its       valid slot (section       same packet and two operations
+                           with two holders (pipeline  slot, and the first copy's block is never   5.4.3)                    later
+                           model)                      freed.
+   Bypass register         Read of a word that no      The copy two cycles behind a learning       Bypass register (section  Chunk right behind a learn, on
+                           operation has written       chunk reads the macros before the learn's   5.4.6)                    an entry whose closed
+                           (pipeline model)            write-back.                                                           association left its words 1,000
+                                                                                                                             TSNs behind
+   Close releases          A block with no holder      An ABORT for an association whose first     CLOSE operation (section  Close of a held window, then a
+                           (both models)               chunk is held clears the entry with the     5.4.2)                    fresh learn of the same key
+                                                       chunk still in its window.
+   Close in chunk order    Lookup and reorder manager  A close acted on at the lookup, right       CLOSE takes a commit      Close right behind the learning
+                           disagree on the entry       behind the association's learning chunk,    operation in chunk order  chunk, in one packet
+                           (message model)             finds no entry yet, and the chunk's commit  (section 5.4.2)
+                                                       then makes one that the lookup holds free.
+   Truncated chunk learns  Lookup and reorder manager  A new association's first chunk is cut      LEARN with ``wr_error``   Truncated chunk that learns, on
+                           disagree on the entry       short by ``tlast``. The lookup has learned  writes the fresh words    an entry holding another
+                           (message model)             the entry, but the dropped chunk writes no  (section 5.4.2)           association's words; its
+                                                       words.                                                                retransmission leaves without
+                                                                                                                             GAP
+   Sweep as an operation   A block with two holders    After a held first chunk and a dropped      SWEEP issues as an        Sweep against a commit, and
+                           (pipeline model)            copy of it, a sweep empties the window in   operation and takes the   against a changing window: a
+                                                       the macros directly, and the copy's         bypass (sections 5.4.2    flush meets a copy, a gap fill
+                                                       write-back, still pending, restores the     and 5.4.6)                or a new held chunk at each
+                                                       released chunk.                                                       offset from -24 to 24 cycles
+   Blocks freed as read    A block with two holders    A two-block first chunk is forced out of    Each block freed after    Blocks freed as they are read: a
+                           (pipeline model)            the reserve. As egress starts it, both      its last beat is read     forced chunk of 2,048 bytes
+                                                       blocks return to the free list while the    (section 5.7)             stalls at egress, and the next
+                                                       second is unread.                                                     in-order chunk waits at ingress
+   Room for a release      Release queue overflow      With egress stalled, a dropped copy waits   An operation waits while  Release batches with egress
+                           (pipeline model, with the   in the queue and a chunk beyond the window  the serializer is busy    stopped: batches of seven and
+                           queue cut to two entries)   releases two held chunks.                   (section 5.4.6)           eight back to back
+   Old TSN dropped         Nothing found (message      With 16 TSN values a TSN at or below the    Duplicate rule for a      No trace. The reordering run
+                           model, 3,345,500 states)    cumulative TSN looks 9 to 15 ahead, and     negative ``d`` (section   sends TSNs below the cumulative
+                                                       the order check, taken modulo 16, accepts   5.4.3)                    TSN
+                                                       its release.
+   Learn backoff           Nothing found (message      A chunk just below the learning one is      LEARN_BACKOFF (section    No trace. The reordering run
+                           model with no backoff,      then a counted duplicate, which no checked  5.4.2)                    sends the second chunk of a new
+                           1,069,470 states)           property forbids.                                                     association first
+   Age restart             Nothing found (pipeline     Sweeping an association that makes          Age restart when          No trace. The reordering run
+                           model, 459,819 states)      progress only turns its late chunks into    ``cum_tsn`` advances      holds one window while another
+                                                       counted duplicates.                         (section 5.4.5)           makes progress
+   Sweep before chunk      Nothing found (pipeline     The drain check stops new chunks, so a      A pending sweep goes      No trace. The invariants run
+                           model, 179,040 states)      sweep kept waiting by a stream of chunks    ahead of the next chunk   flushes while traffic runs
+                                                       is not seen.                                (section 5.4.2)
+   ======================  ==========================  ==========================================  ========================  ================================
+
+The pipeline model also passes with no reserve (496,705 states), because its
+drain lets the hold sweep free the windows. The reserve is needed where
+in-order traffic must pass without a sweep, which is what the message model
+checks.
+
+``make model-counterexamples`` builds the ten cases above that fail, as
+fourteen runs (both models for the first, third and fifth rows, and a reserve
+of none and of one block), and passes only when each run fails with its
+expected error. The runs below were measured at commit 613a2a0 with one
+checker thread, the checkers compiled with ``-O2 -mcx16``.
+
+.. table:: Protocol model runs
+
+   ==========================  ==============  ==============  ============
+   Run                         States          Rules fired     Time
+   ==========================  ==============  ==============  ============
+   Message model               1,423,713       7,365,625       103 s
+   Pipeline model              455,143         9,164,059       113 s
+   Fourteen counterexamples    11 to 14,496    34 to 120,117   89 s in all
+   ==========================  ==============  ==============  ============
+
+Both models finish well inside the five-minute limit, so neither is cut
+down.
+
 5.5 Chunk buffer
 ----------------
 
@@ -580,8 +703,8 @@ leaves four of the 24 for later fixes.
 7. Size
 =======
 
-The sizing parameter is ``WINDOW_SLOTS`` in the package, accepted from 4 to
-8. Four slots fill one window macro and five to eight use two. The first
+The sizing parameter is ``WINDOW_SLOTS`` in the package, accepted from 4
+to 8. Four slots fill one window macro and five to eight use two. The first
 synthesis of the whole RTL, with eight slots, gave 47,693 instances (47,684
 standard cells and 9 macros), 14,265 flip-flops and 7,513 um2 of standard
 cells. The reorder manager alone shrinks from 10,712 to 8,865 cells at four
@@ -589,6 +712,9 @@ slots, so no setting comes nearer the planned 50,000 than eight, which stays.
 The planned size is therefore 47,700 instances at synthesis. Flip-flops are
 almost three times the plan's estimate, mostly the 4,608 of the metadata
 store, the register slices on both streams and the 32 counters.
+
+The fixes made since then leave the frozen RTL at 47,506 instances (47,497
+standard cells), with the same 14,265 flip-flops.
 
 8. Floorplan
 ============
@@ -611,6 +737,10 @@ starting utilization of the standard cells and macros at the first synthesis:
    Die (2.16 um margin)        267.84 x 133.92 um
    Starting utilization        51.8%
    ==========================  =====================
+
+The outline is fixed at RTL freeze. The die of 267.84 x 133.92 um covers
+35,869 um2 and the core 34,152 um2, and later layouts of the level, the ECO's
+included, keep both.
 
 8.2 Macro row
 -------------
@@ -653,6 +783,21 @@ alone draw 61 mW (six 256x128 at 8 mW, two 256x64 at 5 mW and the 256x32 at
 Each clock enters at the middle of the north edge. The macros' clock pins
 are balanced with the register tree, and both trees are built to one
 insertion delay because the two domains are timed together.
+
+The trees are held to the targets below at the SS and FF corners with
+extracted parasitics, in the ``func`` mode. Skew is the spread of the clock
+arrival over a domain's register clock pins, and insertion delay is the mean
+arrival.
+
+.. table:: Clock tree targets
+
+   ================================================  ==========
+   Quantity                                          Limit
+   ================================================  ==========
+   Skew at the registers of each domain              60 ps
+   ``axil_clk`` insertion delay against ``clk``      30 ps
+   SRAM clock pins' insertion delay against ``clk``  40 ps
+   ================================================  ==========
 
 Scan flip-flops replace the flip-flops after the floorplan, and the chains
 are stitched by location after global placement: 24 chains of 594 or 595
