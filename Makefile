@@ -83,6 +83,7 @@ ci: ci-function ci-flow ci-early ci-own-checks
 # check runs even when one before it fails.
 SIGNOFF_OUT     := $(BUILD)/signoff/full
 SIGNOFF_THREADS := 12
+SIGNOFF_FLAGS   ?=
 FINAL_STAGE     := $(BUILD)/flow/results/asap7/$(DESIGN)/base/6_final
 
 .PHONY: signoff signoff-own
@@ -90,7 +91,7 @@ signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory final
 	@failed=""; \
-	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory signoff-own || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "make signoff: sign-off verdict in $(SIGNOFF_OUT)/report.json, own checks pass"
