@@ -808,6 +808,12 @@ buffered as a tree.
 10. Kit-update ECO
 ==================
 
+The RTL is frozen as it stands at commit 704ee8c, with the outline of
+section 8.1. The level built from it was signed off in both modes, so every
+later change, the kit update's included, is made as an ECO on the routed
+database. The frozen RTL and layout scripts then stay unchanged and still
+rebuild that database.
+
 After closure the kit update bans the LVT and SLVT XOR2 and XNOR2 cells (ASAP7
 has no three-input ones) and every SLVT flip-flop, and raises wire
 capacitance 12% on M2 to M7. The ECO may change 4% of the standard-cell

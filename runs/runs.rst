@@ -25,6 +25,7 @@ on the placed design. Area is the die.
    R4    (tree)      final         tkeep fix   +40.5    0         +7.9      1         0    35,869
    S1    1a04044     sign-off      tkeep fix   +47.7    0         +7.3      --        0    35,869
    S2    ee13029     sign-off      frozen RTL  +57.4    0         +6.9      --        0    35,869
+   S3    87dc10b     sign-off      frozen RTL  +57.4    0         +6.9      --        0    35,869
    ====  ==========  ============  ==========  =======  ========  ========  ========  ===  ===========
 
 P1 ran on an uncommitted tree, with the byte rotators and several units still
@@ -36,6 +37,6 @@ committed. R4's slack is extracted, the others' are estimated. Overflow after
 the tree counts gcell edges over the router's derated capacity, all of which
 had free tracks.
 
-S1 and S2 are whole sign-off runs on the routed GDS, with the sign-off
+S1 to S3 are whole sign-off runs on the routed GDS, with the sign-off
 command's own extraction and timing in every mode and corner. Their DRC
 count is that of the rules the command judges.
