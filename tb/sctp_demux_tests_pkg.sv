@@ -1847,6 +1847,23 @@ package sctp_demux_tests_pkg;
     // Here the time at which a sweep or a flush meets a commit decides the
     // records, which the interface leaves free. The run therefore checks the
     // invariants alone and, at the end, that every chunk was sent or counted.
+    // Records, DATA chunks and duplicates counted since the given readings
+    // against the chunks that were sent and the records that were seen
+    task check_chunk_accounting(bit [31:0] records_before, bit [31:0] chunks_before,
+                                bit [31:0] duplicates_before);
+      bit [31:0] value;
+      read_register(REG_COUNTERS + 4 * RECORDS, value);
+      if (value - records_before != seen_uid.num())
+        fail($sformatf("RECORDS rose by %0d, %0d records were seen", value - records_before, seen_uid.num()));
+      read_register(REG_COUNTERS + 4 * DATA_CHUNKS, value);
+      if (value - chunks_before != model.tracked.num())
+        fail($sformatf("DATA_CHUNKS rose by %0d, %0d chunks were sent", value - chunks_before, model.tracked.num()));
+      read_register(REG_COUNTERS + 4 * DUPLICATES, value);
+      if (value - duplicates_before != model.tracked.num() - seen_uid.num())
+        fail($sformatf("%0d chunks never left, but DUPLICATES rose by %0d",
+                       model.tracked.num() - seen_uid.num(), value - duplicates_before));
+    endtask
+
     task test_invariants();
       tb_association associations[$];
       bit [31:0] records_before;
@@ -1901,16 +1918,7 @@ package sctp_demux_tests_pkg;
       check_idle();
 
       // every whole chunk was sent once or dropped as a duplicate
-      read_register(REG_COUNTERS + 4 * RECORDS, value);
-      if (value - records_before != seen_uid.num())
-        fail($sformatf("RECORDS rose by %0d, %0d records were seen", value - records_before, seen_uid.num()));
-      read_register(REG_COUNTERS + 4 * DATA_CHUNKS, value);
-      if (value - chunks_before != model.tracked.num())
-        fail($sformatf("DATA_CHUNKS rose by %0d, %0d chunks were sent", value - chunks_before, model.tracked.num()));
-      read_register(REG_COUNTERS + 4 * DUPLICATES, value);
-      if (value - duplicates_before != model.tracked.num() - seen_uid.num())
-        fail($sformatf("%0d chunks never left, but DUPLICATES rose by %0d",
-                       model.tracked.num() - seen_uid.num(), value - duplicates_before));
+      check_chunk_accounting(records_before, chunks_before, duplicates_before);
       note($sformatf("%0d chunks, %0d records, %0d duplicates", model.tracked.num(), seen_uid.num(),
                      model.tracked.num() - seen_uid.num()));
     endtask
@@ -2239,16 +2247,7 @@ package sctp_demux_tests_pkg;
       end
       check_idle();
 
-      read_register(REG_COUNTERS + 4 * RECORDS, value);
-      if (value - records_before != seen_uid.num())
-        fail($sformatf("RECORDS rose by %0d, %0d records were seen", value - records_before, seen_uid.num()));
-      read_register(REG_COUNTERS + 4 * DATA_CHUNKS, value);
-      if (value - chunks_before != model.tracked.num())
-        fail($sformatf("DATA_CHUNKS rose by %0d, %0d chunks were sent", value - chunks_before, model.tracked.num()));
-      read_register(REG_COUNTERS + 4 * DUPLICATES, value);
-      if (value - duplicates_before != model.tracked.num() - seen_uid.num())
-        fail($sformatf("%0d chunks never left, but DUPLICATES rose by %0d",
-                       model.tracked.num() - seen_uid.num(), value - duplicates_before));
+      check_chunk_accounting(records_before, chunks_before, duplicates_before);
     endtask
 
     // =========================================================================
