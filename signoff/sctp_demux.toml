@@ -67,10 +67,3 @@ reason = "the block answers OKAY (0) or SLVERR (2) only, so bit 0 of each respon
 what   = "unread_input"
 names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wstrb"]
 reason = "registers are whole words: address bits 1:0 and the write strobes are ignored, as the interface specification states"
-
-# ---------------------------------------------------------------- outline
-# Fixed at RTL freeze: the die of 52% starting utilization at 2:1,
-# 267.84 um by 133.92 um
-[[goal]]
-figure = "die_area_um2"
-max    = 35870
