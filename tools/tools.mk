@@ -31,15 +31,15 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha256
 	grep -E 'FLOW-04[0-9]' $(SYNTH_DIR)/synth.log
 
 # ---------------------------------------------------------------- equivalence
-# CI points EQCHECK_NETLIST at the layout flow's last netlist (scan stitched).
-EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
-EQCHECK_DIR     := $(BUILD)/eqcheck
+# CI points EQUIV_NETLIST at the layout flow's last netlist (scan stitched).
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR     := $(BUILD)/equivalence
 
-.PHONY: eqcheck
-eqcheck: $(EQCHECK_NETLIST)
-	@test -n "$(RTL_FILES)" || { echo "eqcheck: design.json lists no RTL files"; exit 1; }
+.PHONY: equivalence
+equivalence: $(EQUIV_NETLIST)
+	@test -n "$(RTL_FILES)" || { echo "equivalence: design.json lists no RTL files"; exit 1; }
 	SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) \
-	  bash tools/eqcheck.sh $(EQCHECK_NETLIST) $(SYNTH_DIR)/stages $(EQCHECK_DIR) $(RTL_FILES)
+	  bash tools/eqcheck.sh $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) $(RTL_FILES)
 
 # ---------------------------------------------------------------- four-state simulation
 # $(call sim4_run,FILE_LIST,TOP,PLUSARGS_AND_DEFINES,CACHE_DIR)
