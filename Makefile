@@ -56,7 +56,7 @@ ci-function:
 ci-flow:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory flow-ci
-	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(CI_STAGE).v
+	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(CI_STAGE).v
 	$(MAKE) --no-print-directory cell-report CELL_REPORT_INPUT=$(CI_STAGE).def
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(CI_STAGE).v
 
