@@ -71,6 +71,17 @@ then uses a synchronous reset, because no ASAP7 scan flip-flop has an
 asynchronous reset. Assertion and release each take effect three edges of the
 domain's clock after the port changes.
 
+A low pulse that lasts at least two periods of the domain's clock is sure to
+reset the domain: 2 ns on ``rst_n`` and 4 ns on ``axil_rst_n``. Such a pulse is
+sampled low on at least one edge with full setup and hold margin, and the
+synchronized reset is then asserted for as many cycles as the pulse was sampled
+low, starting three edges after the port falls. A shorter pulse may be missed,
+and then nothing happens, or it may be sampled on one edge, and then it acts as
+a complete reset of one cycle. A partial reset can't occur, because every
+register of the domain takes the synchronized reset on the same edge. The
+synchronizer's second and third flip-flops resolve a sample taken during the
+edge's aperture before it reaches any register.
+
 **Core reset alone.** While the synchronized core reset is asserted, all core
 state is cleared and the chunks in flight are lost. After its release the core
 writes zero into every word of the keys, state, window and port map macros,
