@@ -798,7 +798,10 @@ insertion delay because the two domains are timed together.
 The trees are held to the targets below at the SS and FF corners with
 extracted parasitics, in the ``func`` mode. Skew is the spread of the clock
 arrival over a domain's register clock pins, and insertion delay is the mean
-arrival.
+arrival. Each SRAM clock pin is held to the register mean by itself, not as
+a mean of the nine, because one macro clocked early eats the hold margin of
+the paths that its read data starts and the setup margin of its address and
+write paths.
 
 .. table:: Clock tree targets
 
@@ -807,7 +810,7 @@ arrival.
    ================================================  ==========
    Skew at the registers of each domain              60 ps
    ``axil_clk`` insertion delay against ``clk``      30 ps
-   SRAM clock pins' insertion delay against ``clk``  40 ps
+   Each SRAM clock pin against the ``clk`` mean      40 ps
    ================================================  ==========
 
 Scan flip-flops replace the flip-flops after the floorplan, and the chains

@@ -72,6 +72,10 @@ foreach scene [sta::scenes] {
     set low  [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
     dict set means $group [mean_of $times]
+    if {$group eq "SRAMs"} {
+      set sram_pins  $pins
+      set sram_times $times
+    }
     puts [format "%-10s %-6s %9d %8.1f %8.1f %8.1f %8.1f" $group $corner [llength $times] \
             [mean_of $times] $low $high [expr {$high - $low}]]
     if {$group ne "SRAMs"} {
@@ -92,10 +96,21 @@ foreach scene [sta::scenes] {
     verdict "axil_clk against clk insertion delay, $corner" $gap $gap_limit \
       [format "(%.1f and %.1f ps)" [dict get $means axil_clk] [dict get $means clk]]
   }
+  # Each SRAM clock pin against the register mean, worst pin judged
   if {[dict exists $means clk] && [dict exists $means SRAMs]} {
-    set gap [expr {abs([dict get $means SRAMs] - [dict get $means clk])}]
-    verdict "SRAM against register insertion delay, $corner" $gap $sram_limit \
-      [format "(%.1f and %.1f ps)" [dict get $means SRAMs] [dict get $means clk]]
+    set register_mean [dict get $means clk]
+    set worst_gap -1.0
+    foreach pin $sram_pins time $sram_times {
+      set gap [expr {$time - $register_mean}]
+      puts [format "      %-58s %7.1f ps  %+6.1f ps" [get_full_name $pin] $time $gap]
+      if {abs($gap) > $worst_gap} {
+        set worst_gap [expr {abs($gap)}]
+        set worst_pin [get_full_name $pin]
+        set worst_time $time
+      }
+    }
+    verdict "SRAM clock pin against register mean, $corner" $worst_gap $sram_limit \
+      [format "(worst %s at %.1f ps, registers %.1f ps)" $worst_pin $worst_time $register_mean]
   }
 }
 
