@@ -1,0 +1,58 @@
+# ============================================================================
+# eco.mk : kit-update ECO stage on the frozen database
+# ============================================================================
+
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/eco
+ECO_LOGS    := $(FLOW_WORK)/logs/asap7/$(DESIGN)/eco
+ECO_DIR     := $(ROOT)/$(BUILD)/eco
+ECO_THREADS := 8
+
+# SRAM clock pins further ahead of the register mean than this at SS get a
+# delay buffer, in ps.
+SRAM_EARLY_PS := 20
+
+# Repair margins in ps, on top of the constraints' uncertainty. The ECO
+# extracts with sign-off's rules and reads the result at each corner, so its
+# slack is sign-off's and a small hold margin serves. The frozen flow's 10 ps
+# on hold added 1,500 buffers for ten endpoints.
+ECO_SETUP_MARGIN := 10
+ECO_HOLD_MARGIN  := 3
+
+# ---------------------------------------------------------------- updated kit
+# The flow's own settings with the updated kit's libraries, layer RC and
+# extraction rules. The SRAMs keep their one view.
+SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+             $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+             $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
+
+ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) \
+             SLOW_LIB_FILES='$(KIT_LIBS_SS) $(SRAM_LIBS)' FAST_LIB_FILES='$(KIT_LIBS_FF) $(SRAM_LIBS)' \
+             LAYER_PARASITICS_FILE=$(abspath $(KIT_LAYER_RC)) RCX_RULES=$(abspath $(KIT_RULES))
+
+# ---------------------------------------------------------------- stage
+# The stage starts again when the frozen database, the updated kit or the
+# ECO's own scripts change.
+STAMP_INPUTS_eco := $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(STAMP_DIR)/kit.sha256 \
+                    eco/eco.tcl flow/stage_summary.tcl constraints/func.sdc
+$(STAMP_DIR)/eco.sha256: $(FLOW_RESULTS)/6_final.odb kit
+
+.PHONY: eco eco-own
+eco: flow-tool $(ECO_DIR)/$(DESIGN).gds
+
+$(ECO_DIR)/$(DESIGN).gds: $(STAMP_DIR)/eco.sha256
+	rm -rf $(ECO_RESULTS) $(ECO_DIR)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_DIR)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_frozen.odb
+	$(ECO_MAKE) run RUN_SCRIPT=$(ROOT)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_START=6_0_frozen.odb ECO_RESULT=6_1_fill.odb ECO_SDC=$(ROOT)/constraints/func.sdc \
+	  ECO_RULES=$(abspath $(KIT_RULES)) ECO_SPEF=$(ECO_RESULTS)/6_0_eco.spef \
+	  ECO_SUMMARY=$(ECO_DIR)/eco_summary.txt ECO_CHANGES=$(ECO_DIR)/eco_changes.txt \
+	  SRAM_EARLY_PS=$(SRAM_EARLY_PS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_MAKE) do-6_report
+	$(ECO_MAKE) do-gds
+	cp $(ECO_RESULTS)/6_final.odb  $(ECO_DIR)/$(DESIGN).odb
+	cp $(ECO_RESULTS)/6_final.def  $(ECO_DIR)/$(DESIGN).def
+	cp $(ECO_RESULTS)/6_final.v    $(ECO_DIR)/$(DESIGN).v
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_DIR)/$(DESIGN).spef
+	cp $(ECO_RESULTS)/6_final.gds  $(ECO_DIR)/$(DESIGN).gds

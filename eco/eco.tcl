@@ -1,0 +1,285 @@
+# ============================================================================
+# eco.tcl : kit-update ECO on the frozen routed database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. flow stage_summary.tcl]
+
+foreach name {ECO_START ECO_RESULT ECO_SDC ECO_RULES ECO_SPEF ECO_SUMMARY ECO_CHANGES ECO_SETUP_MARGIN ECO_HOLD_MARGIN SRAM_EARLY_PS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "eco: $name is not set"
+  }
+}
+
+# ---------------------------------------------------------------- frozen database
+# The libraries are the updated kit's, so a banned master has no timing view.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_START)
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set summary [open $::env(ECO_SUMMARY) w]
+
+proc physical_only {master} {
+  return [expr {[$master isFiller] || [$master getType] eq "CORE_WELLTAP" || [$master isBlock]}]
+}
+
+# Every standard cell of the frozen database, by name
+set frozen_cells [dict create]
+set frozen_fillers [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} {
+    dict set frozen_fillers "[$master getName] [$inst getLocation]" 1
+    continue
+  }
+  if {[physical_only $master]} continue
+  dict set frozen_cells [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
+}
+summary_emit $summary [format "%-40s %8d" "frozen standard cells" [dict size $frozen_cells]]
+summary_emit $summary [format "%-40s %8d" "frozen filler cells" [dict size $frozen_fillers]]
+
+# ---------------------------------------------------------------- banned cells
+# LVT and SLVT XOR2 and XNOR2, and every SLVT storage cell, become their RVT
+# twin of the same function and size.
+set banned_pattern {^((XOR2|XNOR2)[^_]*_ASAP7_75t_(L|SL)|(DFF|SDF|DHL|DLL|ICG)[^_]*_ASAP7_75t_SL)$}
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp $banned_pattern $name]} continue
+  regsub {_ASAP7_75t_S?L$} $name {_ASAP7_75t_R} twin_name
+  set twin [[ord::get_db] findMaster $twin_name]
+  if {$twin eq "NULL"} {
+    error "eco: no RVT twin $twin_name for [$inst getName] ($name)"
+  }
+  $inst swapMaster $twin
+  incr swapped
+}
+summary_emit $summary [format "%-40s %8d" "banned instances swapped to RVT" $swapped]
+
+# Only now can every cell be linked to a timing view.
+set unlinked 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[physical_only $master] && ![$master isBlock]} continue
+  if {![llength [get_lib_cells -quiet */[$master getName]]]} {
+    puts "eco: [$inst getName] ([$master getName]) has no cell in the updated libraries"
+    incr unlinked
+  }
+}
+if {$unlinked} {
+  error "eco: $unlinked instances have no timing view in the updated kit"
+}
+
+# ---------------------------------------------------------------- constraints
+# Both modes at once: the scan pins stay free, so shift paths are timed at
+# the core clock, which is stricter than the tester's.
+set ::env(SCAN_PINS_FREE) 1
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+
+# ---------------------------------------------------------------- extraction
+# The updated rules carry the 12% on M2 to M7. One set serves every corner.
+proc extract_all {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(ECO_RULES)
+  write_spef $spef
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $spef
+  }
+}
+
+extract_all $::env(ECO_SPEF).before
+summary_timing $summary "frozen layout at the new capacitance, scan_en free"
+summary_tree $summary "frozen layout at the new capacitance"
+summary_electrical $summary
+
+# ---------------------------------------------------------------- SRAM clocks
+# The port map macro's clock pin arrived 45 ps ahead of the register mean at
+# SS in the frozen layout. A delay buffer ahead of its own clock buffer
+# brings it back. Each SRAM more than SRAM_EARLY_PS early at SS gets one,
+# of the size whose delay comes nearest to the gap.
+set register_pins [register_clock_pins clk]
+set slow_mean [mean_of [clock_latencies clk slow $register_pins]]
+set fast_mean [mean_of [clock_latencies clk fast $register_pins]]
+set delay_masters {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+set index 0
+foreach pin [register_clock_pins clk macros] {
+  set slow_gap [expr {[clock_latencies clk slow [list $pin]] - $slow_mean}]
+  if {$slow_gap > -$::env(SRAM_EARLY_PS)} continue
+  set sram_buffer [[sta::sta_to_db_pin $pin] getNet]
+  set driver ""
+  foreach iterm [$sram_buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    error "eco: [get_full_name $pin] is not driven by a clock buffer of its own"
+  }
+  set input [$driver findITerm A]
+  set upstream [$input getNet]
+  set net [odb::dbNet_create $block "sram_clock_delay_$index"]
+  $net setSigType CLOCK
+  $input connect $net
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_masters 0]] "sram_clock_delay_buffer_$index"]
+  [$delay findITerm A] connect $upstream
+  [$delay findITerm Y] connect $net
+  lassign [$driver getLocation] driver_x driver_y
+  $delay setLocation [expr {$driver_x + [[$driver getMaster] getWidth]}] $driver_y
+  $delay setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set best {}
+  foreach master_name $delay_masters {
+    $delay swapMaster [[ord::get_db] findMaster $master_name]
+    set slow_now [expr {[clock_latencies clk slow [list $pin]] - $slow_mean}]
+    set fast_now [expr {[clock_latencies clk fast [list $pin]] - $fast_mean}]
+    set cost [expr {max(abs($slow_now), abs($fast_now))}]
+    if {![llength $best] || $cost < [lindex $best 0]} {
+      set best [list $cost $master_name $slow_now $fast_now]
+    }
+  }
+  $delay swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  summary_emit $summary [format "SRAM clock %s: %+.1f ps at SS before, %s ahead of %s, %+.1f ps at SS and %+.1f ps at FF estimated" \
+                           [get_full_name $pin] $slow_gap [lindex $best 1] [$driver getName] [lindex $best 2] [lindex $best 3]]
+  incr index
+}
+
+# Back to the extracted wires; the new clock nets alone are estimated.
+foreach scene [sta::scenes] {
+  read_spef -corner [$scene name] $::env(ECO_SPEF).before
+}
+
+# ---------------------------------------------------------------- repair
+# Fillers make room for the new and larger cells and come back after.
+# Cells that repair leaves alone are locked through legalization, so only
+# new and resized cells move.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+
+set changed_insts {}
+set held {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[physical_only $master]} continue
+  set name [$inst getName]
+  if {![dict exists $frozen_cells $name] || [lindex [dict get $frozen_cells $name] 0] ne [$master getName]} {
+    lappend changed_insts $inst
+  } elseif {[$inst getPlacementStatus] in {PLACED FIRM}} {
+    lappend held $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+set shifted 0
+foreach {inst status} $held {
+  $inst setPlacementStatus $status
+  if {[lindex [dict get $frozen_cells [$inst getName]] 1] ne [$inst getLocation]} {
+    puts "eco: legalization moved [$inst getName], which was held"
+    incr shifted
+  }
+}
+if {$shifted} {
+  error "eco: $shifted held cells moved in legalization"
+}
+check_placement -verbose
+
+# Routes of every net whose pins changed or moved go, and are routed again.
+set touched [dict create]
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+summary_emit $summary [format "%-40s %8d" "nets rerouted" [dict size $touched]]
+global_route -end_incremental
+
+# ---------------------------------------------------------------- detailed route
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+if {![design_is_routed]} {
+  error "eco: nets are left unrouted"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# ---------------------------------------------------------------- changes
+set added 0
+set resized 0
+set moved 0
+set present [dict create]
+set refilled 0
+set changes [open $::env(ECO_CHANGES) w]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} {
+    if {[dict exists $frozen_fillers "[$master getName] [$inst getLocation]"]} {
+      incr refilled
+    }
+    continue
+  }
+  if {[physical_only $master]} continue
+  set name [$inst getName]
+  dict set present $name 1
+  if {![dict exists $frozen_cells $name]} {
+    incr added
+    puts $changes "added    $name [$master getName]"
+    continue
+  }
+  lassign [dict get $frozen_cells $name] old_master old_location old_orient
+  if {$old_master ne [$master getName]} {
+    incr resized
+    puts $changes "resized  $name $old_master -> [$master getName]"
+  } elseif {$old_location ne [$inst getLocation] || $old_orient ne [$inst getOrient]} {
+    incr moved
+    puts $changes "moved    $name $old_location -> [$inst getLocation]"
+  }
+}
+set removed 0
+dict for {name entry} $frozen_cells {
+  if {![dict exists $present $name]} {
+    incr removed
+    puts $changes "removed  $name [lindex $entry 0]"
+  }
+}
+close $changes
+set total [expr {$added + $removed + $resized + $moved}]
+set frozen_count [dict size $frozen_cells]
+summary_emit $summary [format "%-40s %8d" "cells added" $added]
+summary_emit $summary [format "%-40s %8d" "cells removed" $removed]
+summary_emit $summary [format "%-40s %8d" "cells resized" $resized]
+summary_emit $summary [format "%-40s %8d" "cells moved" $moved]
+summary_emit $summary [format "%-40s %8d  %.2f %% of %d, limit 4 %%" "cells changed" $total \
+                         [expr {100.0 * $total / $frozen_count}] $frozen_count]
+summary_emit $summary [format "%-40s %8d" "filler cells removed to make room" \
+                         [expr {[dict size $frozen_fillers] - $refilled}]]
+
+# ---------------------------------------------------------------- result
+extract_all $::env(ECO_SPEF).after
+summary_timing $summary "after the ECO, extracted, scan_en free"
+summary_tree $summary "after the ECO"
+summary_area $summary
+summary_electrical $summary
+close $summary
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_RESULT)
