@@ -149,12 +149,16 @@ final-picture: flow-tool $(FLOW_RESULTS)/6_final.def
 	$(VIEW_MAKE) run RUN_SCRIPT=$(ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=6_picture PICTURE_STAGE=6_final
 
 # ---------------------------------------------------------------- floorplan check
-# On the placed design, or on the globally placed one in CI
-FLOORPLAN_STAGE ?= 3_place
+# On the placed design, or on the globally placed one in CI. An ECO layout
+# is also compared with the frozen one (FLOORPLAN_REFERENCE).
+FLOORPLAN_STAGE     ?= 3_place
+FLOORPLAN_DEF       ?= $(FLOW_RESULTS)/$(FLOORPLAN_STAGE).def
+FLOORPLAN_REFERENCE ?=
 
-check-floorplan: flow-tool $(FLOW_RESULTS)/$(FLOORPLAN_STAGE).def
-	$(VIEW_MAKE) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=$(FLOORPLAN_STAGE)_check_floorplan \
-	  CHECK_DEF=$(FLOW_RESULTS)/$(FLOORPLAN_STAGE).def
+check-floorplan: flow-tool $(FLOORPLAN_DEF)
+	$(VIEW_MAKE) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=$(notdir $(basename $(FLOORPLAN_DEF)))_check_floorplan \
+	  CHECK_DEF=$(abspath $(FLOORPLAN_DEF)) CHECK_REFERENCE_DEF=$(if $(FLOORPLAN_REFERENCE),$(abspath $(FLOORPLAN_REFERENCE)))
 
 check-floorplan-bad: flow-tool
 	mkdir -p $(FLOW_LOGS)
@@ -164,6 +168,12 @@ check-floorplan-bad: flow-tool
 	grep -q "FAIL  macro row, orientation, channels" $(FLOW_LOGS)/check_floorplan_bad.out
 	grep -q "FAIL  pin sides, order and layers" $(FLOW_LOGS)/check_floorplan_bad.out
 	grep -q "FAIL  signal routing layers .*m_axis_tdata\[0\] on M8" $(FLOW_LOGS)/check_floorplan_bad.out
+	if $(VIEW_MAKE) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad_reference \
+	     CHECK_DEF=$(ROOT)/tests/cases/floorplan_bad.def CHECK_REFERENCE_DEF=$(FLOW_RESULTS)/3_3_place_gp.def \
+	     > $(FLOW_LOGS)/check_floorplan_bad_reference.out 2>&1; then \
+	  echo "check-floorplan-bad: the comparison passed a layout unlike its reference"; exit 1; fi
+	grep -q "FAIL  frozen macros, pins, outline, grid .*outline differ; pins differ; macros differ; grid differ" \
+	  $(FLOW_LOGS)/check_floorplan_bad_reference.out
 	@echo "check-floorplan-bad: the check failed as it should"
 
 # ---------------------------------------------------------------- clock tree check

@@ -485,6 +485,53 @@ foreach name $plain_flops {
 set range [expr {[llength $lengths] ? "[tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]" : "none"}]
 verdict "scan chains" $faults "$chains chains of $range flip-flops, $latches lockup latch"
 
+# ---------------------------------------------------------------- against the frozen layout
+# An ECO layout keeps the frozen level's SRAM places, pins, outline and grid
+# shapes exactly. Compared as DEF text: the macros' component lines, the
+# PINS section, the outline, and every wire of the SPECIALNETS section.
+proc def_parts {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set parts [dict create]
+  regexp {\nDIEAREA[^;]*;} $text outline
+  dict set parts outline $outline
+  set start [string first "\nPINS " $text]
+  dict set parts pins [string range $text $start [string first "\nEND PINS" $text $start]]
+  set macros {}
+  set start [string first "\nCOMPONENTS " $text]
+  foreach line [split [string range $text $start [string first "\nEND COMPONENTS" $text $start]] ";"] {
+    if {[regexp {^\s*-\s+(\S+)\s+(fakeram\S*)\s+(.*)$} [string trim $line] -> name master rest]} {
+      lappend macros "$name $master [regsub -all {\s+} $rest { }]"
+    }
+  }
+  dict set parts macros [lsort $macros]
+  set wires {}
+  set start [string first "\nSPECIALNETS " $text]
+  foreach line [split [string range $text $start [string first "\nEND SPECIALNETS" $text $start]] "\n"] {
+    if {[regexp {^\s*(\+\s+(ROUTED|FIXED|COVER|SHIELD)|NEW)\s} $line]} {
+      lappend wires [regsub -all {\s+} [string trim $line] { }]
+    }
+  }
+  dict set parts grid [lsort $wires]
+  return $parts
+}
+
+if {[info exists ::env(CHECK_REFERENCE_DEF)] && $::env(CHECK_REFERENCE_DEF) ne ""} {
+  set faults {}
+  set checked [def_parts $::env(CHECK_DEF)]
+  set reference [def_parts $::env(CHECK_REFERENCE_DEF)]
+  foreach part {outline pins macros grid} {
+    if {![llength [dict get $reference $part]]} {
+      lappend faults "no $part in $::env(CHECK_REFERENCE_DEF)"
+    } elseif {[dict get $checked $part] ne [dict get $reference $part]} {
+      lappend faults "$part differ"
+    }
+  }
+  verdict "frozen macros, pins, outline, grid" $faults \
+    "[llength [dict get $reference macros]] macros, [llength [dict get $reference grid]] grid wires as in $::env(CHECK_REFERENCE_DEF)"
+}
+
 # ---------------------------------------------------------------- result
 if {$failures} {
   puts "check_floorplan: FAIL, $failures of the targets missed in $::env(CHECK_DEF)"
