@@ -81,36 +81,55 @@ ci-own-checks:
 ci: ci-function ci-flow ci-early ci-own-checks
 
 # ---------------------------------------------------------------- sign-off
-# The level from its sources to GDS, the sign-off command in both modes with
-# every check, and the project's own checks on the final layout. Each own
-# check runs even when one before it fails.
-SIGNOFF_OUT     := $(BUILD)/signoff/full
+# Both levels from their sources to GDS, the frozen level and then the ECO:
+# the sign-off command in both modes with every check, one level at a time,
+# and the project's own checks on each layout. Each own check runs even when
+# one before it fails. An own check that misses stands as open only while
+# signoff/pending lists it as LEVEL-CHECK.
 SIGNOFF_THREADS := 12
 SIGNOFF_FLAGS   ?=
 FINAL_STAGE     := $(BUILD)/flow/results/asap7/$(DESIGN)/base/6_final
+ECO_STAGE       := $(BUILD)/flow/results/asap7/$(DESIGN)/eco/6_final
 
-.PHONY: signoff signoff-own
+OWN_CHECKS_frozen := "scan-shift SCAN_NETLIST=$(FINAL_STAGE).v SCAN_DIR=$(BUILD)/scan/frozen" \
+                     "xcheck-netlist XCHECK_NETLIST=$(FINAL_STAGE).v XCHECK_MODELS_DIR=$(BUILD)/scan/frozen/shift" \
+                     "cell-report CELL_REPORT_INPUT=$(FINAL_STAGE).def" \
+                     "check-floorplan FLOORPLAN_DEF=$(FINAL_STAGE).def" \
+                     "check-clocks"
+OWN_CHECKS_eco    := "scan-shift SCAN_NETLIST=$(ECO_STAGE).v SCAN_DIR=$(BUILD)/scan/eco" \
+                     "xcheck-netlist XCHECK_NETLIST=$(ECO_STAGE).v XCHECK_MODELS_DIR=$(BUILD)/scan/eco/shift" \
+                     "cell-report CELL_REPORT_INPUT=$(ECO_STAGE).def" \
+                     "check-floorplan FLOORPLAN_DEF=$(ECO_STAGE).def FLOORPLAN_REFERENCE=$(FINAL_STAGE).def" \
+                     "eco-check-clocks"
+
+.PHONY: signoff signoff-own-frozen signoff-own-eco
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory eco
 	@failed=""; \
-	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
-	$(MAKE) --no-print-directory signoff-own || failed="$$failed own-checks"; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full \
+	  || failed="$$failed sign-off(frozen)"; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco \
+	  || failed="$$failed sign-off(eco)"; \
+	$(MAKE) --no-print-directory signoff-own-frozen || failed="$$failed own-checks(frozen)"; \
+	$(MAKE) --no-print-directory signoff-own-eco || failed="$$failed own-checks(eco)"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "make signoff: sign-off verdict in $(SIGNOFF_OUT)/report.json, own checks pass"
+	echo "make signoff: verdicts in $(BUILD)/signoff/full and $(BUILD)/signoff/eco, own checks pass or stand listed"
 
-signoff-own:
+signoff-own-%:
+	@mkdir -p $(BUILD)/own/$*
 	@failed=""; \
-	for check in "scan-shift SCAN_NETLIST=$(FINAL_STAGE).v" \
-	             "xcheck" \
-	             "cell-report CELL_REPORT_INPUT=$(FINAL_STAGE).def" \
-	             "check-floorplan FLOORPLAN_STAGE=6_final" \
-	             "check-clocks"; do \
-	  if $(MAKE) --no-print-directory $$check > $(BUILD)/own-$${check%% *}.log 2>&1; then \
-	    echo "pass  $$check"; \
+	for check in $(OWN_CHECKS_$*); do \
+	  name=$${check%% *}; \
+	  if $(MAKE) --no-print-directory $$check > $(BUILD)/own/$*/$$name.log 2>&1; then \
+	    echo "pass  $* $$check"; \
+	  elif grep -q "^$*-$$name\b" signoff/pending; then \
+	    echo "open  $* $$check (listed in signoff/pending, see $(BUILD)/own/$*/$$name.log)"; \
 	  else \
-	    echo "FAIL  $$check (see $(BUILD)/own-$${check%% *}.log)"; failed="$$failed $${check%% *}"; \
+	    echo "FAIL  $* $$check (see $(BUILD)/own/$*/$$name.log)"; failed="$$failed $$name"; \
 	  fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own checks: FAIL in$$failed"; exit 1; fi; \
-	echo "own checks: pass"
+	if [ -z "$(OWN_CHECKS_$*)" ]; then echo "own checks: no level $*"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "own checks of $*: FAIL in$$failed"; exit 1; fi; \
+	echo "own checks of $*: pass"

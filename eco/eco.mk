@@ -56,3 +56,11 @@ $(ECO_DIR)/$(DESIGN).gds: $(STAMP_DIR)/eco.sha256
 	cp $(ECO_RESULTS)/6_final.v    $(ECO_DIR)/$(DESIGN).v
 	cp $(ECO_RESULTS)/6_final.spef $(ECO_DIR)/$(DESIGN).spef
 	cp $(ECO_RESULTS)/6_final.gds  $(ECO_DIR)/$(DESIGN).gds
+
+# ---------------------------------------------------------------- clock check
+# The ECO layout with the updated kit's libraries and its own extraction
+.PHONY: eco-check-clocks
+eco-check-clocks: flow-tool $(ECO_DIR)/$(DESIGN).gds
+	$(ECO_MAKE) run RUN_SCRIPT=$(ROOT)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=6_check_clocks \
+	  CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  CHECK_SDC=$(ROOT)/constraints/func.sdc $(CLOCK_CHECK_LIMITS)

@@ -28,7 +28,7 @@ else \
 fi
 endef
 
-.PHONY: sim sim-build sim-fourstate xcheck xcheck-fault
+.PHONY: sim sim-build sim-fourstate xcheck xcheck-netlist xcheck-fault
 
 # ---------------------------------------------------------------- Verilator
 TB_VERILATOR := $(TB_BUILD)/verilator/Vsctp_demux_tb
@@ -77,6 +77,26 @@ xcheck: $(TB_MODELS) $(TB_XCHECK) design.json
 	   echo "pass xcheck"; \
 	 else \
 	   echo "FAIL xcheck ($(TB_BUILD)/xcheck/xcheck.log)"; grep -m 8 'XCHECK' $(TB_BUILD)/xcheck/xcheck.log; exit 1; \
+	 fi
+
+# The same check through a routed netlist, with the cell models that the scan
+# shift run of that netlist collected in XCHECK_MODELS_DIR
+XCHECK_NETLIST    ?=
+XCHECK_MODELS_DIR ?= $(BUILD)/scan/shift
+XCHECK_DIR        := $(TB_BUILD)/xcheck-netlist
+
+xcheck-netlist: $(TB_XCHECK)
+	@test -n "$(XCHECK_NETLIST)" && test -f "$(XCHECK_NETLIST)" || { echo "FAIL xcheck-netlist: no netlist '$(XCHECK_NETLIST)'"; exit 1; }
+	@test -f $(XCHECK_MODELS_DIR)/files.f || { echo "FAIL xcheck-netlist: no cell model list in $(XCHECK_MODELS_DIR)"; exit 1; }
+	@mkdir -p $(XCHECK_DIR)
+	@{ grep -E '/platforms/asap7/verilog/|/cells\.v$$' $(XCHECK_MODELS_DIR)/files.f; \
+	   echo $(abspath $(XCHECK_NETLIST)); echo $(abspath $(TB_XCHECK)); } > $(XCHECK_DIR)/files.f
+	@$(call sim4_run,$(XCHECK_DIR)/files.f,reset_xcheck_tb,-nospecify,) \
+	   > $(XCHECK_DIR)/xcheck.log 2>&1; status=$$?; \
+	 if [ $$status -eq 0 ] && [ "$$(grep -v '^$$' $(XCHECK_DIR)/xcheck.log | tail -n 1)" = "XCHECK PASS" ]; then \
+	   echo "pass xcheck-netlist $(XCHECK_NETLIST)"; \
+	 else \
+	   echo "FAIL xcheck-netlist ($(XCHECK_DIR)/xcheck.log)"; grep -m 8 'XCHECK' $(XCHECK_DIR)/xcheck.log; exit 1; \
 	 fi
 
 xcheck-fault: $(TB_MODELS) $(TB_XCHECK) design.json
