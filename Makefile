@@ -39,6 +39,9 @@ $(STAMP_DIR)/%.sha256: FORCE
 # ---------------------------------------------------------------- own reports
 -include scripts/cell_report.mk
 
+# ---------------------------------------------------------------- kit update
+-include scripts/kit_update.mk
+
 # ---------------------------------------------------------------- continuous integration
 CI_DIR      := $(BUILD)/ci
 CI_STAGE    := $(BUILD)/flow/results/asap7/$(DESIGN)/base/3_3_place_gp
@@ -68,6 +71,7 @@ ci-early:
 # The project's own checks, each seen to fail on its bad input.
 ci-own-checks:
 	$(MAKE) --no-print-directory cell-report-test
+	$(MAKE) --no-print-directory kit-test
 	$(MAKE) --no-print-directory check-floorplan-bad
 	$(MAKE) --no-print-directory check-clocks-bad
 	$(MAKE) --no-print-directory flow-ci-bad
