@@ -186,3 +186,6 @@ check-clocks-bad: flow-tool
 	  echo "check-clocks-bad: the check passed a design with no clock tree"; exit 1; fi
 	grep -q "^FAIL  axil_clk against clk insertion delay" $(FLOW_LOGS)/check_clocks_bad.out
 	@echo "check-clocks-bad: the check failed as it should"
+
+# ---------------------------------------------------------------- hand-off views
+-include flow/views.mk
