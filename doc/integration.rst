@@ -1,0 +1,196 @@
+.. ===========================================================================
+.. integration.rst : chip-level integration notes for sctp_demux
+.. ===========================================================================
+
+==========================================
+sctp_demux Integration Notes
+==========================================
+
+1. Block
+========
+
+``sctp_demux`` is a flat hardened block of 267.84 x 133.92 um on ASAP7. The
+switch carries eight copies, one per pair of 100GbE tap ports, each placed
+beside its port pipeline block with the stream pins facing it. The block
+released for integration is the ECO level: the frozen level after the kit
+update, built by ``make eco`` and signed off against the updated kit. Its
+figures below come from run E1 unless another run is named.
+
+Every copy is instantiated as ``sctp_demux`` with no parameter. Ports are
+described in the interface specification, section 1.
+
+2. Clocks
+=========
+
+``clk`` (1.0 GHz) and ``axil_clk`` (500 MHz) enter at the middle of the north
+edge. ``axil_clk`` must be divided from the same source as ``clk`` at the
+chip's clock generator, with each of its rising edges on a rising edge of
+``clk``. The block times the two domains together as synchronous clocks and
+has no synchronizer between them, so the top must deliver both at the block's
+pins with the same phase. The skew between the two pins is part of the top's
+clock budget and must stay within the hold margins of section 6.
+
+The block's trees are built to one insertion delay for both domains, and the
+nine SRAM clock pins are balanced with the register tree. The top's tree
+should reach the block's clock pins that much earlier than the registers that
+exchange data with the block, because the port budgets of section 5 count
+from the mean arrival at the block's own registers.
+
+.. table:: Insertion delay from the clock pin to the registers (run E1, extracted)
+
+   ============  ==========  ==========  ==========
+   Clock         SS          TT          FF
+   ============  ==========  ==========  ==========
+   ``clk``       313 ps      221 ps      169 ps
+   ``axil_clk``  328 ps      238 ps      178 ps
+   ============  ==========  ==========  ==========
+
+3. Resets
+=========
+
+``rst_n`` and ``axil_rst_n`` are asynchronous and active low. Each enters a
+three-stage synchronizer on its own clock, so assertion and release take
+effect three clock edges after the pin changes. A low pulse of at least two
+periods of the domain's clock (2 ns on ``rst_n``, 4 ns on ``axil_rst_n``)
+is sure to reset the domain. A shorter pulse is either missed or acts as a
+complete reset.
+
+The two resets are independent and can be applied in either order. A core
+reset clears all core state, configuration and counters and then clears the
+SRAM tables for 256 cycles, during which ``s_axis_tready`` is low and every
+register access ends with SLVERR. The egress receiver must discard an open
+record when ``rst_n`` is asserted. A bus reset resets only the AXI4-Lite
+interface, and traffic goes on. The specification, section 3.2, gives the
+complete behaviour.
+
+4. Power
+========
+
+The block's power pins are its supply straps on M8 and M9. The top connects
+to the M9 straps, VDD and VSS alternating, 1.6 um wide at a 10.8 um pitch,
+along their whole length. M8 straps of 0.4 um at a 5.4 um pitch lie under
+them and carry the supply down to the rows and to the SRAMs' M4 pins.
+
+The static IR drop limit of 2.5% per rail is shared between the levels,
+since their drops add. The block's own drop, with every M9 strap fed, is
+given below; the top keeps the remainder for its grid and bumps.
+
+.. table:: Block IR drop at the workload's power (run E1)
+
+   ======  ==========  ==========  ======================
+   Rail    Drop        Share       Left to the top
+   ======  ==========  ==========  ======================
+   VDD     6.2 mV      0.89%       1.61%
+   VSS     8.4 mV      1.20%       1.30%
+   ======  ==========  ==========  ======================
+
+The workload draws 104 mW at TT, 87 mW of it in the SRAM macros.
+
+5. Port budgets
+===============
+
+The budgets assume the driver and load below at every port and count from
+the mean clock arrival at the block's registers.
+
+.. table:: Port budgets
+
+   ============================  =========  ============  ==================
+   Ports                         Clock      Budget        Driver and load
+   ============================  =========  ============  ==================
+   ``s_axis_*`` inputs           ``clk``    400 ps in     BUFx4_ASAP7_75t_R
+   ``s_axis_tready``             ``clk``    450 ps out    4 fF
+   ``m_axis_*`` outputs          ``clk``    450 ps out    4 fF
+   ``m_axis_tready``             ``clk``    450 ps in     BUFx4_ASAP7_75t_R
+   ``s_axil_*``                  ``axil``   1.0 ns each   BUFx4, 4 fF
+   ``rst_n``                     none       1.0 ns max    BUFx4_ASAP7_75t_R
+   ``axil_rst_n``                none       2.0 ns max    BUFx4_ASAP7_75t_R
+   ``scan_*`` (shift only)       tester     3.0 ns each   BUFx4, 4 fF
+   ============================  =========  ============  ==================
+
+6. Hold at the ports
+====================
+
+The block's hold checks assume a minimum input delay of 0 and a minimum
+output delay of 0 against the mean register clock. The margins below are
+what the top may take away with clock skew between its registers and the
+block's, at FF where hold is worst.
+
+.. table:: Hold margin at the ports, FF, functional mode (ECO views)
+
+   ==============================  ==========
+   Ports                           Margin
+   ==============================  ==========
+   ``s_axil_*`` inputs             11.2 ps
+   ``s_axis_*`` inputs             18.6 ps
+   Every output                    59.5 ps
+   ==============================  ==========
+
+The margins were read with the open static timing tool on the hand-off
+netlist, SPEF and the updated kit's FF Liberty, with ``constraints/func.sdc``.
+The Liberty views of section 9 hold the same relations against the clock
+pin, so their hold constraints include the insertion delay.
+
+7. Scan
+=======
+
+The block has full scan in 24 chains of 594 or 595 flip-flops, stitched by
+location. The tester drives both clock pins with one 100 MHz clock and holds
+``scan_mode`` at 1 and ``scan_en`` at 1 to shift, ``scan_en`` at 0 to
+capture. ``scan_mode`` bypasses both reset synchronizers, so ``rst_n`` and
+``axil_rst_n`` reach the registers directly and must be held high while
+shifting. One chain starts with the 88 flip-flops of the ``axil_clk`` domain
+and enters the ``clk`` flip-flops through a DLLx1 lockup latch. The scan
+flip-flops have only an inverted output, so each chain inverts once per
+flip-flop. In operation ``scan_en`` and ``scan_mode`` must be 0.
+
+8. SRAM timing
+==============
+
+The nine SRAMs have a typical timing view only. Sign-off reads it at every
+corner with twice the standard cells' derate (10% late and early), so every
+figure on a path to or from an SRAM is an estimate. The SRAM views carry no
+antenna data and their GDS holds abstracts only.
+
+9. Views
+========
+
+The views are built, not kept in the repository:
+
+.. code-block:: text
+
+    make kit eco views                       # ECO level, build/views/eco
+    make views VIEWS_LEVEL=frozen            # frozen level, build/views/frozen
+
+.. table:: Hand-off views
+
+   ==============================  ===============================================
+   View                            Contents
+   ==============================  ===============================================
+   ``sctp_demux.gds``              Merged layout
+   ``sctp_demux.lef``              Abstract with pins on M5 and M7, straps on M8
+                                   and M9
+   ``sctp_demux_{ss,tt,ff}.lib``   Timing model, one corner per tool session,
+                                   from constraints without a driving cell on
+                                   the clock pins
+   ``sctp_demux.v``                Final netlist without physical-only cells
+   ``sctp_demux_{ss,tt,ff}.spef``  Parasitics per corner (the kit has one set of
+                                   extraction rules, so the three are equal)
+   ``sctp_demux_{func,shift}.sdc`` Constraints of both modes
+   ``sctp_demux_pins.csv``         Every signal pin: name, edge, layer, x, y
+   ==============================  ===============================================
+
+Each view is read back once by the tool that reads it at the top, and a
+view that does not read fails the target. The ECO level's Liberty models and
+SPEF use the updated kit's libraries and extraction rules.
+
+10. Known limits
+================
+
+* The timing models leave out the constraints on ``scan_out`` that end at an
+  output (their exceptions with ``-to``), so the top must time shift-mode
+  ``scan_out`` paths from the netlist and SPEF.
+* The timing views of the SRAMs are typical only (section 8).
+* The sign-off DRC runs on a sample of the die's windows and leaves out rules
+  that stock blocks also break; the SRAMs are black boxes in the GDS.
+* The three SPEF files are equal, because the kit has one set of extraction
+  rules for every corner.
