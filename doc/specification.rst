@@ -82,6 +82,26 @@ register of the domain takes the synchronized reset on the same edge. The
 synchronizer's second and third flip-flops resolve a sample taken during the
 edge's aperture before it reaches any register.
 
+The table below counts the edges of the domain's clock from the first edge
+that samples the port low (edge 1), for a pulse sampled low on ``n`` edges.
+The registers take the reset on the edge after the synchronized reset is
+asserted. Ready and valid outputs come from registers, so they change on that
+edge, and a transfer on it still takes place with the state from before the
+reset. What such a transfer brings into the domain is lost with the rest of
+its state.
+
+.. table:: Edges of a reset pulse
+
+   ===================================================  ==================================
+   Event                                                Edge
+   ===================================================  ==================================
+   Synchronized reset asserted                          After edge 3
+   Registers take the reset                             4 to ``n + 3``
+   Last transfer with the state from before the reset   4
+   Ready and valid outputs low                          After edge 4, up to edge ``n + 4``
+   First edge out of reset                              ``n + 4``
+   ===================================================  ==================================
+
 **Core reset alone.** While the synchronized core reset is asserted, all core
 state is cleared and the chunks in flight are lost. After its release the core
 writes zero into every word of the keys, state, window and port map macros,
@@ -94,11 +114,21 @@ the reset would release another association's blocks. Until that clear ends:
 * every AXI4-Lite access to a core register completes with SLVERR, including
   one already outstanding when the reset is asserted.
 
+The clear writes one address on each edge from ``n + 4`` to ``n + 259`` of the
+table above. STATUS.READY is 1 after edge ``n + 259``, and ``s_axis_tready``,
+which is registered, rises after edge ``n + 260``. The bus interface sees the
+core on each ``axil_clk`` edge as it stood after the ``clk`` edge before it.
+An AXI4-Lite response given on ``clk`` edge 4 or earlier therefore carries the
+core's own answer, one given on edges 5 to ``n + 259`` is SLVERR, and a
+request taken on edge ``n + 260`` or later is answered normally.
+
 A record that was being sent when the reset was asserted never gets its
 ``tlast``; the egress receiver must discard its open record when ``rst_n`` is
-asserted. On ingress, the source may be in the middle of a packet when the
-core comes out of reset. The ingress slice therefore discards every beat up to
-and including the first beat with ``tlast`` after the clear, counts them in
+asserted. Records still leave whole up to edge 4, so the record to discard is
+the one left open after that edge. On ingress, the source may be in the middle
+of a packet when the core comes out of reset. The ingress slice therefore
+discards every beat up to and including the first beat with ``tlast`` after
+the clear, counts them in
 RESYNC_BEATS, and shows STATUS.RESYNC while it does so. The first whole
 packet after each core reset is consequently lost as well when the reset fell
 between packets.
@@ -110,6 +140,9 @@ domain, so a core reset returns them to their reset values.
 the port map and the counters are unchanged and traffic goes on. While
 ``axil_rst_n`` is asserted no AXI4-Lite channel accepts a transfer
 (``awready``, ``wready`` and ``arready`` are low) and no response is valid.
+Counted on ``axil_clk``, these outputs are low from after edge 4 of the table
+above to edge ``n + 4``. A response that is valid before edge 4 holds until
+that edge, also when the master has stopped waiting for it.
 A request that the core had already taken completes in the core; its response
 is dropped.
 
