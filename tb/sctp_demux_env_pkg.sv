@@ -93,15 +93,25 @@ package sctp_demux_env_pkg;
     bit            stream_timing;
     longint        stream_first[int];
 
-    // reset tracking
-    int            core_reset_cycles;
+    // reset tracking, in bench cycles
+    tb_reset_sync  core_sync;
+    tb_reset_sync  bus_sync;
+    longint        core_reset_start;
+    longint        core_release;
     longint        clear_end_cycle;
+    longint        tready_rise_cycle;
     longint        first_beat_cycle;
-    int            clear_cycles;
+    bit            core_quiet;
+    int            core_resets;
+    bit            quiet_reported;
     bit            clear_pending;
     bit            core_reset_done;
-    int            bus_reset_edges;
     bit            bus_reset_done;
+
+    // AXI4-Lite handshakes by channel (0 write address, 1 write data, 2 read
+    // address) and responses (0 write, 1 read), as the last cycle seen
+    longint        bus_taken_cycle[3];
+    longint        bus_answer_cycle[2];
 
     // held-beat checks
     bit            out_stalled;
@@ -133,6 +143,8 @@ package sctp_demux_env_pkg;
       random         = new(64'(seed) * 64'h0000_0001_0000_0001 + 64'h5EED);
       drive_random   = new(64'(seed) + 64'h00D7_1FE5);
       model          = new(WINDOW_SLOTS);
+      core_sync      = new();
+      bus_sync       = new();
       errors         = 0;
       compare_mode   = EXACT;
       uid_next       = 32'h1000_0000;
@@ -221,14 +233,18 @@ package sctp_demux_env_pkg;
     // =========================================================================
 
     // Handshakes are sampled half a cycle ahead of the edge that takes them,
-    // when every input and output of the block has settled.
+    // when every input and output of the block has settled. A transfer on the
+    // edge that takes a core reset still happens, with the state from before
+    // it, so the model is reset only after that edge's beats.
     function void sample_negedge();
       cycle++;
+      core_sync.sample(vif.rst_n === 1'b1);
       in_fire  = (vif.s_axis_tvalid === 1'b1) && (vif.s_axis_tready === 1'b1);
       out_fire = (vif.m_axis_tvalid === 1'b1) && (vif.m_axis_tready === 1'b1);
       stream_checks();
       if (in_fire) ingress_beat();
       if (out_fire) egress_beat();
+      if (core_sync.starts()) core_reset_event();
       if (vif.axil_clk === 1'b0) bus_checks();
       packets_history[cycle % 256] = model.counter[PACKETS];
       records_history[cycle % 256] = out_records_total;
@@ -238,9 +254,7 @@ package sctp_demux_env_pkg;
       bytes_t beat;
       in_beats_total++;
       in_last_activity = cycle;
-      if (vif.rst_n !== 1'b1) return;
-
-      if (first_beat_cycle < clear_end_cycle) first_beat_cycle = cycle;
+      if (first_beat_cycle < tready_rise_cycle) first_beat_cycle = cycle;
 
       // After each core reset every beat up to the first tlast is discarded
       if (resync) begin
@@ -268,7 +282,6 @@ package sctp_demux_env_pkg;
     function void egress_beat();
       out_beats_total++;
       out_last_activity = cycle;
-      if (vif.rst_n !== 1'b1) return;
 
       if (!out_open) begin
         out_open = 1'b1;
@@ -488,67 +501,77 @@ package sctp_demux_env_pkg;
       out_bytes.delete();
       out_open = 1'b0;
       resync = 1'b1;
+      quiet_reported = 1'b0;
+      core_resets++;
       model.reset();
     endfunction
 
     function void stream_checks();
-      if (vif.rst_n !== 1'b1) begin
-        core_reset_cycles++;
+      // reset edges, and the table clear after the release
+      if (core_sync.took && core_sync.settled()) core_reset_done = 1'b1;
+      if (core_sync.starts()) core_reset_start = cycle;
+      if (core_sync.took) begin
+        core_quiet    = 1'b1;
         clear_pending = 1'b1;
-        clear_cycles = 0;
-      end else begin
-        core_reset_cycles = 0;
-        if (clear_pending) begin
-          clear_cycles++;
-          if (vif.s_axis_tready === 1'b1) begin
-            clear_pending = 1'b0;
-            clear_end_cycle = cycle;
-            if (clear_cycles < 256 || clear_cycles > 300)
-              fail($sformatf("s_axis_tready rose %0d cycles after the core reset release", clear_cycles));
-          end
+      end
+      if (core_sync.ends()) begin
+        core_release    = cycle;
+        clear_end_cycle = cycle + CLEAR_CYCLES;
+      end
+
+      // The registered ready rises one cycle after READY
+      if (core_quiet && !core_sync.took && cycle == clear_end_cycle + 1) begin
+        core_quiet        = 1'b0;
+        clear_pending     = 1'b0;
+        tready_rise_cycle = cycle;
+        if (core_reset_done && vif.s_axis_tready !== 1'b1)
+          fail($sformatf("s_axis_tready not high %0d cycles after the core reset's release", cycle - core_release));
+      end
+      if (core_quiet && core_reset_done && !quiet_reported) begin
+        if (vif.s_axis_tready !== 1'b0) begin
+          fail($sformatf("s_axis_tready high %0d cycles after the core reset's first edge, %0d after its release",
+                         cycle - core_reset_start, core_sync.took ? 0 : cycle - core_release));
+          quiet_reported = 1'b1;
+        end
+        if (vif.m_axis_tvalid !== 1'b0) begin
+          fail($sformatf("m_axis_tvalid high %0d cycles after the core reset's first edge, %0d after its release",
+                         cycle - core_reset_start, core_sync.took ? 0 : cycle - core_release));
+          quiet_reported = 1'b1;
         end
       end
-      if (core_reset_cycles > 5) core_reset_done = 1'b1;
-
-      if (core_reset_cycles > 5 && vif.s_axis_tready !== 1'b0) fail("s_axis_tready not low in core reset");
-      if (core_reset_cycles > 5 && vif.m_axis_tvalid !== 1'b0) fail("m_axis_tvalid not low in core reset");
-      if (clear_pending && vif.rst_n === 1'b1 && vif.m_axis_tvalid !== 1'b0)
-        fail("m_axis_tvalid high during the table clear");
       if (core_reset_done && $isunknown({vif.s_axis_tready, vif.m_axis_tvalid, vif.m_axis_tlast, vif.m_axis_tdest}))
         fail("unknown value on a stream control output");
 
-      if (out_stalled && vif.rst_n === 1'b1) begin
+      // An edge that takes the reset may drop a waiting beat
+      if (out_stalled && !core_sync.took) begin
         if (vif.m_axis_tvalid !== 1'b1 || vif.m_axis_tdata !== out_stalled_data ||
             vif.m_axis_tkeep !== out_stalled_keep || vif.m_axis_tdest !== out_stalled_dest ||
             vif.m_axis_tlast !== out_stalled_last)
           fail("egress beat changed or dropped before its transfer");
       end
-      out_stalled      = (vif.m_axis_tvalid === 1'b1) && (vif.m_axis_tready !== 1'b1) && (vif.rst_n === 1'b1);
+      out_stalled      = (vif.m_axis_tvalid === 1'b1) && (vif.m_axis_tready !== 1'b1);
       out_stalled_data = vif.m_axis_tdata;
       out_stalled_keep = vif.m_axis_tkeep;
       out_stalled_dest = vif.m_axis_tdest;
       out_stalled_last = vif.m_axis_tlast;
     endfunction
 
-    // Sampled at the clk falling edge that precedes each axil_clk rising edge
+    // Sampled at the clk falling edge that precedes each axil_clk rising edge.
+    // A response that the master has stopped waiting for must hold until the
+    // edge that takes the bus reset.
     function void bus_checks();
-      if (vif.axil_rst_n !== 1'b1) begin
-        bus_reset_edges++;
+      bus_sync.sample(vif.axil_rst_n === 1'b1);
+      if (bus_sync.took && bus_sync.settled()) bus_reset_done = 1'b1;
+
+      if (bus_sync.took) begin
         bus_b_stalled = 1'b0;
         bus_r_stalled = 1'b0;
+        if (bus_reset_done && {vif.s_axil_awready, vif.s_axil_wready, vif.s_axil_arready,
+                               vif.s_axil_bvalid, vif.s_axil_rvalid} !== 5'b0)
+          fail($sformatf("AXI4-Lite ready or response valid high after an edge that took the bus reset (%05b)",
+                         {vif.s_axil_awready, vif.s_axil_wready, vif.s_axil_arready,
+                          vif.s_axil_bvalid, vif.s_axil_rvalid}));
       end else begin
-        bus_reset_edges = 0;
-      end
-      if (bus_reset_edges > 4) bus_reset_done = 1'b1;
-
-      if (bus_reset_edges > 4 && {vif.s_axil_awready, vif.s_axil_wready, vif.s_axil_arready,
-                                  vif.s_axil_bvalid, vif.s_axil_rvalid} !== 5'b0)
-        fail("AXI4-Lite ready or response valid high during the bus reset");
-      if (bus_reset_done && $isunknown({vif.s_axil_awready, vif.s_axil_wready, vif.s_axil_arready,
-                                        vif.s_axil_bvalid, vif.s_axil_rvalid, vif.s_axil_bresp, vif.s_axil_rresp}))
-        fail("unknown value on an AXI4-Lite control output");
-
-      if (vif.axil_rst_n === 1'b1) begin
         if (bus_b_stalled && (vif.s_axil_bvalid !== 1'b1 || vif.s_axil_bresp !== bus_b_resp))
           fail("bvalid or bresp changed before the response was taken");
         if (bus_r_stalled && (vif.s_axil_rvalid !== 1'b1 || vif.s_axil_rresp !== bus_r_resp ||
@@ -560,6 +583,9 @@ package sctp_demux_env_pkg;
         bus_r_resp    = vif.s_axil_rresp;
         bus_r_data    = vif.s_axil_rdata;
       end
+      if (bus_reset_done && $isunknown({vif.s_axil_awready, vif.s_axil_wready, vif.s_axil_arready,
+                                        vif.s_axil_bvalid, vif.s_axil_rvalid, vif.s_axil_bresp, vif.s_axil_rresp}))
+        fail("unknown value on an AXI4-Lite control output");
     endfunction
 
     // =========================================================================
@@ -590,6 +616,7 @@ package sctp_demux_env_pkg;
         endcase
         if (ready) begin
           ok = 1'b1;
+          bus_taken_cycle[channel] = cycle;
           break;
         end
         waited++;
@@ -649,6 +676,7 @@ package sctp_demux_env_pkg;
           response = (channel == 0) ? vif.s_axil_bresp : vif.s_axil_rresp;
           data = vif.s_axil_rdata;
           ok = 1'b1;
+          bus_answer_cycle[channel] = cycle;
           break;
         end
         waited++;
@@ -662,16 +690,20 @@ package sctp_demux_env_pkg;
       else drive_rready = 1'b0;
     endtask
 
+    // With at_once the request is raised in the current cycle, also while
+    // the bus reset port is still low, for the edge that releases it.
     task bus_write(input bit [11:0] address, input bit [31:0] data, output bit [1:0] response,
                    output bit ok, input int address_delay = 0, input int data_delay = 0,
-                   input int ready_delay = 0);
+                   input int ready_delay = 0, input bit at_once = 1'b0);
       bit address_ok;
       bit data_ok;
       bit [31:0] unused;
       ok = 1'b0;
       response = 2'b11;
-      bus_sample();
-      if (vif.axil_rst_n !== 1'b1) return;
+      if (!at_once) begin
+        bus_sample();
+        if (vif.axil_rst_n !== 1'b1) return;
+      end
       fork
         bus_write_address(address, address_delay, address_ok);
         bus_write_data(data, data_delay, data_ok);
@@ -681,13 +713,15 @@ package sctp_demux_env_pkg;
     endtask
 
     task bus_read(input bit [11:0] address, output bit [31:0] data, output bit [1:0] response,
-                  output bit ok, input int ready_delay = 0);
+                  output bit ok, input int ready_delay = 0, input bit at_once = 1'b0);
       bit address_ok;
       ok = 1'b0;
       data = 32'd0;
       response = 2'b11;
-      bus_sample();
-      if (vif.axil_rst_n !== 1'b1) return;
+      if (!at_once) begin
+        bus_sample();
+        if (vif.axil_rst_n !== 1'b1) return;
+      end
       drive_araddr  = address;
       drive_arvalid = 1'b1;
       bus_handshake(2, address_ok);

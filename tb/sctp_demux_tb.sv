@@ -102,8 +102,6 @@ module sctp_demux_tb;
 
   always @(negedge clk) if (bench != null) bench.sample_negedge();
 
-  always @(negedge bus.rst_n) if (bench != null) bench.core_reset_event();
-
   // ---------------------------------------------------------------- main
   initial begin
     string  test_name;

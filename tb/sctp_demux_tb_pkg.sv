@@ -87,6 +87,9 @@ package sctp_demux_tb_pkg;
   localparam int RESERVE_BLOCKS = 8;
   localparam int MAX_CHUNK      = 2048;
 
+  localparam int RESET_STAGES   = 3;
+  localparam int CLEAR_CYCLES   = 256;
+
   // ---------------------------------------------------------------- helpers
   function automatic bit [7:0] rotate_left8(bit [7:0] value, int amount);
     bit [15:0] both;
@@ -389,6 +392,49 @@ package sctp_demux_tb_pkg;
     function string describe();
       return $sformatf("uid %08h tsn %0d assoc %0d flags %02h tdest %02h length %0d",
                        chunk.uid, chunk.tsn, association, flags, tdest, chunk.length);
+    endfunction
+  endclass
+
+  // ===========================================================================
+  // Reset synchronizer
+  // ===========================================================================
+
+  // A reset as the registers of its domain take it. sample() is called once
+  // ahead of each edge of the domain's clock, with the port level that this
+  // edge samples.
+  class tb_reset_sync;
+    int     stages;
+    bit     port_low[$];     // levels taken by the last edges, oldest first
+    bit     taking;          // the coming edge takes the reset
+    bit     took;            // the edge just gone took it
+    longint edges;
+
+    function new(int stages = RESET_STAGES);
+      this.stages = stages;
+      for (int i = 0; i < stages; i++) port_low.push_back(1'b1);
+      taking = 1'b1;
+    endfunction
+
+    function void sample(bit port_high);
+      took = taking;
+      taking = port_low.pop_front();
+      port_low.push_back(!port_high);
+      edges++;
+    endfunction
+
+    // The coming edge is the first of a reset
+    function bit starts();
+      return taking && !took;
+    endfunction
+
+    // The coming edge is the first out of a reset
+    function bit ends();
+      return took && !taking;
+    endfunction
+
+    // Outputs are judged once the port level of the first edge has come through
+    function bit settled();
+      return edges > stages + 1;
     endfunction
   endclass
 

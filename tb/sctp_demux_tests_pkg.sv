@@ -1522,6 +1522,81 @@ package sctp_demux_tests_pkg;
     // Run 8: each reset alone in mid-traffic
     // =========================================================================
 
+    bit        reader_stop;
+    longint    reader_taken[$];
+    longint    reader_answered[$];
+    bit [1:0]  reader_response[$];
+    bit [31:0] reader_data[$];
+
+    // Beats still to come of the open egress record
+    function int egress_beats_left();
+      int length;
+      if (!out_open || out_bytes.size() < 14) return 0;
+      length = {out_bytes[12], out_bytes[13]};
+      return (16 + length - out_bytes.size() + 31) / 32;
+    endfunction
+
+    // Reads ID back to back until reader_stop is set
+    task background_reads();
+      bit [31:0] value;
+      bit [1:0]  response;
+      bit        ok;
+      reader_taken.delete();
+      reader_answered.delete();
+      reader_response.delete();
+      reader_data.delete();
+      while (!reader_stop) begin
+        bus_read(REG_ID, value, response, ok);
+        if (!ok) begin
+          fail("background read of ID did not complete");
+          break;
+        end
+        reader_taken.push_back(bus_taken_cycle[2]);
+        reader_answered.push_back(bus_answer_cycle[1]);
+        reader_response.push_back(response);
+        reader_data.push_back(value);
+      end
+    endtask
+
+    // A read answered on a clk edge up to the reset's first is the core's,
+    // one answered on a later edge up to the end of the table clear is
+    // SLVERR, and one taken after the clear is answered normally. The bench
+    // sees a response one cycle after the edge that raised it. Every SLVERR
+    // repeats the last read data, which is ID here.
+    function void check_background_reads();
+      int early;
+      int refused;
+      int late;
+      early = 0;
+      refused = 0;
+      late = 0;
+      foreach (reader_answered[i]) begin
+        longint given;
+        string  text;
+        given = reader_answered[i] - 1;
+        text = $sformatf("read of ID answered on the edge %0d cycles after the core reset's first",
+                         given - core_reset_start - 1);
+        if (reader_data[i] !== ID_VALUE)
+          fail($sformatf("%s returned %08h", text, reader_data[i]));
+        if (given <= core_reset_start + 1) begin
+          early++;
+          if (reader_response[i] != RESP_OKAY) fail($sformatf("%s with %0d, not OKAY", text, reader_response[i]));
+        end else if (given <= clear_end_cycle) begin
+          refused++;
+          if (reader_response[i] != RESP_SLVERR) fail($sformatf("%s with %0d, not SLVERR", text, reader_response[i]));
+        end else if (reader_taken[i] >= clear_end_cycle) begin
+          late++;
+          if (reader_response[i] != RESP_OKAY) fail($sformatf("%s with %0d, not OKAY", text, reader_response[i]));
+        end
+      end
+      if (early == 0 || refused == 0 || late == 0)
+        fail($sformatf("bench: background reads %0d before the core reset, %0d in it, %0d after the clear",
+                       early, refused, late));
+      else
+        note($sformatf("reads of ID: %0d answered before the core reset, %0d refused, %0d answered after the clear",
+                       early, refused, late));
+    endfunction
+
     task test_resets();
       bit [31:0] last_data;
       tb_association associations[$];
@@ -1530,6 +1605,7 @@ package sctp_demux_tests_pkg;
       bit [1:0] response;
       bit ok;
       bit [31:0] map_value;
+      int resets_before;
 
       configure(0, 0, 0, 8'h5C);
       for (int i = 0; i < 4; i++) begin
@@ -1587,9 +1663,9 @@ package sctp_demux_tests_pkg;
       else if (value[0] !== 1'b1) fail($sformatf("STATUS %08h just after the clear: READY is 0", value));
       wait_ingress_idle();
       settle();
-      if (first_beat_cycle != clear_end_cycle)
-        fail($sformatf("bench: first ingress beat %0d cycles after the clear ended, not in its first cycle",
-                       first_beat_cycle - clear_end_cycle));
+      if (first_beat_cycle != tready_rise_cycle)
+        fail($sformatf("bench: first ingress beat %0d cycles after s_axis_tready rose, not in its first cycle",
+                       first_beat_cycle - tready_rise_cycle));
       if (model.counter[RESYNC_BEATS] == 0) fail("bench: no beat of the cut packet reached the resynchronization");
       check_status(1'b0);
       check_register(REG_DEFAULT_TDEST);
@@ -1668,8 +1744,12 @@ package sctp_demux_tests_pkg;
         for (int i = 0; i < 40; i++) send(random_packet(associations[random.range(0, 3)], 120, 5, 20));
         wait_cycles(random.range(20, 300));
         if (n % 2 == 1) write_register(REG_CONTROL, 1);
+        resets_before = core_resets;
         drive_rst_n = 1'b0;
         wait_cycles(random.range(4, 12));
+        // Records finished on the edge that takes the reset are still held
+        // to the invariants
+        while (core_resets == resets_before) @(negedge vif.clk);
         in_queue.delete();
         model.track_only = 1'b0;
         compare_mode = EXACT;
@@ -1685,6 +1765,75 @@ package sctp_demux_tests_pkg;
         associations[i].pending.delete();
         associations[i].pending_flags.delete();
         associations[i].in_message = 1'b0;
+      end
+
+      // ------------------------------------------------------------ shortest core resets in mid-traffic
+      // Two cycles is the shortest pulse that is sure to reset the core, and
+      // one cycle, sampled on one edge, acts as a whole reset of one cycle.
+      // The pulse falls inside long transfers on both streams while ID is
+      // read back to back, and the first cycle after it brings a write to a
+      // core register and the ingress beat that the packet still offers.
+      note("shortest core resets in mid-traffic");
+      for (int pulse = 2; pulse >= 1; pulse--) begin
+        int       discarded_before;
+        bit [1:0] write_response;
+        bit       write_ok;
+
+        configure(0, 0, 0, 8'h5C);
+        foreach (associations[i]) begin
+          associations[i].tsn += 1000;
+          establish(associations[i]);
+        end
+        settle();
+
+        note($sformatf("core reset pulse of %0d cycle(s)", pulse));
+        for (int i = 0; i < 16; i++) send(data_packet(associations[i % 4], 2000));
+        discarded_before = out_discarded;
+        reader_stop = 1'b0;
+        fork
+          background_reads();
+          begin
+            longint start;
+            start = cycle;
+            while (!(in_current != null && in_current.beats() - in_beat > 12 && egress_beats_left() > 12)) begin
+              @(negedge vif.clk);
+              if (cycle - start > 20000) begin
+                fail("bench: never found both streams inside long transfers");
+                break;
+              end
+            end
+            drive_rst_n = 1'b0;
+            wait_cycles(pulse);
+            drive_rst_n = 1'b1;
+            in_queue.delete();
+            bus_write(REG_DEFAULT_TDEST, 32'h99, write_response, write_ok, 0, 0, 0, 1'b1);
+            if (!write_ok) fail("write raised in the first cycle after a core reset pulse never completed");
+            else if (write_response != RESP_SLVERR)
+              fail($sformatf("write raised in the first cycle after a core reset pulse answered %0d, not SLVERR",
+                             write_response));
+            wait_clear();
+            wait_cycles(40);
+            reader_stop = 1'b1;
+          end
+        join
+
+        check_background_reads();
+        if (out_discarded == discarded_before) fail("bench: the core reset pulse did not fall inside an egress record");
+        wait_ingress_idle();
+        settle();
+        if (first_beat_cycle != tready_rise_cycle)
+          fail($sformatf("ingress beat offered since the pulse taken %0d cycles after s_axis_tready rose",
+                         first_beat_cycle - tready_rise_cycle));
+        if (model.counter[RESYNC_BEATS] == 0) fail("bench: no beat of the cut packet reached the resynchronization");
+        check_status(1'b0);
+        check_register(REG_DEFAULT_TDEST);
+        check_counters();
+
+        configure(0, 0, 0, 8'h5D);
+        foreach (associations[i]) associations[i].tsn += 100;
+        for (int i = 0; i < 8; i++) send(data_packet(associations[i % 4], random.range(17, 500)));
+        settle();
+        check_counters();
       end
 
       // ------------------------------------------------------------ bus reset alone in mid-traffic
@@ -1755,6 +1904,95 @@ package sctp_demux_tests_pkg;
       check_register(REG_PORT_MAP + 12'h3F8);
       for (int i = 0; i < 16; i++) send(data_packet(associations[i % 4], random.range(17, 300)));
       settle();
+      check_counters();
+
+      // ------------------------------------------------------------ shortest bus resets in mid-traffic
+      // Pulses of two axil_clk cycles, the shortest sure one, and of one.
+      // The response of a read or of a port-map write waits, unready, when
+      // the pulse starts and must hold until the edge that takes the reset;
+      // the write is complete in the core and stays. A read and a write of
+      // one word are raised in the first cycle after the pulse, and the read
+      // goes first. Routed traffic runs throughout.
+      note("shortest bus resets in mid-traffic");
+      foreach (associations[i]) associations[i].tsn += 100;
+      foreach (associations[i]) establish(associations[i]);
+      settle();
+      for (int pulse = 2; pulse >= 1; pulse--) begin
+        for (int pending = 0; pending < 2; pending++) begin
+          bit [31:0] old_word;
+          bit [31:0] new_word;
+          bit        address_ok;
+          bit        data_ok;
+          longint    start;
+          string     kind;
+
+          kind = (pending == 0) ? "read" : "write";
+          note($sformatf("bus reset pulse of %0d axil_clk cycle(s), %s response waiting", pulse, kind));
+          for (int i = 0; i < 30; i++) begin
+            tb_packet_builder builder;
+            a = associations[i % 4];
+            builder = start_packet(a);
+            add_diameter(builder, a.tsn, session_name(i + 100 * pulse), random.range(80, 400), i % 2);
+            a.tsn++;
+            send(builder.packet);
+          end
+          wait_cycles(60);
+
+          bus_sample();
+          if (pending == 0) begin
+            drive_araddr  = REG_PORT_MAP + 12'h3F8;
+            drive_arvalid = 1'b1;
+            bus_handshake(2, address_ok);
+            data_ok = address_ok;
+          end else begin
+            new_word = 32'(9'h030 + 2 * pulse);
+            fork
+              bus_write_address(REG_PORT_MAP + 12'h3FC, 0, address_ok);
+              bus_write_data(new_word, 0, data_ok);
+            join
+            model.port_map[255] = new_word[8:0];
+          end
+          if (!address_ok || !data_ok) fail("bench: request ahead of the bus reset pulse not taken");
+          start = cycle;
+          do begin
+            bus_sample();
+            if (cycle - start > 200) begin
+              fail("no response ahead of the bus reset pulse");
+              break;
+            end
+          end while (((pending == 0) ? vif.s_axil_rvalid : vif.s_axil_bvalid) !== 1'b1);
+
+          drive_axil_rst_n = 1'b0;
+          drive_awvalid    = 1'b0;
+          drive_wvalid     = 1'b0;
+          drive_arvalid    = 1'b0;
+          drive_bready     = 1'b0;
+          drive_rready     = 1'b0;
+          repeat (pulse) bus_sample();
+          drive_axil_rst_n = 1'b1;
+
+          old_word = {23'd0, model.port_map[254]};
+          new_word = 32'(9'h041 + 4 * pulse + pending);
+          fork
+            bus_read(REG_PORT_MAP + 12'h3F8, value, response, ok, 0, 1'b1);
+            begin
+              bit [1:0] r;
+              bit k;
+              bus_write(REG_PORT_MAP + 12'h3F8, new_word, r, k, 0, 0, 0, 1'b1);
+              if (!k || r != RESP_OKAY) fail("write raised in the first cycle after a bus reset pulse failed");
+            end
+          join
+          if (!ok || response != RESP_OKAY) fail("read raised in the first cycle after a bus reset pulse failed");
+          else if (value !== old_word)
+            fail($sformatf("port-map word read %08h after a bus reset pulse, expected %08h: the write went first",
+                           value, old_word));
+          model.port_map[254] = new_word[8:0];
+          settle();
+          check_register(REG_PORT_MAP + 12'h3F8);
+          check_register(REG_PORT_MAP + 12'h3FC);
+        end
+      end
+      check_register(REG_DEFAULT_TDEST);
       check_counters();
       check_idle();
     endtask
