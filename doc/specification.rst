@@ -440,7 +440,10 @@ The commit of a chunk with offset ``d`` follows the first row that applies:
 After every operation the leading run of valid slots is released in TSN
 order, the window shifts past it and ``cum_tsn`` advances. The TSNs skipped
 by a gap are added to GAP_TSNS, and the first chunk released after a gap is
-marked so in its record header.
+marked so in its record header. One operation can skip up to
+2^31 - ``WINDOW_SLOTS`` TSNs, when a chunk with ``d = 2^31 - 1`` meets an empty
+window. All of them are added in that operation, and GAP_TSNS wraps at 2^32
+like every counter.
 
 The held-block count is the number of buffer blocks that belong to chunks
 sitting in windows (``ceil(beats / 8)`` for each chunk). The forced rule uses

@@ -254,7 +254,8 @@ package sctp_demux_tests_pkg;
     endtask
 
     // =========================================================================
-    // Run 2: reordering, duplicates, window limits, reserve, hold sweep, backoff
+    // Run 2: reordering, duplicates, window limits, reserve, hold sweep, backoff,
+    // serial numbers
     // =========================================================================
 
     task test_reordering();
@@ -486,7 +487,141 @@ package sctp_demux_tests_pkg;
 
       flush_windows();
       check_counters();
+      serial_number_cases();
       check_idle();
+    endtask
+
+    // Offsets d = TSN - cum_tsn - 1 across the 2^32 wrap and about 2^31 from
+    // cum_tsn. Every association here learns with no backoff, so its
+    // cum_tsn is its first TSN once that chunk has left.
+    task serial_number_cases();
+      tb_association    wrap;
+      tb_association    swept;
+      tb_association    ahead;
+      tb_association    old_edge;
+      tb_association    old_next;
+      tb_association    far_edge;
+      tb_association    far_next;
+      tb_packet_builder builder;
+      bit [31:0]        c;
+      bit [31:0]        far;
+      int               fill_order[7] = '{6, 2, 4, 1, 5, 3, 7};
+
+      write_register(REG_LEARN_BACKOFF, 0);
+      write_register(REG_HOLD_TICK, 0);
+
+      // ------------------------------------------------------------ window across the TSN wrap
+      note("window across the TSN wrap");
+      wrap = new_association(32'hFFFF_FFF9);
+      establish(wrap);
+      settle();
+      c = wrap.tsn;
+      send(tsn_packet(wrap, c + 7, 40));
+      send(tsn_packet(wrap, c + 4, 72));
+      builder = start_packet(wrap);
+      add_data(builder, c + 6, 40);
+      add_data(builder, c + 2, 24);
+      send(builder.packet);
+      send(tsn_packet(wrap, c + 1, 300));
+      send(tsn_packet(wrap, c + 5, 40));
+      send(tsn_packet(wrap, c + 3, 40));
+      send(tsn_packet(wrap, c, 100));
+      wrap.tsn = c + 8;
+      settle();
+
+      // copies from both sides of the wrap, then the next in order
+      builder = start_packet(wrap);
+      add_data(builder, 32'hFFFF_FFFF, 30);
+      add_data(builder, 32'h0000_0000, 30);
+      add_data(builder, 32'hFFFF_FFFA, 30);
+      send(builder.packet);
+      send(data_packet(wrap, 64));
+      settle();
+      check_counters();
+
+      // gaps on both sides of the wrap, passed by a flush
+      swept = new_association(32'hFFFF_FFFC);
+      establish(swept);
+      settle();
+      send(tsn_packet(swept, 32'h0000_0001, 40));
+      send(tsn_packet(swept, 32'hFFFF_FFFE, 40));
+      send(tsn_packet(swept, 32'h0000_0000, 40));
+      flush_windows();
+      builder = start_packet(swept);
+      add_data(builder, 32'hFFFF_FFFD, 30);
+      add_data(builder, 32'hFFFF_FFFF, 30);
+      add_data(builder, 32'h0000_0002, 30);
+      send(builder.packet);
+      swept.tsn = 32'h0000_0003;
+      settle();
+      check_counters();
+
+      // a jump past the window across the wrap, with a chunk held below it
+      ahead = new_association(32'hFFFF_FFF0);
+      establish(ahead);
+      settle();
+      send(tsn_packet(ahead, 32'hFFFF_FFF2, 40));
+      send(tsn_packet(ahead, 32'h0000_0010, 40));
+      builder = start_packet(ahead);
+      for (int k = 15; k >= 9; k--) add_data(builder, 32'(k), 24);
+      send(builder.packet);
+      ahead.tsn = 32'h0000_0011;
+      settle();
+      check_counters();
+
+      // ------------------------------------------------------------ TSNs half the number space away
+      note("TSNs half the number space away");
+
+      // d = -2^31 and d = -2^31 + 1 are old, so duplicates that move nothing
+      old_edge = new_association(32'h0000_0010);
+      old_next = new_association(32'hFFFF_FFF0);
+      establish(old_edge);
+      establish(old_next);
+      settle();
+      send(tsn_packet(old_edge, old_edge.tsn + 32'h8000_0000, 40));
+      send(tsn_packet(old_next, old_next.tsn + 32'h8000_0001, 40));
+      send(data_packet(old_edge, 64));
+      send(data_packet(old_next, 64));
+      settle();
+      check_counters();
+
+      // d = 2^31 - 1 behind two held chunks: they leave with GAP, the window
+      // jumps until the chunk takes its last slot, and the TSNs below it
+      // then fill out of order
+      far_edge = new_association(32'h9000_0000);
+      establish(far_edge);
+      settle();
+      c = far_edge.tsn;
+      send(tsn_packet(far_edge, c + 1, 40));
+      send(tsn_packet(far_edge, c + 3, 40));
+      far = c + 32'h7FFF_FFFF;
+      send(tsn_packet(far_edge, far, 64));
+      settle();
+      check_counters();
+      builder = start_packet(far_edge);
+      foreach (fill_order[k]) add_data(builder, far - 32'(fill_order[k]), 24);
+      send(builder.packet);
+      settle();
+
+      // the TSN that was next before the jump is now far behind
+      send(tsn_packet(far_edge, c, 40));
+      far_edge.tsn = far + 1;
+      send(data_packet(far_edge, 64));
+      settle();
+      check_counters();
+
+      // d = 2^31 - 2 on an empty window, released by a flush
+      far_next = new_association(32'h1234_5678);
+      establish(far_next);
+      settle();
+      far = far_next.tsn + 32'h7FFF_FFFE;
+      send(tsn_packet(far_next, far, 64));
+      settle();
+      flush_windows();
+      far_next.tsn = far + 1;
+      send(data_packet(far_next, 64));
+      settle();
+      check_counters();
     endtask
 
     // =========================================================================
