@@ -163,21 +163,21 @@ The views are built, not kept in the repository:
 
 .. table:: Hand-off views
 
-   ==============================  ===============================================
-   View                            Contents
-   ==============================  ===============================================
-   ``sctp_demux.gds``              Merged layout
-   ``sctp_demux.lef``              Abstract with pins on M5 and M7, straps on M8
-                                   and M9
-   ``sctp_demux_{ss,tt,ff}.lib``   Timing model, one corner per tool session,
-                                   from constraints without a driving cell on
-                                   the clock pins
-   ``sctp_demux.v``                Final netlist without physical-only cells
-   ``sctp_demux_{ss,tt,ff}.spef``  Parasitics per corner (the kit has one set of
-                                   extraction rules, so the three are equal)
-   ``sctp_demux_{func,shift}.sdc`` Constraints of both modes
-   ``sctp_demux_pins.csv``         Every signal pin: name, edge, layer, x, y
-   ==============================  ===============================================
+   ================================  =============================================
+   View                              Contents
+   ================================  =============================================
+   ``sctp_demux.gds``                Merged layout
+   ``sctp_demux.lef``                Abstract with pins on M5 and M7, straps on M8
+                                     and M9
+   ``sctp_demux_{ss,tt,ff}.lib``     Timing model, one corner per tool session,
+                                     from constraints without a driving cell on
+                                     the clock pins
+   ``sctp_demux.v``                  Final netlist without physical-only cells
+   ``sctp_demux_{ss,tt,ff}.spef``    Parasitics per corner (the kit has one set of
+                                     extraction rules, so the three are equal)
+   ``sctp_demux_{func,shift}.sdc``   Constraints of both modes
+   ``sctp_demux_pins.csv``           Every signal pin: name, edge, layer, x, y
+   ================================  =============================================
 
 Each view is read back once by the tool that reads it at the top, and a
 view that does not read fails the target. The ECO level's Liberty models and
