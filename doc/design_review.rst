@@ -128,3 +128,35 @@ rule, so the fix column gives that rule.
                   the release queue and its records were lost   busy                                          queue; ``model_traces``: release batches
                                                                                                               with egress stopped
    =====  ======  ============================================  ============================================  ==========================================
+
+5. Findings on the signed-off level
+===================================
+
+The signed-off level was read again, its README, constraints, layout scripts,
+clock check, specification and sign-off records, without a new run. Each
+finding below has a test or run of its own.
+
+.. table:: Findings DR-23 to DR-28
+
+   =====  ======  ============================================  ============================================  ==========================================
+   ID     Sev.    Failing case                                  Fix                                           Covered by
+   =====  ======  ============================================  ============================================  ==========================================
+   DR-23  medium  A reset pulse shorter than a clock period     The specification gives the shortest sure     ``resets``: shortest core and bus resets
+                  can be missed or caught, and no run used a    pulse (two periods of the domain's clock),    in mid-traffic, each with an access in the
+                  short pulse, so what the block does after     what a shorter one does, and the edge at      first cycle after the pulse; every run
+                  one was unspecified and untested              which each output changes                     follows both synchronizers
+   DR-24  low     Five mutants survived the bench, and the      Each survivor has a test or a written         Run M1 and the ``corners`` run
+                  claim that none shows at the ports was not    argument, mutant by mutant
+                  written down
+   DR-25  medium  The clock check held only the mean of the     Each SRAM clock pin is held to 40 ps of the   Own clock check on both layouts; the ECO
+                  nine SRAM clock pins, so the port map macro,  register mean, and the worst pin is named;    adds a delay buffer ahead of the port map
+                  45 ps ahead of the registers at SS, passed    the ECO balances the port map macro           macro (runs S4 and E1)
+   DR-26  low     The top Makefile named the equivalence tool   The target is ``equivalence``, defined        ``make ci`` calls ``equivalence``
+                  as a target, outside the tool folder          with the other tool bindings
+   DR-27  medium  The protocol models compare TSNs modulo 16,   The specification gives the large-skip rule   ``reordering``: a window across the 2^32
+                  so a stale TSN that wraps, or one half the    for GAP_TSNS; the serial-number rule stands   wrap, and TSNs 2^31 - 2 to 2^31 + 1 from
+                  number space away, was never checked                                                        ``cum_tsn``
+   DR-28  low     The README's targets table mixed runs and     Every figure of the table comes from one      Runs S4 and E1
+                  did not say why the antenna check does not    pair of runs on one commit; the antenna
+                  apply                                         check is explained
+   =====  ======  ============================================  ============================================  ==========================================
