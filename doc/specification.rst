@@ -71,6 +71,10 @@ then uses a synchronous reset, because no ASAP7 scan flip-flop has an
 asynchronous reset. Assertion and release each take effect three edges of the
 domain's clock after the port changes.
 
+Both resets must be asserted after power-up. Until the first reset of a
+domain has come through its synchronizer, that domain's outputs are
+unspecified and may show transfers.
+
 A low pulse that lasts at least two periods of the domain's clock is sure to
 reset the domain: 2 ns on ``rst_n`` and 4 ns on ``axil_rst_n``. Such a pulse is
 sampled low on at least one edge with full setup and hold margin, and the

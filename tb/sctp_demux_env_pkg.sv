@@ -239,8 +239,11 @@ package sctp_demux_env_pkg;
     function void sample_negedge();
       cycle++;
       core_sync.sample(vif.rst_n === 1'b1);
-      in_fire  = (vif.s_axis_tvalid === 1'b1) && (vif.s_axis_tready === 1'b1);
-      out_fire = (vif.m_axis_tvalid === 1'b1) && (vif.m_axis_tready === 1'b1);
+      // From power-up until the first reset has come through the
+      // synchronizer the outputs are unspecified, and a netlist that starts
+      // from random states shows random beats there.
+      in_fire  = core_sync.settled() && (vif.s_axis_tvalid === 1'b1) && (vif.s_axis_tready === 1'b1);
+      out_fire = core_sync.settled() && (vif.m_axis_tvalid === 1'b1) && (vif.m_axis_tready === 1'b1);
       stream_checks();
       if (in_fire) ingress_beat();
       if (out_fire) egress_beat();
