@@ -106,7 +106,7 @@ OWN_CHECKS_eco    := "scan-shift SCAN_NETLIST=$(ECO_STAGE).v SCAN_DIR=$(BUILD)/s
                      "check-floorplan FLOORPLAN_DEF=$(ECO_STAGE).def FLOORPLAN_REFERENCE=$(FINAL_STAGE).def" \
                      "eco-check-clocks"
 
-.PHONY: signoff signoff-own-frozen signoff-own-eco
+.PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory final

@@ -64,3 +64,8 @@ eco-check-clocks: flow-tool $(ECO_DIR)/$(DESIGN).gds
 	$(ECO_MAKE) run RUN_SCRIPT=$(ROOT)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=6_check_clocks \
 	  CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  CHECK_SDC=$(ROOT)/constraints/func.sdc $(CLOCK_CHECK_LIMITS)
+
+# ---------------------------------------------------------------- picture
+.PHONY: eco-picture
+eco-picture: flow-tool $(ECO_DIR)/$(DESIGN).gds
+	$(VIEW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=6_picture PICTURE_STAGE=6_final
