@@ -122,6 +122,7 @@ signoff:
 	echo "make signoff: verdicts in $(BUILD)/signoff/full and $(BUILD)/signoff/eco, own checks pass or stand listed"
 
 signoff-own-%:
+	@$(if $(OWN_CHECKS_$*),,echo "own checks: no level $*"; exit 1)
 	@mkdir -p $(BUILD)/own/$*
 	@failed=""; \
 	for check in $(OWN_CHECKS_$*); do \
@@ -134,6 +135,5 @@ signoff-own-%:
 	    echo "FAIL  $* $$check (see $(BUILD)/own/$*/$$name.log)"; failed="$$failed $$name"; \
 	  fi; \
 	done; \
-	if [ -z "$(OWN_CHECKS_$*)" ]; then echo "own checks: no level $*"; exit 1; fi; \
 	if [ -n "$$failed" ]; then echo "own checks of $*: FAIL in$$failed"; exit 1; fi; \
 	echo "own checks of $*: pass"
