@@ -20,6 +20,20 @@ proc new_buffer {block master name input output x y} {
   return $buffer
 }
 
+# The SRAM's buffer on a tap of the tree, straight or behind the delay buffer
+proc place_sram_buffer {buffer delay input delay_net neighbour delayed} {
+  lassign [centre_of $neighbour] x y
+  if {$delayed} {
+    [$delay findITerm A] connect $input
+    [$buffer findITerm A] connect $delay_net
+    $delay setLocation $x $y
+  } else {
+    [$delay findITerm A] disconnect
+    [$buffer findITerm A] connect $input
+  }
+  $buffer setLocation $x $y
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -86,7 +100,11 @@ estimate_parasitics -global_routing
 # estimate made these wires 30 to 50 ps slower than routed ones.
 # A copy of the tree's own buffer left 346 ps of slew on the longest of
 # these wires, over the library's 320 ps.
+# The taps of the tree lie a stage apart, about 40 ps at SS, so each place
+# is also tried with a small delay buffer ahead of the SRAM's own. Without
+# it the port map macro was left 45 ps ahead of the registers at SS.
 set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set leaves [leaf_buffers $block clk]
 set clk_pins [register_clock_pins clk]
 set clk_means [lmap corner {slow fast} { mean_of [clock_latencies clk $corner $clk_pins] }]
@@ -122,29 +140,38 @@ foreach {inst_name net_name} $::sram_clocks {
     $pin connect $net
     set buffer [new_buffer $block $sram_buffer "sram_clock_buffer_$index" \
                   [lindex $candidates 0 0] $net {*}[centre_of [lindex $candidates 0 1]]]
+    set delay_net [odb::dbNet_create $block "sram_clock_delay_$index"]
+    $delay_net setSigType CLOCK
+    set delay [new_buffer $block $delay_master "sram_clock_delay_buffer_$index" \
+                 [lindex $candidates 0 0] $delay_net {*}[centre_of [lindex $candidates 0 1]]]
+    [$delay findITerm A] disconnect
   }
 
   set sta_pin [sta::db_to_sta_pin $pin]
   set best {}
   foreach candidate $candidates {
     lassign $candidate input neighbour stage
-    routed_edit {
-      [$buffer findITerm A] connect $input
-      $buffer setLocation {*}[centre_of $neighbour]
-    }
-    set offsets [lmap corner {slow fast} mean $clk_means { expr {[clock_latencies clk $corner [list $sta_pin]] - $mean} }]
-    set cost [expr {abs([lindex $offsets 0]) + abs([lindex $offsets 1])}]
-    if {![llength $best] || $cost < [lindex $best 0]} {
-      set best [list $cost $offsets {*}$candidate]
+    foreach delayed {0 1} {
+      routed_edit {
+        place_sram_buffer $buffer $delay $input $delay_net $neighbour $delayed
+      }
+      set offsets [lmap corner {slow fast} mean $clk_means { expr {[clock_latencies clk $corner [list $sta_pin]] - $mean} }]
+      set cost [expr {abs([lindex $offsets 0]) + abs([lindex $offsets 1])}]
+      if {![llength $best] || $cost < [lindex $best 0]} {
+        set best [list $cost $offsets {*}$candidate $delayed]
+      }
     }
   }
-  lassign $best cost offsets input neighbour stage
+  lassign $best cost offsets input neighbour stage delayed
   routed_edit {
-    [$buffer findITerm A] connect $input
-    $buffer setLocation {*}[centre_of $neighbour]
+    place_sram_buffer $buffer $delay $input $delay_net $neighbour $delayed
+    if {!$delayed} {
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delay_net
+    }
   }
-  puts [format "tree_repair: %s beside %s, %d stages above a leaf, %+.1f ps at SS and %+.1f ps at FF from the registers' mean" \
-          $inst_name [$neighbour getName] $stage {*}$offsets]
+  puts [format "tree_repair: %s beside %s, %d stages above a leaf%s, %+.1f ps at SS and %+.1f ps at FF from the registers' mean" \
+          $inst_name [$neighbour getName] $stage [expr {$delayed ? " behind a delay buffer" : ""}] {*}$offsets]
   incr index
 }
 routed_edit {
