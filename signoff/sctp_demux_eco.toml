@@ -48,8 +48,8 @@ reason = "the ECO resizes and buffers the frozen level; the SRAM placement and t
 
 # ---------------------------------------------------------------- change budget
 # Added, removed, resized and moved standard cells, at most 4% of the frozen
-# level's 64,196 (fill and tap cells left out)
+# level's 63,119 (fill and tap cells left out)
 [[goal]]
 figure = "eco_changed_cells"
 value  = "cells_added + cells_removed + cells_resized + cells_moved"
-max    = 2567
+max    = 2524
