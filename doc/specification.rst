@@ -871,8 +871,27 @@ rebuild that database.
 After closure the kit update bans the LVT and SLVT XOR2 and XNOR2 cells (ASAP7
 has no three-input ones) and every SLVT flip-flop, and raises wire
 capacitance 12% on M2 to M7. The ECO may change 4% of the standard-cell
-instances, about 1,900 at the first synthesis's 47,684 cells, and that must
-cover the swaps and the repair at the new capacitance.
+instances of the frozen layout, and that must cover the swaps and the repair
+at the new capacitance. The count takes added, removed, resized and moved
+instances together. Its base is the frozen layout's 63,119 standard cells,
+which leave out the filler and tap cells, so at most 2,524 may change. Filler
+cells that are taken away to make room are reported apart.
+
+The updated kit is built from the installed one by ``make kit``: the Liberty
+files of every corner lose the banned cells, whole, so that a banned instance
+can't link, and the extraction rules and the layer RC that repair reads carry
+the 12%. The script also removes the SLVT latches and clock gates, which the
+block never uses either, and keeps the full and half adders, whose sum output
+is a parity but which are not XOR cells.
+
+The ECO runs on a copy of the frozen database with the updated kit. It swaps
+any banned instance for its RVT twin, extracts the layout with the updated
+rules, gives any SRAM clock pin more than 20 ps ahead of the register mean
+at SS a delay buffer, and repairs slew, setup with 10 ps of margin and hold
+with 3 ps. Its slack is sign-off's, because it extracts with the same rules
+and reads the result at each corner, so a small hold margin serves. Cells
+that repair leaves alone stay locked while the new ones are legalized, only
+the nets of changed cells are routed again, and the fill is restored.
 
 The block therefore never uses a banned cell: synthesis reads RVT alone, and
 both synthesis and timing repair bar the banned classes, so the ECO has no
