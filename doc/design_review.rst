@@ -145,9 +145,10 @@ finding below has a test or run of its own.
                   can be missed or caught, and no run used a    pulse (two periods of the domain's clock),    in mid-traffic, each with an access in the
                   short pulse, so what the block does after     what a shorter one does, and the edge at      first cycle after the pulse; every run
                   one was unspecified and untested              which each output changes                     follows both synchronizers
-   DR-24  low     Five mutants survived the bench, and the      Each survivor has a test or a written         Run M1 and the ``corners`` run
-                  claim that none shows at the ports was not    argument, mutant by mutant
-                  written down
+   DR-24  low     Five mutants survived the bench, and the      Each survivor has a written argument, with    Run M1: each mutant replayed by hand, the
+                  claim that none shows at the ports was not    a property check of the unit; two show only   ports compared cycle by cycle against the
+                  written down                                  in behaviour that the specification leaves    design, and a property check per mutant
+                                                                open
    DR-25  medium  The clock check held only the mean of the     Each SRAM clock pin is held to 40 ps of the   Own clock check on both layouts; the ECO
                   nine SRAM clock pins, so the port map macro,  register mean, and the worst pin is named;    adds a delay buffer ahead of the port map
                   45 ps ahead of the registers at SS, passed    the ECO balances the port map macro           macro (runs S4 and E1)
