@@ -1732,6 +1732,27 @@ package sctp_demux_tests_pkg;
                        early, refused, late));
     endfunction
 
+    // After a core reset that cut a packet: the beat offered since is taken
+    // in the first cycle of s_axis_tready, the cut packet is resynchronized,
+    // and traffic flows again.
+    task after_cut_reset(tb_association associations[$], int packets);
+      wait_ingress_idle();
+      settle();
+      if (first_beat_cycle != tready_rise_cycle)
+        fail($sformatf("ingress beat offered since the reset taken %0d cycles after s_axis_tready rose",
+                       first_beat_cycle - tready_rise_cycle));
+      if (model.counter[RESYNC_BEATS] == 0) fail("bench: no beat of the cut packet reached the resynchronization");
+      check_status(1'b0);
+      check_register(REG_DEFAULT_TDEST);
+      check_counters();
+
+      configure(0, 0, 0, 8'h5D);
+      foreach (associations[i]) associations[i].tsn += 100;
+      for (int i = 0; i < packets; i++) send(data_packet(associations[i % 4], random.range(17, 500)));
+      settle();
+      check_counters();
+    endtask
+
     task test_resets();
       bit [31:0] last_data;
       tb_association associations[$];
@@ -1796,22 +1817,7 @@ package sctp_demux_tests_pkg;
       bus_read(REG_STATUS, value, response, ok);
       if (!ok || response != RESP_OKAY) fail("STATUS read in the first cycle after the clear was refused");
       else if (value[0] !== 1'b1) fail($sformatf("STATUS %08h just after the clear: READY is 0", value));
-      wait_ingress_idle();
-      settle();
-      if (first_beat_cycle != tready_rise_cycle)
-        fail($sformatf("bench: first ingress beat %0d cycles after s_axis_tready rose, not in its first cycle",
-                       first_beat_cycle - tready_rise_cycle));
-      if (model.counter[RESYNC_BEATS] == 0) fail("bench: no beat of the cut packet reached the resynchronization");
-      check_status(1'b0);
-      check_register(REG_DEFAULT_TDEST);
-      check_counters();
-
-      // traffic again after the reset
-      configure(0, 0, 0, 8'h5D);
-      foreach (associations[i]) associations[i].tsn += 100;
-      for (int i = 0; i < 16; i++) send(data_packet(associations[i % 4], random.range(17, 500)));
-      settle();
-      check_counters();
+      after_cut_reset(associations, 16);
 
       // ------------------------------------------------------------ core reset between packets
       note("core reset between packets");
@@ -1954,21 +1960,7 @@ package sctp_demux_tests_pkg;
 
         check_background_reads();
         if (out_discarded == discarded_before) fail("bench: the core reset pulse did not fall inside an egress record");
-        wait_ingress_idle();
-        settle();
-        if (first_beat_cycle != tready_rise_cycle)
-          fail($sformatf("ingress beat offered since the pulse taken %0d cycles after s_axis_tready rose",
-                         first_beat_cycle - tready_rise_cycle));
-        if (model.counter[RESYNC_BEATS] == 0) fail("bench: no beat of the cut packet reached the resynchronization");
-        check_status(1'b0);
-        check_register(REG_DEFAULT_TDEST);
-        check_counters();
-
-        configure(0, 0, 0, 8'h5D);
-        foreach (associations[i]) associations[i].tsn += 100;
-        for (int i = 0; i < 8; i++) send(data_packet(associations[i % 4], random.range(17, 500)));
-        settle();
-        check_counters();
+        after_cut_reset(associations, 8);
       end
 
       // ------------------------------------------------------------ bus reset alone in mid-traffic
