@@ -26,6 +26,8 @@ on the placed design. Area is the die.
    S1    1a04044     sign-off      tkeep fix   +47.7    0         +7.3      --        0    35,869
    S2    ee13029     sign-off      frozen RTL  +57.4    0         +6.9      --        0    35,869
    S3    87dc10b     sign-off      frozen RTL  +57.4    0         +6.9      --        0    35,869
+   S4    080de05     sign-off      frozen RTL  +63.7    0         +7.7      --        0    35,869
+   E1    080de05     ECO sign-off  frozen RTL  +53.5    0         +9.6      --        0    35,869
    ====  ==========  ============  ==========  =======  ========  ========  ========  ===  ===========
 
 P1 ran on an uncommitted tree, with the byte rotators and several units still
@@ -40,3 +42,8 @@ had free tracks.
 S1 to S3 are whole sign-off runs on the routed GDS, with the sign-off
 command's own extraction and timing in every mode and corner. Their DRC
 count is that of the rules the command judges.
+
+S4 is the frozen level and E1 the kit-update ECO on it, both built by one
+``make signoff`` in a clean checkout. E1 is timed with the updated kit's
+Liberty and extraction rules. Run M1 is no layout run: it records the
+surviving mutants of the bench.
