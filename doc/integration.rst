@@ -41,8 +41,8 @@ from the mean arrival at the block's own registers.
    ============  ==========  ==========  ==========
    Clock         SS          TT          FF
    ============  ==========  ==========  ==========
-   ``clk``       313 ps      221 ps      169 ps
-   ``axil_clk``  328 ps      238 ps      178 ps
+   ``clk``       314 ps      222 ps      170 ps
+   ``axil_clk``  335 ps      237 ps      181 ps
    ============  ==========  ==========  ==========
 
 3. Resets
@@ -80,11 +80,11 @@ given below; the top keeps the remainder for its grid and bumps.
    ======  ==========  ==========  ======================
    Rail    Drop        Share       Left to the top
    ======  ==========  ==========  ======================
-   VDD     6.2 mV      0.89%       1.61%
-   VSS     8.4 mV      1.20%       1.30%
+   VDD     6.09 mV     0.87%       1.63%
+   VSS     8.27 mV     1.18%       1.32%
    ======  ==========  ==========  ======================
 
-The workload draws 104 mW at TT, 87 mW of it in the SRAM macros.
+The workload draws 104.5 mW at TT, 86.8 mW of it in the SRAM macros.
 
 5. Port budgets
 ===============
@@ -120,13 +120,15 @@ block's, at FF where hold is worst.
    ==============================  ==========
    Ports                           Margin
    ==============================  ==========
-   ``s_axil_*`` inputs             11.2 ps
-   ``s_axis_*`` inputs             18.6 ps
-   Every output                    59.5 ps
+   ``s_axil_*`` inputs             10.7 ps
+   ``s_axis_*`` inputs             20.7 ps
+   Every output                    59.3 ps
    ==============================  ==========
 
-The margins were read with the open static timing tool on the hand-off
-netlist, SPEF and the updated kit's FF Liberty, with ``constraints/func.sdc``.
+The margins were read once with OpenROAD's timer on the ECO level's hand-off
+netlist and FF SPEF of run E1, the updated kit's FF Liberty and
+``constraints/func.sdc``, in a session of its own that is not part of the
+project's targets.
 The Liberty views of section 9 hold the same relations against the clock
 pin, so their hold constraints include the insertion delay.
 
