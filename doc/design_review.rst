@@ -149,9 +149,11 @@ finding below has a test or run of its own.
                   claim that none shows at the ports was not    a property check of the unit; two show only   ports compared cycle by cycle against the
                   written down                                  in behaviour that the specification leaves    design, and a property check per mutant
                                                                 open
-   DR-25  medium  The clock check held only the mean of the     Each SRAM clock pin is held to 40 ps of the   Own clock check on both layouts; the ECO
-                  nine SRAM clock pins, so the port map macro,  register mean, and the worst pin is named;    adds a delay buffer ahead of the port map
-                  45 ps ahead of the registers at SS, passed    the ECO balances the port map macro           macro (runs S4 and E1)
+   DR-25  medium  The clock check held only the mean of the     Each SRAM clock pin is held to 40 ps of the   Own clock check on both layouts, runs S4
+                  nine SRAM clock pins, so the port map macro,  register mean, and the worst pin is named;    (worst pin 23.5 ps) and E1 (24.4 ps)
+                  45 ps ahead of the registers at SS, passed    the tree script may put a delay buffer
+                                                                ahead of an SRAM's clock buffer, and the ECO
+                                                                does the same at the new capacitance
    DR-26  low     The top Makefile named the equivalence tool   The target is ``equivalence``, defined        ``make ci`` calls ``equivalence``
                   as a target, outside the tool folder          with the other tool bindings
    DR-27  medium  The protocol models compare TSNs modulo 16,   The specification gives the large-skip rule   ``reordering``: a window across the 2^32
