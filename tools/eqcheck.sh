@@ -39,7 +39,13 @@ done
 rm -rf "$work"
 mkdir -p "$work/inputs"
 
-"$synth_exe" ref --top $top "${lib_flags[@]}" --remove-port scan_out \
+# A derivative level's defines, as its design description gives them
+define_flags=()
+for define in ${EQUIV_DEFINES:-}; do
+  define_flags+=(-D "$define")
+done
+
+"$synth_exe" ref --top $top "${lib_flags[@]}" "${define_flags[@]}" --remove-port scan_out \
   --findings "$work/inputs/ref.found" -o "$work/inputs/ref.v" "${rtl_files[@]}"
 
 # The chains are not in the RTL, so scan_out is taken off the copy's ports and

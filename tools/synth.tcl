@@ -13,19 +13,32 @@ set_thread_count 8
 # clock, and with LVT read beside it synthesis only traded slack for area (6%
 # LVT cells for 0.5% less). Faster Vt is left to timing repair in layout,
 # where SLVT stays within its 25% share. The SRAM macros come last.
+# A level on the updated kit names its Liberty folder in SYNTH_LIB_DIR. The
+# updated files are not compressed.
 set platform $::env(FLOW_HOME)/platforms/asap7
-set lib_dir  $platform/lib/NLDM
+set sram_dir $platform/lib/NLDM
+set lib_dir  $sram_dir
+if {[info exists ::env(SYNTH_LIB_DIR)] && $::env(SYNTH_LIB_DIR) ne ""} {
+  set lib_dir $::env(SYNTH_LIB_DIR)
+}
 set vts {RVT}
 
+proc liberty_file {dir name} {
+  if {[file exists $dir/$name.gz]} {
+    return $dir/$name.gz
+  }
+  return $dir/$name
+}
+
 foreach vt $vts {
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty [liberty_file $lib_dir asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib]
+  read_liberty [liberty_file $lib_dir asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib]
+  read_liberty [liberty_file $lib_dir asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib]
+  read_liberty [liberty_file $lib_dir asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib]
+  read_liberty [liberty_file $lib_dir asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
 }
 foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
-  read_liberty $lib_dir/$macro.lib
+  read_liberty $sram_dir/$macro.lib
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -50,7 +63,13 @@ set_dont_use -quiet {XOR2*_ASAP7_75t_L XNOR2*_ASAP7_75t_L XOR2*_ASAP7_75t_SL XNO
 set_dont_use -quiet {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL}
 
 # ---------------------------------------------------------------- design
-read_rtl -top sctp_demux {*}$rtl_files
+set rtl_options {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend rtl_options -define $define
+  }
+}
+read_rtl -top sctp_demux {*}$rtl_options {*}$rtl_files
 
 # Registers pair by name with the RTL for the sign-off checks, even where they
 # are constant or equal from reset on, and never hold their complement.

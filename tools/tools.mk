@@ -9,8 +9,10 @@ SIM_EXE   := poppy
 EQUIV_EXE := eqcheck
 
 # ---------------------------------------------------------------- sources
-# The RTL list is the one that sign-off reads, package first.
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The RTL list and defines are the ones that sign-off reads for the level,
+# package first.
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines") or []))')
 
 # ---------------------------------------------------------------- synthesis
 SYNTH_DIR     := $(BUILD)/synth
@@ -21,12 +23,19 @@ synth: $(SYNTH_NETLIST)
 	python3 scripts/cell_report.py --top $(DESIGN) $(SYNTH_NETLIST) | tee $(SYNTH_DIR)/cell_report.txt; \
 	  exit $${PIPESTATUS[0]}
 
-STAMP_INPUTS_synth := tools/synth.tcl constraints/func.sdc design.json $(RTL_FILES)
+# A level on the updated kit is synthesized from its Liberty files.
+SYNTH_LIB_DIR := $(if $(filter updated,$(LEVEL_KIT)),$(KIT_DIR)/lib)
+SYNTH_KIT     := $(if $(filter updated,$(LEVEL_KIT)),$(KIT_REPORT))
+
+STAMP_INPUTS_synth := tools/synth.tcl constraints/func.sdc $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_KIT)
+$(STAMP_DIR)/synth.sha256: $(SYNTH_KIT)
+
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha256
-	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) lists no RTL files"; exit 1; }
 	rm -rf $@ $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH_EXE) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log; \
+	SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) SYNTH_DEFINES='$(RTL_DEFINES)' \
+	  $(SYNTH_EXE) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log; \
 	  exit $${PIPESTATUS[0]}
 	grep -E 'FLOW-04[0-9]' $(SYNTH_DIR)/synth.log
 
@@ -37,8 +46,8 @@ EQUIV_DIR     := $(BUILD)/equivalence
 
 .PHONY: equivalence
 equivalence: $(EQUIV_NETLIST)
-	@test -n "$(RTL_FILES)" || { echo "equivalence: design.json lists no RTL files"; exit 1; }
-	SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) \
+	@test -n "$(RTL_FILES)" || { echo "equivalence: $(DESIGN_JSON) lists no RTL files"; exit 1; }
+	SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) EQUIV_DEFINES='$(RTL_DEFINES)' \
 	  bash tools/eqcheck.sh $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) $(RTL_FILES)
 
 # ---------------------------------------------------------------- four-state simulation
