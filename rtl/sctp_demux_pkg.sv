@@ -5,7 +5,13 @@
 package sctp_demux_pkg;
 
   // ---------------------------------------------------------------- sizing
+  // A derivative level sets the slot count by a define in its own design
+  // description. Eight is the base level's.
+`ifdef SCTP_DEMUX_WINDOW_SLOTS
+  parameter int WINDOW_SLOTS   = `SCTP_DEMUX_WINDOW_SLOTS;
+`else
   parameter int WINDOW_SLOTS   = 8;
+`endif
   parameter int WINDOW_MACROS  = (WINDOW_SLOTS > 4) ? 2 : 1;
   parameter int WINDOW_BITS    = 32 * WINDOW_SLOTS;
 

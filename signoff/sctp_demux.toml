@@ -4,6 +4,8 @@
 
 include = ["signoff/sctp_demux.limits.toml", "signoff/sctp_demux_design.toml"]
 
+design = "design.json"
+
 # ---------------------------------------------------------------- views
 [files]
 synth = "build/synth/sctp_demux.v"

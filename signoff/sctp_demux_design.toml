@@ -1,8 +1,6 @@
 # ============================================================================
-# sctp_demux_design.toml : modes, macros and exceptions of both levels
+# sctp_demux_design.toml : modes, macros and exceptions of every level
 # ============================================================================
-
-design = "design.json"
 
 related_clocks = [["clk", "axil_clk"]]
 
