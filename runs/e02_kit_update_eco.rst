@@ -122,6 +122,24 @@ admits no open item, so the two rows fail there:
    SIGNOFF FAIL sctp_demux_eco (not signed off): 28 passed; failed: frozen, goals;
      not applicable: antenna, rebuilt, levels, faults
 
+Two other starts were tried on a copy of the release 1.1 build, with
+``--only frozen``. Neither gives the change goal its figures, so both rows
+stay.
+
+.. table:: Other frozen starts
+
+   ====================================  ==============================================================
+   Start                                 Result
+   ====================================  ==============================================================
+   The frozen level's routed database    refused by the command's database reader: ``incompatible
+                                         database schema revision 0.139 > 0.129``
+   The frozen routed netlist             only ``ports``, ``logic``, ``netlist`` and ``clock_tree`` may
+                                         be kept. With ``ports`` and ``logic`` it passes (0 changes)
+                                         and gives ``cells_added``, ``cells_removed`` and
+                                         ``cells_resized`` (all 0), but no ``cells_moved``, and the
+                                         pins, pin order and outline go unchecked
+   ====================================  ==============================================================
+
 5. Not covered
 ==============
 
