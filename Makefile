@@ -4,9 +4,31 @@
 
 SHELL       := /bin/bash
 ROOT        := $(abspath .)
-BUILD       := build
 DESIGN      := sctp_demux
 THREADS     ?= 8
+
+# ---------------------------------------------------------------- levels
+# Every level has the top sctp_demux and the same RTL. The four-slot level
+# sets its slot count in a design description of its own, is built on the
+# updated kit from synthesis on, and keeps its files in its own folder.
+# The four-slot level's hand-off views are made in its own folder.
+ifeq ($(VIEWS_LEVEL),w4)
+LEVEL       := sctp_demux_w4
+endif
+LEVEL       ?= sctp_demux
+
+LEVEL_BUILD_sctp_demux     := build
+LEVEL_DESIGN_sctp_demux    := design.json
+LEVEL_BUILD_sctp_demux_w4  := build/w4
+LEVEL_DESIGN_sctp_demux_w4 := design_w4.json
+LEVEL_KIT_sctp_demux_w4    := updated
+
+BUILD       := $(LEVEL_BUILD_$(LEVEL))
+DESIGN_JSON := $(LEVEL_DESIGN_$(LEVEL))
+LEVEL_KIT   := $(LEVEL_KIT_$(LEVEL))
+ifeq ($(BUILD),)
+$(error unknown LEVEL '$(LEVEL)', expected sctp_demux or sctp_demux_w4)
+endif
 
 .PHONY: all
 all: place
@@ -23,6 +45,9 @@ $(STAMP_DIR)/%.sha256: FORCE
 	@mkdir -p $(STAMP_DIR)
 	@sha256sum $(STAMP_INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+# ---------------------------------------------------------------- kit update
+-include scripts/kit_update.mk
 
 # ---------------------------------------------------------------- tool bindings
 -include tools/tools.mk
@@ -42,18 +67,18 @@ $(STAMP_DIR)/%.sha256: FORCE
 # ---------------------------------------------------------------- own reports
 -include scripts/cell_report.mk
 
-# ---------------------------------------------------------------- kit update
--include scripts/kit_update.mk
-
 # ---------------------------------------------------------------- power tables
 -include scripts/power_report.mk
+
+# ---------------------------------------------------------------- SRAM clock gate enables
+-include scripts/gate_enables.mk
 
 # ---------------------------------------------------------------- continuous integration
 CI_DIR      := $(BUILD)/ci
 CI_STAGE    := $(BUILD)/flow/results/asap7/$(DESIGN)/base/3_3_place_gp
 SIGNOFF_CFG := signoff/$(DESIGN).toml
 
-.PHONY: ci ci-function ci-flow ci-early ci-own-checks
+.PHONY: ci ci-function ci-flow ci-early ci-own-checks ci-w4
 
 # Function checks on the RTL: lock, design, bench, coverage and mutants.
 ci-function:
@@ -80,6 +105,7 @@ ci-own-checks:
 	$(MAKE) --no-print-directory kit-test
 	$(MAKE) --no-print-directory check-floorplan-bad
 	$(MAKE) --no-print-directory check-clocks-bad
+	$(MAKE) --no-print-directory check-gate-enables-bad
 	$(MAKE) --no-print-directory flow-ci-bad
 	$(MAKE) --no-print-directory scan-shift-bad SCAN_NETLIST=$(CI_STAGE).v
 	$(MAKE) --no-print-directory xcheck
@@ -88,7 +114,16 @@ ci-own-checks:
 	$(MAKE) --no-print-directory xcheck-netlist-fault XCHECK_NETLIST=$(CI_STAGE).v
 	$(MAKE) --no-print-directory eco-compare-bad
 
-ci: ci-function ci-flow ci-early ci-own-checks
+# The four-slot level: synthesis on the updated kit, the flow through global
+# placement with its checks and the floorplan check, and the early run
+ci-w4:
+	$(MAKE) --no-print-directory LEVEL=sctp_demux_w4 synth
+	$(MAKE) --no-print-directory LEVEL=sctp_demux_w4 flow-ci
+	mkdir -p build/w4/ci
+	signoff run signoff/sctp_demux_w4.toml --early build/w4/flow/results/asap7/$(DESIGN)/base/3_3_place_gp.def \
+	  --out build/w4/ci/early
+
+ci: ci-function ci-flow ci-early ci-own-checks ci-w4
 
 # ---------------------------------------------------------------- reset check on a netlist, bad input
 # The four-state reset check through a routed netlist, with the resets never
@@ -109,11 +144,11 @@ xcheck-netlist-fault: $(TB_XCHECK)
 	 fi
 
 # ---------------------------------------------------------------- sign-off
-# Both levels from their sources to GDS, the frozen level and then the ECO:
-# the sign-off command in both modes with every check, one level at a time,
-# and the project's own checks on each layout. Each own check runs even when
-# one before it fails. An own check that misses stands as open only while
-# signoff/pending lists it as LEVEL-CHECK.
+# Every level from its sources to GDS, the frozen level, its ECO and the
+# four-slot level: the sign-off command in both modes with every check, one
+# level at a time, and the project's own checks on each layout. Each own
+# check runs even when one before it fails. An own check that misses stands
+# as open only while signoff/pending lists it as LEVEL-CHECK.
 SIGNOFF_THREADS := 12
 SIGNOFF_FLAGS   ?=
 FINAL_STAGE     := $(BUILD)/flow/results/asap7/$(DESIGN)/base/6_final
@@ -124,14 +159,20 @@ OWN_CHECKS_frozen := "scan-shift SCAN_NETLIST=$(FINAL_STAGE).v SCAN_DIR=$(BUILD)
                      "xcheck-netlist-fault XCHECK_NETLIST=$(FINAL_STAGE).v XCHECK_MODELS_DIR=$(BUILD)/scan/frozen/shift" \
                      "cell-report CELL_REPORT_INPUT=$(FINAL_STAGE).def" \
                      "check-floorplan FLOORPLAN_DEF=$(FINAL_STAGE).def" \
-                     "check-clocks"
+                     "check-clocks" \
+                     "check-gate-enables GATE_ENABLE_NETLIST=$(FINAL_STAGE).v"
 OWN_CHECKS_eco    := "scan-shift SCAN_NETLIST=$(ECO_STAGE).v SCAN_DIR=$(BUILD)/scan/eco" \
                      "xcheck-netlist XCHECK_NETLIST=$(ECO_STAGE).v XCHECK_MODELS_DIR=$(BUILD)/scan/eco/shift" \
                      "xcheck-netlist-fault XCHECK_NETLIST=$(ECO_STAGE).v XCHECK_MODELS_DIR=$(BUILD)/scan/eco/shift" \
                      "cell-report CELL_REPORT_INPUT=$(ECO_STAGE).def" \
                      "check-floorplan FLOORPLAN_DEF=$(ECO_STAGE).def FLOORPLAN_REFERENCE=$(FINAL_STAGE).def" \
                      "eco-check-clocks" \
+                     "check-gate-enables GATE_ENABLE_NETLIST=$(ECO_STAGE).v GATE_ENABLE_LOG=6_check_gate_enables_eco" \
                      "eco-compare"
+
+# The four-slot level's checks run with LEVEL=sctp_demux_w4, so the paths
+# above lead into its own folder.
+OWN_CHECKS_w4     := $(OWN_CHECKS_frozen)
 
 .PHONY: signoff
 signoff:
@@ -145,8 +186,21 @@ signoff:
 	  || failed="$$failed sign-off(eco)"; \
 	$(MAKE) --no-print-directory signoff-own-frozen || failed="$$failed own-checks(frozen)"; \
 	$(MAKE) --no-print-directory signoff-own-eco || failed="$$failed own-checks(eco)"; \
+	$(MAKE) --no-print-directory signoff-w4 || failed="$$failed sctp_demux_w4"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "make signoff: verdicts in $(BUILD)/signoff/full and $(BUILD)/signoff/eco, own checks pass or stand listed"
+	echo "make signoff: verdicts in $(BUILD)/signoff/full, $(BUILD)/signoff/eco and build/w4/signoff/full, own checks pass or stand listed"
+
+# The four-slot level alone, from its sources to its verdict and own checks
+.PHONY: signoff-w4
+signoff-w4:
+	$(MAKE) --no-print-directory LEVEL=sctp_demux_w4 synth
+	$(MAKE) --no-print-directory LEVEL=sctp_demux_w4 final
+	@failed=""; \
+	signoff run signoff/sctp_demux_w4.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/w4/signoff/full \
+	  || failed="$$failed sign-off(w4)"; \
+	$(MAKE) --no-print-directory LEVEL=sctp_demux_w4 signoff-own-w4 || failed="$$failed own-checks(w4)"; \
+	if [ -n "$$failed" ]; then echo "make signoff-w4: FAIL in$$failed"; exit 1; fi; \
+	echo "make signoff-w4: verdict in build/w4/signoff/full, own checks pass or stand listed"
 
 signoff-own-%:
 	@$(if $(OWN_CHECKS_$*),,echo "own checks: no level $*"; exit 1)

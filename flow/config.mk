@@ -48,6 +48,7 @@ export CORE_MARGIN_UM      = 2.16
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/core_area.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export SRAM_WINDOW_MACROS  = 2
 
 # Rows are cut this far from every macro edge.
 export MACRO_ROWS_HALO_X   = 1.08

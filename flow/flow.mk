@@ -6,11 +6,11 @@ FLOW_WORK     := $(ROOT)/$(BUILD)/flow
 FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
 FLOW_REPORTS  := $(FLOW_WORK)/reports/asap7/$(DESIGN)/base
 FLOW_LOGS     := $(FLOW_WORK)/logs/asap7/$(DESIGN)/base
-FLOW_CONFIG   := $(ROOT)/flow/config.mk
+FLOW_CONFIG   := $(ROOT)/$(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["flow"]["config"])')
 FINAL_DIR     := $(ROOT)/$(BUILD)/final
 
 FLOW_NETLIST  ?= $(BUILD)/synth/$(DESIGN).v
-FLOW_INPUTS   := $(FLOW_NETLIST) $(FLOW_CONFIG) $(wildcard flow/*.tcl) $(wildcard constraints/*.sdc)
+FLOW_INPUTS   := $(FLOW_NETLIST) $(sort $(ROOT)/flow/config.mk $(FLOW_CONFIG)) $(wildcard flow/*.tcl) $(wildcard constraints/*.sdc)
 
 # Pictures and the floorplan check read DEF in the open tool.
 VIEW_EXE      ?= openroad
@@ -24,10 +24,23 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
                  XOR2*_ASAP7_75t_SL XNOR2*_ASAP7_75t_SL \
                  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
+# ---------------------------------------------------------------- updated kit
+# A level built on the updated kit reads its Liberty files, layer RC and
+# extraction rules at every stage. They go on the command line, because the
+# platform's settings are read after the level's own. The SRAMs keep their
+# one view.
+FLOW_SRAM_LIBS := $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x32,\
+                    $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+FLOW_KIT_ARGS  := $(if $(filter updated,$(LEVEL_KIT)),\
+                    SLOW_LIB_FILES='$(abspath $(KIT_LIBS_SS)) $(FLOW_SRAM_LIBS)' \
+                    FAST_LIB_FILES='$(abspath $(KIT_LIBS_FF)) $(FLOW_SRAM_LIBS)' \
+                    LAYER_PARASITICS_FILE=$(abspath $(KIT_LAYER_RC)) RCX_RULES=$(abspath $(KIT_RULES)))
+FLOW_INPUTS    += $(if $(filter updated,$(LEVEL_KIT)),$(KIT_REPORT))
+
 # ---------------------------------------------------------------- flow call
 FLOW_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
-              DONT_USE_CELLS='$(FLOW_DONT_USE)'
+              DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_KIT_ARGS)
 
 # Synthesis runs outside the stock flow, so its two outputs are marked old
 # (-o) and only the inputs stamp below refreshes them.
@@ -50,7 +63,7 @@ flow-tool:
 # The constraints are sourced where they lie, so that their own source lines
 # still resolve.
 STAMP_INPUTS_flow := $(FLOW_INPUTS)
-$(STAMP_DIR)/flow.sha256: $(FLOW_NETLIST)
+$(STAMP_DIR)/flow.sha256: $(FLOW_NETLIST) $(if $(filter updated,$(LEVEL_KIT)),$(KIT_REPORT))
 
 $(FLOW_WORK)/inputs.stamp: $(STAMP_DIR)/flow.sha256
 	mkdir -p $(FLOW_RESULTS)

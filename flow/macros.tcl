@@ -7,14 +7,14 @@ set tech  [[ord::get_db] getTech]
 
 # ---------------------------------------------------------------- find macros
 # Each macro is known by its master and the unit that holds it. Names sort
-# window 0 before window 1 and bank 0 before bank 1.
-set roles {
-  keys       fakeram_256x64   u_assoc_lookup     1
-  state      fakeram_256x64   u_reorder_manager  1
-  window     fakeram_256x128  u_reorder_manager  2
-  buffer     fakeram_256x128  u_chunk_buffer     4
-  port_map   fakeram7_256x32  u_session_stage    1
-}
+# window 0 before window 1 and bank 0 before bank 1. The level's settings
+# give the number of window macros.
+set roles [list \
+  keys       fakeram_256x64   u_assoc_lookup     1 \
+  state      fakeram_256x64   u_reorder_manager  1 \
+  window     fakeram_256x128  u_reorder_manager  $::env(SRAM_WINDOW_MACROS) \
+  buffer     fakeram_256x128  u_chunk_buffer     4 \
+  port_map   fakeram7_256x32  u_session_stage    1]
 
 set found {}
 foreach inst [$block getInsts] {
@@ -61,6 +61,17 @@ set windows   [dict get $found window]
 set buffers   [dict get $found buffer]
 set port_map  [dict get $found port_map]
 
+# The 256x128 macros stand in pairs that face their pins across a channel.
+# With an odd count the first window macro stands alone, its pins facing the
+# logic west of it.
+set wide_macros [concat $windows $buffers]
+set lone_macro {}
+if {[llength $wide_macros] % 2} {
+  set lone_macro [lindex $wide_macros 0]
+  set wide_macros [lrange $wide_macros 1 end]
+}
+set pairs [expr {[llength $wide_macros] / 2}]
+
 # ---------------------------------------------------------------- channel width
 # A channel takes the facing pin edges of two 256x128 macros. Their pins leave
 # the channel southwards on the vertical layers M3, M5 and M7, and are given
@@ -70,7 +81,7 @@ set vertical_tracks_per_um 0.0
 foreach layer_name {M3 M5 M7} {
   set vertical_tracks_per_um [expr {$vertical_tracks_per_um + 1.0 / [ord::dbu_to_microns [[$tech findLayer $layer_name] getPitch]]}]
 }
-set channel_pins [expr {[signal_pins [lindex $windows 0]] + [signal_pins [lindex $windows 1]]}]
+set channel_pins [expr {[signal_pins [lindex $wide_macros 0]] + [signal_pins [lindex $wide_macros 1]]}]
 set site_width   [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 set channel      [expr {ceil($channel_pins / (0.5 * $vertical_tracks_per_um) / $site_width) * $site_width}]
 puts [format "macros: %d pins a channel, %.1f vertical tracks/um, channel %.3f um" \
@@ -84,8 +95,9 @@ set core_top  [ord::dbu_to_microns [$core yMax]]
 
 # The width left between the macros and the channels goes to two gaps, in
 # proportion to the macro pins that face them: the lookup and reorder logic
-# beside the keys and state column (278 pins), the session stage beside the
-# port map (75 pins). A 261.36 um core leaves 86 um, split 67.8 and 18.3 um.
+# beside the keys and state column (278 pins, and a lone window macro's), the
+# session stage beside the port map (75 pins). A 261.36 um core with nine
+# macros leaves 86 um, split 67.8 and 18.3 um.
 set macro_width 0.0
 foreach inst [concat $keys $windows $buffers $port_map] {
   set macro_width [expr {$macro_width + [width_of $inst]}]
@@ -96,8 +108,12 @@ foreach inst [concat $keys $windows $buffers $port_map] {
 set m4_pitch   [ord::dbu_to_microns [[$tech findLayer M4] getPitch]]
 set macro_gap  [expr {2 * $m4_pitch}]
 
-set free       [expr {$core_east - $core_west - $macro_width - 3 * $channel - 2 * $macro_gap}]
+set back_to_back [expr {$pairs - 1 + [llength $lone_macro]}]
+set free       [expr {$core_east - $core_west - $macro_width - $pairs * $channel - $back_to_back * $macro_gap}]
 set west_pins  [expr {[signal_pins [lindex $keys 0]] + [signal_pins [lindex $state 0]]}]
+foreach inst $lone_macro {
+  set west_pins [expr {$west_pins + [signal_pins $inst]}]
+}
 set east_pins  [signal_pins [lindex $port_map 0]]
 set east_gap   [expr {round($free * $east_pins / double($west_pins + $east_pins) / $site_width) * $site_width}]
 set west_gap   [expr {$free - $east_gap}]
@@ -124,9 +140,13 @@ set keys_south [ord::dbu_to_microns [[[lindex $keys 0] getBBox] yMin]]
 place_in_row [lindex $state 0] MY $core_west [expr {$keys_south - $macro_gap}]
 set x [expr {$keys_east + $west_gap}]
 
+foreach inst $lone_macro {
+  set x [expr {[place_in_row $inst R0 $x $core_top] + $macro_gap}]
+}
+
 set channels {}
-foreach {west_macro east_macro} [concat $windows $buffers] {
-  if {$west_macro ne [lindex $windows 0]} {
+foreach {west_macro east_macro} $wide_macros {
+  if {$west_macro ne [lindex $wide_macros 0]} {
     set x [expr {$x + $macro_gap}]
   }
   set channel_west [place_in_row $west_macro MY $x $core_top]

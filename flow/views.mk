@@ -74,13 +74,25 @@ views_libs = $(VIEWS_LIBS_$(patsubst ss,SS,$(patsubst tt,TT,$(patsubst ff,FF,$(1
 # layout: SRAM read bits left open and full-adder carry outputs).
 VIEWS_UNANNOTATED_MAX := 0
 
+# The four-slot level reads its own final layout with the updated kit, in
+# its own build folder (make views VIEWS_LEVEL=w4).
+ifeq ($(VIEWS_LEVEL),w4)
+VIEWS_ODB     := $(ROOT)/$(BUILD)/flow/results/asap7/$(DESIGN)/base/6_final.odb
+VIEWS_DEF     := $(BUILD)/final/$(DESIGN).def
+VIEWS_GDS     := $(BUILD)/final/$(DESIGN).gds
+VIEWS_LIBS_SS  = $(KIT_LIBS_SS)
+VIEWS_LIBS_TT  = $(KIT_LIBS_TT)
+VIEWS_LIBS_FF  = $(KIT_LIBS_FF)
+VIEWS_RULES    = $(KIT_RULES)
+endif
+
 # ---------------------------------------------------------------- inputs
 .PHONY: views-inputs
 views-inputs: $(VIEWS_ODB) $(VIEWS_DEF) $(VIEWS_GDS)
-	@case "$(VIEWS_LEVEL)" in eco|frozen) ;; \
-	  *) echo "views: VIEWS_LEVEL is '$(VIEWS_LEVEL)', not eco or frozen"; exit 1;; esac
+	@case "$(VIEWS_LEVEL)" in eco|frozen|w4) ;; \
+	  *) echo "views: VIEWS_LEVEL is '$(VIEWS_LEVEL)', not eco, frozen or w4"; exit 1;; esac
 	@$(foreach corner,SS TT FF,test -n "$(strip $(VIEWS_LIBS_$(corner)))" \
-	  || { echo "views: no $(corner) cell libraries for the $(VIEWS_LEVEL) level$(if $(filter eco,$(VIEWS_LEVEL)), (make kit))"; exit 1; };)
+	  || { echo "views: no $(corner) cell libraries for the $(VIEWS_LEVEL) level$(if $(filter eco w4,$(VIEWS_LEVEL)), (make kit))"; exit 1; };)
 	@test -n "$(strip $(VIEWS_RULES))" || { echo "views: no extraction rules for the $(VIEWS_LEVEL) level"; exit 1; }
 	@for file in $(STAMP_INPUTS_views-$(VIEWS_LEVEL)); do \
 	  test -f $$file || { echo "views: $$file is missing"; exit 1; }; \

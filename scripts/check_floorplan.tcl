@@ -5,7 +5,8 @@
 # ---------------------------------------------------------------- inputs
 # Settings and LEFs come from the layout flow's environment.
 foreach name {CHECK_DEF TECH_LEF SC_LEF ADDITIONAL_LEFS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-              PIN_LAYERS PLACE_UTIL_MAX SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_ASYNC_PORTS} {
+              PIN_LAYERS PLACE_UTIL_MAX SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_ASYNC_PORTS
+              SRAM_WINDOW_MACROS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "check_floorplan: FAIL, $name is not set"
     exit 2
@@ -111,13 +112,15 @@ verdict "utilization on the core area" $faults \
 # soft blockage in every channel that two facing pin edges share. R0 has its
 # pins on the west edge.
 set faults {}
-set expected {
-  u_assoc_lookup    fakeram_256x64  1
-  u_reorder_manager fakeram_256x64  1
-  u_reorder_manager fakeram_256x128 2
-  u_chunk_buffer    fakeram_256x128 4
-  u_session_stage   fakeram7_256x32 1
-}
+set window_macros $::env(SRAM_WINDOW_MACROS)
+set expected [list \
+  u_assoc_lookup    fakeram_256x64  1 \
+  u_reorder_manager fakeram_256x64  1 \
+  u_reorder_manager fakeram_256x128 $window_macros \
+  u_chunk_buffer    fakeram_256x128 4 \
+  u_session_stage   fakeram7_256x32 1]
+set expected_macros   [expr {7 + $window_macros}]
+set expected_channels [expr {(4 + $window_macros) / 2}]
 set order {}
 foreach {unit master count} $expected {
   set matching {}
@@ -131,8 +134,8 @@ foreach {unit master count} $expected {
   }
   lappend order $matching
 }
-if {[llength $macros] != 9} {
-  lappend faults "[llength $macros] macros, expected 9"
+if {[llength $macros] != $expected_macros} {
+  lappend faults "[llength $macros] macros, expected $expected_macros"
 }
 foreach inst $macros {
   set box [$inst getBBox]
@@ -202,8 +205,8 @@ foreach west_inst $macros {
     lappend faults [format "channel %s to %s (%.1f um) has no soft blockage" [$west_inst getName] [$nearest getName] $gap]
   }
 }
-if {$channels != 3} {
-  lappend faults "$channels pin channels, expected 3"
+if {$channels != $expected_channels} {
+  lappend faults "$channels pin channels, expected $expected_channels"
 }
 verdict "macro row, orientation, channels" $faults "[llength $macros] macros, $channels channels with soft blockages"
 
