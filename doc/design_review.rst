@@ -187,8 +187,8 @@ where the gated clock differs.
                   macro's 25 fF clock pin
    DR-30  medium  The enable of an SRAM gate has about 110 ps   Section 9.3 gives the budget; every SRAM      Run S5: sign-off slack at each gate's
                   less than the chip enable, and an enable      gate enable is decoded from registers, with   enable pin (worst SRAM gate +85.2 ps at
-                  with a port in its cone could miss            no port in its cone                           SS), and a timing query from every input
-                                                                                                              to the nine enable pins
+                  with a port in its cone could miss            no port in its cone                           SS), and ``check-gate-enables`` on every
+                                                                                                              level's routed netlist
    DR-31  medium  A register-group gate sees the clock early    Section 9.3 states it; the tree builder       Run S5: enable slack of every register
                   by its whole subtree, so its enable has less  balances the registers behind a gate to the   gate (worst +94.6 ps at SS); sign-off
                   time than a register's data, and gated        register mean                                 clock check and own skew check on both
@@ -234,3 +234,49 @@ where the gated clock differs.
    DR-41  low     The ECO's count base and the new RTL freeze   Section 10 names the 1.1 frozen level's       ECO goal in the ECO sign-off configuration
                   were not named                                standard-cell count and the freeze commit     and ``eco-compare``
    =====  ======  ============================================  ============================================  ==========================================
+
+7. Findings on the four-slot level
+==================================
+
+The four-slot level (*sctp_demux Block Specification*, section 11, and the
+planned size in section 7) was reviewed from the requirements and those
+sections alone, by recomputing the outline, the macro row, the pin pitches
+and the power and IR figures from the kit's LEF and Liberty files. The
+outline, the core of 229 row pairs, the channel width, the band below the
+macros, the pin pitches and the power arithmetic were found correct.
+
+.. table:: Findings DR-42 to DR-46
+
+   =====  ======  ============================================  ============================================  ==========================================
+   ID     Sev.    Failing case                                  Fix                                           Covered by
+   =====  ======  ============================================  ============================================  ==========================================
+   DR-42  high    A second, smaller build (45,715 instances,    None to the base: the eight-slot level stays  ``make signoff`` runs all three levels;
+                  eight macros) reads as a reduced stand-in,    the full-size design and keeps its figures.   the base levels keep the verdicts and
+                  and a third level that fails would hold up    The four-slot level is the derivative that    figures of runs S5 and E2 (record check)
+                  the sign-off of the delivered block           the statement of work's size paragraph
+                                                                admits (4 to 8 slots, one macro fewer at
+                                                                four), signed off as a level of its own;
+                                                                section 11.1 says so
+   DR-43  medium  The row as written does not fit: 108.68 um    Section 11.4 gives the placed figures: two    ``check-floorplan`` on the placed and
+                  of macros, 33.26 um of channels, 2 x 0.29 um  back-to-back gaps of 0.13 and 0.15 um (two    routed four-slot layouts (macros inside
+                  of gaps and 96.3 + 13.2 um of free width      M4 pitches, rounded up to the site grid) and  the core, row order, channels)
+                  make 252.08 um against a 251.64 um core       13.1 um east; the macro script places every
+                                                                edge on the site grid from the west and
+                                                                fails on an overlap
+   DR-44  low     The planned size subtracts cells from the     Section 7 takes release 1.1's eight-slot      Section 11.2 table against the level's
+                  first synthesis (47,700) and keeps the        synthesis (47,856), less the 1,850 cells and  synthesis report
+                  dropped macro in the count                    the one macro: 46,005 instances
+   DR-45  low     The outline is sized after the kit update,    The level's own first synthesis fixes it;     Die-area goal in the level's sign-off
+                  past the base level's RTL freeze, and is      it is held by a die-area goal in the level's  configuration; ``check-floorplan``
+                  kept only in flow settings                    sign-off configuration until it joins the
+                                                                locked limits
+   DR-46  low     The 78.0 mW limit has no source in the        Section 11.7 names it as the release's power  Power goal in the level's sign-off
+                  requirements and leaves 1.1 mW over an        target, a goal of the level's configuration,  configuration
+                  estimate from another level                   with 76.9 mW as its estimate
+   =====  ======  ============================================  ============================================  ==========================================
+
+The review also worked out what the updated kit costs at SS: an RVT
+flip-flop's clock-to-output is 13 to 40 ps slower than an SLVT one, and an
+RVT XOR2 about 19 ps slower than an SLVT one. Neither faster class is used by
+the level, because synthesis reads RVT alone and both synthesis and repair
+bar the banned classes, as on the base level since release 1.0.

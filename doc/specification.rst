@@ -15,7 +15,9 @@ chunk, puts DATA chunks back into TSN order, chooses an output for each
 message from its Diameter Session-Id, and sends each chunk as a record on a
 256-bit egress stream with ``tdest``. A signaling probe switch carries eight
 copies. The block is one hardened level, ``sctp_demux``, built flat on ASAP7
-at 1.0 GHz, with about 50,000 instances and nine SRAM macros.
+at 1.0 GHz, with about 50,000 instances and nine SRAM macros. A derivative
+level with four window slots and eight macros, ``sctp_demux_w4``, is given in
+section 11.
 
 The ports, registers and record format are given in the *sctp_demux Interface
 Specification*. This document gives the function, the units, the timing and
@@ -767,6 +769,11 @@ store, the register slices on both streams and the 32 counters.
 The fixes made since then leave the frozen RTL at 47,506 instances (47,497
 standard cells), with the same 14,265 flip-flops.
 
+The four-slot level of section 11 drops one window macro and the 1,850 cells
+by which the reorder manager shrinks. From release 1.1's eight-slot synthesis
+(47,856 instances) its planned size is therefore 47,856 - 1,850 - 1 = 46,005
+instances at synthesis, eight of them macros.
+
 8. Floorplan
 ============
 
@@ -1018,3 +1025,141 @@ swap to make and its whole budget goes to repair. The Session-Id XOR tree and
 the other XOR logic are RVT from the start, and repair may use LVT and SLVT
 elsewhere within the 25% SLVT share. Paths between registers are synthesized
 with 5% of margin for the added capacitance.
+
+11. Four-slot level
+===================
+
+11.1 Purpose and build
+----------------------
+
+``sctp_demux_w4`` is the same top, ``sctp_demux``, built from the same RTL
+files with ``WINDOW_SLOTS`` = 4. The statement of work accepts 4 to 8 window
+slots, with one slot macro fewer at four, and the switch carries eight
+copies, so the four-slot level is offered as a derivative beside the
+full-size eight-slot level, which stays as it is. The slot count is set by the define
+``SCTP_DEMUX_WINDOW_SLOTS`` in the level's own design description, so the
+eight-slot level's netlist does not change. The rates, the latency target and
+every other target of the block are those of the base level. Reorder depth
+scales with the slots, so an association holds at most three chunks ahead of
+a gap in place of seven.
+
+The level is started after the kit update and is built on the updated kit
+from synthesis on. Synthesis, repair, extraction and timing read the Liberty
+files without the banned classes and the 12% higher wire capacitance on M2 to
+M7, both built by ``make kit``. The level has no ECO.
+
+11.2 Size
+---------
+
+The first four-slot synthesis gave the figures below, against the planned
+size of section 7.
+
+.. table:: Size of the four-slot level at synthesis
+
+   ==============================  ==========  ==========
+   Quantity                        Planned     Synthesis
+   ==============================  ==========  ==========
+   Instances                       46,005      45,715
+   Standard cells                  45,997      45,707
+   Macros                          8           8
+   Flip-flops                      --          14,026
+   Standard-cell area              --          7,274 um2
+   ==============================  ==========  ==========
+
+11.3 Outline
+------------
+
+The outline is derived as in section 8.1: 2:1 with the long edge south, a
+2.16 um margin, and a core of whole row pairs sized for 52% starting
+utilization of the standard cells and macros of the first synthesis.
+
+.. table:: Outline of the four-slot level
+
+   ==========================  =====================
+   Quantity                    Value
+   ==========================  =====================
+   Standard cells              7,274 um2
+   Macros (eight)              8,778 um2
+   Core needed at 52%          30,869 um2
+   Core (whole row pairs)      251.64 x 123.66 um
+   Die (2.16 um margin)        255.96 x 127.98 um
+   Starting utilization        51.6%
+   ==========================  =====================
+
+The die covers 32,758 um2 and the core 31,118 um2. The outline is fixed
+from the level's own first synthesis, in its flow settings, and held by a
+die-area goal of its sign-off configuration until it joins the locked
+limits.
+
+11.4 Macro row
+--------------
+
+The eight macros stand in one row along the north edge, in data-flow order
+from west to east: keys and state stacked in one column with their pins
+facing east, the window macro, the four chunk-buffer macros and the port
+map. With one window macro the 256x128 macros are five, so the window macro
+stands alone, unrotated, with its pins facing west towards the lookup and
+reorder logic. Banks 0 and 1 each face their pin edges across a channel,
+and the bank pairs stand back to back with the window macro. A channel is
+16.63 um wide, from 534 facing pins at half use of the 64.2 vertical tracks
+per um of M3, M5 and M7, as in section 8.2, and carries a soft placement
+blockage.
+
+The row is 108.68 um of macros and 33.26 um of channels. Macros that stand
+back to back keep two M4 pitches apart, rounded up to the site grid (0.13
+and 0.15 um as placed). The rest of the core width is shared in proportion
+to the macro pins that face it: 96.3 um west of the window macro for 545
+pins (keys, state and window) and 13.1 um beside the port map for its 75
+pins. Every west edge is placed on the site grid from the west, and the
+script stops if the port map would overlap bank 1. The band below the
+macros is 39.6 um high.
+
+.. table:: Macro row of the four-slot level
+
+   ===============================  ===========  ==============  ==========
+   Macro                            Type         Orientation     West edge
+   ===============================  ===========  ==============  ==========
+   Keys (state below it)            256x64       MY              2.16 um
+   Window                           256x128      R0              115.18 um
+   Bank 0 high, bank 0 low          256x128      MY, R0          132.03 um
+   Bank 1 high, bank 1 low          256x128      MY, R0          182.25 um
+   Port map                         256x32       R0              245.43 um
+   ===============================  ===========  ==============  ==========
+
+11.5 Pins
+---------
+
+Pins keep the order, sides and layers of section 8.3. Ingress runs east from
+``s_axis_tdata[0]`` at the south-west corner over the western half, egress
+runs east from ``m_axis_tdata[0]`` at the middle, and AXI4-Lite, clocks,
+resets and scan are on the north edge with the clocks at its middle. The
+edges are 4.4% shorter than the base level's, so the pin pitch on the south
+edge falls in the same proportion and stays above the M5 and M7 track pitch.
+
+11.6 Supply and IR drop
+-----------------------
+
+The grid is that of section 9.1, drawn by the same script on the smaller
+outline. The eight macros draw 53 mW (five 256x128 at 8 mW, two 256x64 at
+5 mW and the 256x32 at 3 mW), 76 mA at 0.7 V. The workload's power is
+estimated at 76.9 mW (section 11.7), 110 mA at 0.7 V. The base level dropped 4.35 mV
+on VDD and 4.75 mV on VSS at 85.9 mW, so the four-slot level is expected near
+4 mV on each rail, against the limit of 17.5 mV (2.5%).
+
+11.7 Power
+----------
+
+The release's power target for the level is 78.0 mW on the workload at TT,
+a goal of the level's sign-off configuration. Release 1.1's ECO level gave
+86.2 mW at the updated kit's capacitance. The second window macro
+took 9.0 mW of it (8 mW fixed and 1.0 mW of clock-pin energy) and the reorder
+logic that four slots remove about 0.3 mW, which leaves an estimate of
+76.9 mW.
+
+11.8 Clock trees, gating and scan
+---------------------------------
+
+The clock trees, their targets and the clock gating are those of sections 9.2
+and 9.3, with eight SRAM gates. The tree scripts find each macro and its gate
+by query. Scan has the same 24 chains, stitched by location, and the
+``axil_clk`` flip-flops lead one chain through the lockup latch.
