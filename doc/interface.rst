@@ -173,7 +173,9 @@ one address or resource.
 
 Registers are 32 bits at word-aligned byte addresses. Reserved bits read 0 and
 ignore writes. A write to a read-only register is ignored and answered OKAY.
-An access to an address not in the map is answered SLVERR.
+An access to an address not in the map is answered SLVERR. ``WINDOW_SLOTS``
+is 8 on the ``sctp_demux`` level and 4 on the four-slot level
+``sctp_demux_w4``, which has the same ports and register map.
 
 .. table:: Register map
 

@@ -206,6 +206,18 @@ $(VIEWS_WORK)/read_gds.pass: $(VIEWS_STEM).gds scripts/views_read_gds.py
 	  if [ $$status -ne 0 ]; then echo "views: $< does not read, see $(VIEWS_WORK)/read_gds.log"; exit 1; fi
 	@touch $@
 
+# ---------------------------------------------------------------- port hold margins
+# Worst hold slack at the ports on the hand-off netlist and FF parasitics, in
+# the functional mode with propagated clocks, for the integration notes. It
+# is read in the open timer, as a top would read the views.
+VIEWS_HOLDS := $(VIEWS_DIR)/port_holds.txt
+
+$(VIEWS_HOLDS): $(VIEWS_STEM).v $(VIEWS_STEM)_ff.spef constraints/func.sdc scripts/views_port_holds.tcl
+	@HOLDS_LIBS='$(call views_libs,ff)' HOLDS_NETLIST=$(VIEWS_STEM).v HOLDS_SPEF=$(VIEWS_STEM)_ff.spef \
+	HOLDS_SDC=$(ROOT)/constraints/func.sdc HOLDS_TOP=$(DESIGN) HOLDS_OUT=$@ \
+	  sta -no_init -exit scripts/views_port_holds.tcl $(call views_run,$(VIEWS_WORK)/port_holds.log,$@)
+	@cat $@
+
 # ---------------------------------------------------------------- targets
 VIEWS_FILES := $(VIEWS_STEM).gds $(VIEWS_STEM).lef $(VIEWS_STEM).v \
                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).lib) $(VIEWS_SPEFS) \
@@ -216,7 +228,7 @@ VIEWS_READS := $(VIEWS_WORK)/read_netlist.pass $(VIEWS_WORK)/read_lef.pass $(VIE
                $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/read_sdc_$(mode).pass)
 
 # The manifest lists every view with its size and hash, once all read back.
-$(VIEWS_DIR)/manifest.txt: $(VIEWS_FILES) $(VIEWS_READS)
+$(VIEWS_DIR)/manifest.txt: $(VIEWS_FILES) $(VIEWS_READS) $(VIEWS_HOLDS)
 	cd $(VIEWS_DIR) && for file in $(notdir $(VIEWS_FILES)); do \
 	  printf '%-28s %12d  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
 	done > manifest.txt
