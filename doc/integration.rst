@@ -130,10 +130,11 @@ block's, at FF where hold is worst.
    Every output                    59.2 ps
    ==============================  ==========
 
-The margins were read once with OpenROAD's timer on the ECO level's hand-off
+The margins were read with the open timer on the ECO level's hand-off
 netlist and FF SPEF of run E2, the updated kit's FF Liberty and
-``constraints/func.sdc``, in a session of its own that is not part of the
-project's targets.
+``constraints/func.sdc``. ``make views`` now writes the same report for each
+level (``port_holds.txt`` in the views folder), which gave the same three
+figures on run E2's views.
 The Liberty views of section 9 hold the same relations against the clock
 pin, so their hold constraints include the insertion delay.
 
@@ -194,7 +195,52 @@ Each view is read back once by the tool that reads it at the top, and a
 view that does not read fails the target. The ECO level's Liberty models and
 SPEF use the updated kit's libraries and extraction rules.
 
-10. Known limits
+10. Four-slot level
+===================
+
+``sctp_demux_w4`` is the same top with four window slots and eight SRAMs,
+built on the updated kit (specification, section 11). Its ports, register
+map, clocks, resets, port budgets and scan are those of the sections above.
+``WINDOW_SLOTS`` in the STATUS register reads 4. It has no ECO level, and
+its figures come from run W2 on commit c701bcd.
+
+The block is 255.96 x 127.98 um. Its pins keep the order, sides and layers
+of the base level on the shorter edges, and the views' pin table
+(``sctp_demux_pins.csv``) gives each pin's place. The supply straps are those
+of section 4 on the smaller outline.
+
+.. table:: Four-slot level against the base level's ECO (runs W2 and E2)
+
+   ====================================  ==============  ==============
+   Figure                                Base (E2)       Four slots (W2)
+   ====================================  ==============  ==============
+   Outline                               267.84 x        255.96 x
+                                         133.92 um       127.98 um
+   Power, workload at TT                 86.2 mW         76.9 mW
+   Power in the SRAM macros              72.3 mW         63.2 mW
+   IR drop, VDD                          4.35 mV         4.36 mV
+                                         (0.62%)         (0.62%)
+   IR drop, VSS                          4.75 mV         4.10 mV
+                                         (0.68%)         (0.59%)
+   ``clk`` insertion, SS/TT/FF           334/234/179 ps  345/244/187 ps
+   ``axil_clk`` insertion, SS/TT/FF      338/239/183 ps  346/244/186 ps
+   Hold margin, ``s_axil_*`` inputs, FF  10.4 ps         10.3 ps
+   Hold margin, ``s_axis_*`` inputs, FF  13.5 ps         13.2 ps
+   Hold margin, every output, FF         59.2 ps         56.0 ps
+   ====================================  ==============  ==============
+
+The IR drop leaves 1.88% of VDD and 1.91% of VSS to the top. The hold
+margins come from ``make views VIEWS_LEVEL=w4``, which reads the level's
+hand-off netlist and FF parasitics with the updated kit's FF Liberty and
+``constraints/func.sdc`` in the open timer and writes
+``build/w4/views/w4/port_holds.txt``. The views are built as in section 9
+and read back the same way:
+
+.. code-block:: text
+
+    make views VIEWS_LEVEL=w4                # four-slot level, build/w4/views/w4
+
+11. Known limits
 ================
 
 * The timing models leave out the constraints on ``scan_out`` that end at an

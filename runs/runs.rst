@@ -33,6 +33,8 @@ on the placed design. Area is the die.
    G3    7ddaeae     sign-off      gated RTL   +83.6    0         +3.5      --        --   35,869
    S5    c4f6522     sign-off      1.1 RTL     +55.0    0         +6.1      --        0    35,869
    E2    c4f6522     ECO sign-off  1.1 RTL     +47.9    0         +8.1      --        0    35,869
+   W1    (tree)      placement     4 slots     +23.9    0         -10.4     223       --   32,758
+   W2    c701bcd     sign-off      4 slots     +66.1    0         +6.4      212       0    32,758
    ====  ==========  ============  ==========  =======  ========  ========  ========  ===  ===========
 
 P1 ran on an uncommitted tree, with the byte rotators and several units still
@@ -62,4 +64,11 @@ level and E2 its kit-update ECO, both built by one ``make signoff`` in a
 clean checkout, with the RTL frozen at commit 1252303. E2 changed no cell,
 so its figures are S5's layout timed with the updated kit. Run M2 records the
 mutants of release 1.1.
+
+W1 and W2 are the four-slot level ``sctp_demux_w4`` on the updated kit. W1's
+slack is the flow's view at placement with ``scan_en`` free, and its
+overflow comes from the congestion report's global route at placement. W2
+is the level's first whole sign-off, and its overflow is the flow's global
+route after its last pass, every edge with free tracks. Run M3 records the
+level's mutants.
 

@@ -68,17 +68,21 @@ same setting, and passed: 8 macros, 2 channels with soft blockages.
 4. Placement
 ============
 
-.. table:: Placement of the four-slot level, against the base level (run P2)
+.. table:: Placement of the four-slot level (SS, ideal clocks, scan_en free)
 
-   ================================  ==============  ==============
-   Figure                            P2 (8 slots)    W1 (4 slots)
-   ================================  ==============  ==============
-   Die                               35,869 um2      32,758 um2
-   Utilization on the core           --              56.5%
-   Worst setup slack at SS (flow)    +58.4 ps        +36.2 ps
-   Band under the macros             --              45.4%
-   Cells                             --              50,813
-   ================================  ==============  ==============
+   ================================  ==============
+   Figure                            W1
+   ================================  ==============
+   Die                               32,758 um2
+   Utilization on the core           56.5%
+   Band under the macros             45.4%
+   Cells                             50,813
+   Worst setup slack                 +23.9 ps
+   Worst hold slack, before repair   -10.4 ps
+   ================================  ==============
+
+The worst setup paths start at ``scan_en`` and end at scan enable pins of
+the metadata store.
 
 The congestion report's global route at placement overflows on 185 gcell
 edges (223 tracks), 23 of them at the north pin edge and none in the two
@@ -89,6 +93,6 @@ rotators and buffer logic in the band below the banks.
 5. Not covered
 ==============
 
-The setup slack at placement is the flow's estimate with the updated kit's
-wire capacitance. P2's figures were taken on the installed kit, so the two
-columns differ in kit as well as in slots.
+The slack at placement is the flow's estimate with the updated kit's wire
+capacitance and ``scan_en`` free. It is not comparable with run P2's, which
+was read in the functional mode on the installed kit.
