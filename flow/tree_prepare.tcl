@@ -3,6 +3,7 @@
 # ============================================================================
 
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] clock_gate_of.tcl]
 
 # ---------------------------------------------------------------- clock wires
 # The platform prices clock wires at about 51 ohm/um. The tree runs on M5
@@ -23,25 +24,7 @@ foreach inst [$block getInsts] {
     error "tree_prepare: [$inst getName] has no clock net"
   }
   # Placement may have buffered the gate's output, so buffers are passed.
-  set gate ""
-  set net [$pin getNet]
-  for {set level 0} {$level < 4 && $gate eq ""} {incr level} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} break
-    set master_name [[$driver getMaster] getName]
-    if {[regexp {^ICG} $master_name]} {
-      set gate $driver
-    } elseif {[regexp {^BUF} $master_name]} {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      break
-    }
-  }
+  set gate [clock_gate_of $pin {^BUF}]
   if {$gate eq ""} {
     error "tree_prepare: [$inst getName] is not clocked through a clock gate"
   }

@@ -27,6 +27,7 @@ link_design $::env(DESIGN_NAME)
 set failures 0
 set macros 0
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] .. flow clock_gate_of.tcl]
 
 puts [format "%-4s  %-58s %-56s %9s  %s" "" macro gate registers ports]
 foreach inst [$block getInsts] {
@@ -35,26 +36,7 @@ foreach inst [$block getInsts] {
   incr macros
 
   # Back from the clock pin, through any clock buffers and inverters
-  set gate ""
-  set pin [$inst findITerm clk]
-  set net [expr {$pin eq "NULL" ? "NULL" : [$pin getNet]}]
-  for {set level 0} {$level < 4 && $net ne "NULL" && $gate eq ""} {incr level} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} break
-    set master_name [[$driver getMaster] getName]
-    if {[regexp {^ICG} $master_name]} {
-      set gate $driver
-    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      break
-    }
-  }
+  set gate [clock_gate_of [$inst findITerm clk] {^(BUF|HB|INV|CKINV)}]
   if {$gate eq ""} {
     incr failures
     puts [format "FAIL  %-58s no clock gate drives its clock pin" $macro]
