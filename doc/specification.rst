@@ -936,6 +936,9 @@ clock reaches one gate delay (about 45 ps at SS) ahead of the macro. The
 gate's enable setup is also longer than the macro's chip enable setup, so the
 enable has about 110 ps less than the chip enable at SS. The enables are
 decoded from registers inside their units, and none has a port in its cone.
+``make check-gate-enables`` holds that on every level's routed netlist: it
+lists the start points of each SRAM gate enable's fan-in, with no
+constraints read, and fails on an input port among them.
 The path ends in a setup check at the gate's enable pin, which sign-off times
 at SS in ``func`` with the scan flip-flops in place, the OCV derates and the
 clock uncertainty, as it times every register path. Hold at that pin is
