@@ -227,4 +227,6 @@ The activity comes from the sign-off workload run without cell delays, so
 glitch power is left out. The SRAMs' power is their Liberty clock-pin
 energy and the locked figure per macro type, so every macro figure is an
 estimate, as in release 1.0. The port query of section 4 was run once by
-hand and is not a make target.
+hand here. From release 1.2 on it is the own check ``check-gate-enables``,
+which lists the fan-in start points of every SRAM gate enable on each
+level's routed netlist.
