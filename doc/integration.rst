@@ -201,8 +201,9 @@ SPEF use the updated kit's libraries and extraction rules.
 ``sctp_demux_w4`` is the same top with four window slots and eight SRAMs,
 built on the updated kit (specification, section 11). Its ports, register
 map, clocks, resets, port budgets and scan are those of the sections above.
-``WINDOW_SLOTS`` in the STATUS register reads 4. It has no ECO level, and
-its figures come from run W2 on commit c701bcd.
+``WINDOW_SLOTS`` in the STATUS register reads 4, and each of the 24 scan
+chains holds 584 or 585 flip-flops. It has no ECO level, and its figures
+come from run W2 on commit c701bcd.
 
 The block is 255.96 x 127.98 um. Its pins keep the order, sides and layers
 of the base level on the shorter edges, and the views' pin table

@@ -1164,5 +1164,6 @@ logic that four slots remove about 0.3 mW, which leaves an estimate of
 
 The clock trees, their targets and the clock gating are those of sections 9.2
 and 9.3, with eight SRAM gates. The tree scripts find each macro and its gate
-by query. Scan has the same 24 chains, stitched by location, and the
-``axil_clk`` flip-flops lead one chain through the lockup latch.
+by query. Scan has the same 24 chains, stitched by location, of 584 or 585
+of the 14,026 flip-flops, and the ``axil_clk`` flip-flops lead one chain
+through the lockup latch.
