@@ -35,3 +35,21 @@ sctp_demux_eco,setup_slack_ns,0.047921
 sctp_demux_eco,synth_cells,47847
 sctp_demux_eco,timed_endpoints,59904
 sctp_demux_eco,wire_length_um,502959
+sctp_demux_w4,bench_chunks_per_kcycle,500
+sctp_demux_w4,bench_cycles,18915
+sctp_demux_w4,bench_egress_beats_per_kcycle,1000
+sctp_demux_w4,bench_ingress_beats_per_kcycle,1000
+sctp_demux_w4,bench_latency_max_cycles,20
+sctp_demux_w4,cell_area_um2,9657.31
+sctp_demux_w4,core_area_um2,31117.8
+sctp_demux_w4,die_area_um2,32757.8
+sctp_demux_w4,excepted_endpoints,7128
+sctp_demux_w4,exceptions,20
+sctp_demux_w4,hold_slack_ns,0.006381
+sctp_demux_w4,max_delays_ns,13
+sctp_demux_w4,period_ns,1
+sctp_demux_w4,power_mw,76.9433
+sctp_demux_w4,setup_slack_ns,0.066082
+sctp_demux_w4,synth_cells,45707
+sctp_demux_w4,timed_endpoints,58713
+sctp_demux_w4,wire_length_um,455400
