@@ -35,6 +35,9 @@ on the placed design. Area is the die.
    E2    c4f6522     ECO sign-off  1.1 RTL     +47.9    0         +8.1      --        0    35,869
    W1    (tree)      placement     4 slots     +23.9    0         -10.4     223       --   32,758
    W2    c701bcd     sign-off      4 slots     +66.1    0         +6.4      212       0    32,758
+   S6    070064f     sign-off      1.1 RTL     +55.0    0         +6.1      --        0    35,869
+   E3    070064f     ECO sign-off  1.1 RTL     +47.9    0         +8.1      --        0    35,869
+   W3    070064f     sign-off      4 slots     +66.1    0         +6.4      --        0    32,758
    ====  ==========  ============  ==========  =======  ========  ========  ========  ===  ===========
 
 P1 ran on an uncommitted tree, with the byte rotators and several units still
@@ -70,5 +73,7 @@ slack is the flow's view at placement with ``scan_en`` free, and its
 overflow comes from the congestion report's global route at placement. W2
 is the level's first whole sign-off, and its overflow is the flow's global
 route after its last pass, every edge with free tracks. Run M3 records the
-level's mutants.
+level's mutants. S6, E3 and W3 are release 1.2, all three levels built by one
+``make signoff`` in a clean checkout of commit 070064f. S6 and E3 repeat the
+figures of S5 and E2 exactly, and W3 those of W2.
 
