@@ -991,6 +991,14 @@ made as an ECO on the routed database. The frozen RTL and layout scripts then
 stay unchanged and still rebuild that database. The outline, pin order, macro
 places and power grid are those of release 1.0.
 
+Release 1.3 lifted the layout freeze once, to place the spare cells of
+section 12.2, because a fix after the base layers can only be made in metal
+on spares that the layout already holds. The frozen level's layout scripts
+changed and its layout was closed again with the spares. Its RTL and
+synthesis netlist did not change (same hash), nor did its outline, pin
+order, macro places and power grid. The kit-update ECO was then made again,
+by the same script, on the new frozen database.
+
 After closure the kit update bans the LVT and SLVT XOR2 and XNOR2 cells (ASAP7
 has no three-input ones) and every SLVT flip-flop, and raises wire
 capacitance 12% on M2 to M7. The ECO may change 4% of the standard-cell
@@ -1167,3 +1175,161 @@ and 9.3, with eight SRAM gates. The tree scripts find each macro and its gate
 by query. Scan has the same 24 chains, stitched by location, of 584 or 585
 of the 14,026 flip-flops, and the ``axil_clk`` flip-flops lead one chain
 through the lockup latch.
+
+12. Spare cells and revision 2
+==============================
+
+12.1 Revision 2
+---------------
+
+Revision 2 lets the collector behind the switch shed chunks that no
+association holds while the key table is full. It adds one control bit and
+changes the block identifier. It adds no counter, port, register address or
+memory, so that it can be made in metal on spare cells (section 12.3).
+
+.. table:: Register changes of revision 2
+
+   =======  ========  ====  =============  ==================================================
+   Address  Name      Type  Reset          Revision 2
+   =======  ========  ====  =============  ==================================================
+   0x000    ID        RO    0x53437002     Reads 0x53437001 on revision 1
+   0x008    CONTROL   RW    0              [1] DROP_UNMATCHED, new. [0] FLUSH as before
+   =======  ========  ====  =============  ==================================================
+
+Every accepted write to CONTROL sets DROP_UNMATCHED to bit 1 of the write
+data. This holds for a write that starts a flush, and for one whose flush
+is ignored because a flush is running, so software writes 3 to flush while
+dropping and 1 to flush while keeping. A write that the core answers with
+SLVERR, during the table clear, changes nothing. A read of CONTROL returns
+FLUSH_BUSY in bit 0 and DROP_UNMATCHED in bit 1. The bit is reset by the
+core reset.
+
+An unmatched chunk is a DATA chunk that found no entry and none to learn,
+which UNMATCHED counts. It is released at once with the default ``tdest``
+(section 5.4.4). While DROP_UNMATCHED is 0 it is sent as a record, as in
+revision 1. While the bit is 1 it is dropped when the rewriter starts on it:
+its blocks are freed as for a discarded entry (section 5.7), one a cycle, and
+no record is sent. A dropped chunk is still counted in UNMATCHED and is not
+counted in RECORDS. Matched chunks, ``tdest``, every other counter, the
+order of the records that are sent and the rates of section 6 are the same
+at either value of the bit.
+
+The rewriter reads the bit once for each chunk, in the core cycle in which
+the chunk's release entry becomes its active entry, which is the cycle
+before it frees the chunk's first block or reads its first beat. The bit
+takes a written value at the end of the core cycle in which the core takes
+the write. A chunk that the rewriter starts in that cycle or earlier
+therefore follows the old value, and a chunk started later follows the new
+one. Chunks that wait in the release queue or in the rewriter's pending
+register at the write follow the new value. A chunk is never partly sent:
+either every beat of its record leaves the egress port or none does.
+
+Seen from the ports, an unmatched chunk whose record has left the egress
+port before the write's address phase was kept, and an unmatched chunk whose
+first ingress beat arrives after the write response is dropped (or kept) by
+the new value. For a chunk between the two, either outcome is correct, as
+long as the record is sent whole or not at all and UNMATCHED counts it.
+
+12.2 Spare cells
+----------------
+
+A fix found after the base layers of the eight-slot block are made can only
+be made in metal, so the frozen level carries spare cells from release 1.3
+on. Spares are about 1% of the frozen level's 64,802 standard cells, in
+clusters on a regular grid over the standard-cell area, so that any cone of
+logic lies within a short wire of a cluster. Each cluster holds the cells
+below, all RVT and none of a banned class.
+
+.. table:: Cells of one spare cluster
+
+   =======================  =====  ============================================
+   Cell                     Count  Use
+   =======================  =====  ============================================
+   NAND2x1_ASAP7_75t_R      2      any two-input function with inverters
+   NOR2x1_ASAP7_75t_R       2      any two-input function with inverters
+   INVx1_ASAP7_75t_R        2      polarity
+   AOI21x1_ASAP7_75t_R      1      and-or of three inputs, an enable
+   OAI21x1_ASAP7_75t_R      1      or-and of three inputs, a clear
+   AOI22x1_ASAP7_75t_R      1      a two-way multiplexer with one inverter
+   XOR2x1_ASAP7_75t_R       1      parity, comparison (the library has no mux)
+   SDFHx1_ASAP7_75t_R       2      register, the registers' own scan flip-flop
+   TIELOx1_ASAP7_75t_R      1      holds the spare inputs low
+   TIEHIx1_ASAP7_75t_R      1      a constant 1 for a fix
+   =======================  =====  ============================================
+
+A cluster is 6.70 um of one row, 1.81 um2. The grid is set in the level's
+flow settings by its pitch in x and y and the number of clusters that it
+must give. Grid points that fall inside a macro, its halo or a channel
+between macros are left out, so the clusters cover the band below the
+macros and the logic beside them. The eight-slot level has 48 clusters, 672
+cells (1.04%) and 86.8 um2, which adds 0.25 points to the utilization of
+the 34,152 um2 core. The four-slot level has none.
+
+The spares are placed after global placement, before the scan chains are
+stitched, at the nearest free stretch of row to each grid point, and are
+fixed there. Every spare input is tied low by the cluster's TIELO cell, and
+every logic output is left open. The spare logic cells and tie cells are
+marked so that timing repair leaves them alone. The spare flip-flops are not
+so marked, because the tree builder must reach their clock pins: they are
+clocked by ``clk``, their data input is tied low, and they are stitched into
+the 24 scan chains by location with the other flip-flops, so that a
+flip-flop taken into use by a fix is already scanned. In functional mode a
+spare flip-flop holds 0 and drives only the next scan input.
+
+An own check reads a layout and reports the clusters: their count, the
+cells of each, the largest distance from any point of a standard-cell row to
+the nearest cluster, the threshold voltage, no banned class, and every spare
+input tied. On a layout after a metal fix it also lists the spares that the
+fix took into use.
+
+12.3 Metal-only ECO
+-------------------
+
+Revision 2 is made on the eight-slot block as a metal-only ECO on the final
+database of the kit-update ECO, so the levels of release 1.3 are these:
+
+.. table:: Levels of release 1.3
+
+   ===================  ===============  ===============================  ==========
+   Level                Function         Layout                           Kit
+   ===================  ===============  ===============================  ==========
+   ``sctp_demux``       revision 1       frozen level with spare cells    installed
+   ``sctp_demux_eco``   revision 1       kit-update ECO of section 10     updated
+   ``sctp_demux_a1``    revision 2       metal-only ECO on the above      updated
+   ``sctp_demux_w4``    revision 1, 4    section 11, no spare cells       updated
+                        slots
+   ===================  ===============  ===============================  ==========
+
+The frozen RTL, testbench and layout scripts stay as they are. Revision 2 is
+a patch of the RTL and the testbench, kept with the ECO, that the build
+applies to a copy. The copy is synthesized as the other levels are, and
+equivalence proves the patched layout's netlist against that synthesis.
+
+The change is found by comparing the revision-2 synthesis with revision 1's
+register by register. Registers whose next state differs, and registers that
+revision 2 adds, are the fix's endpoints. For each, the change is written as
+a function of nets that the routed database already has, register outputs
+and the existing next-state nets, and mapped onto spare cells chosen by
+position, from the clusters nearest to the cone that they join. Section 12.4
+gives the patch.
+
+The ECO stage reads the kit-update ECO's final database and changes only
+connections. Each changed input is taken off its net and joined to its new
+one, and each spare output is joined to the net that it drives. No cell is
+added, removed, resized or moved, fill and tie cells included, so the base
+layers are unchanged. The router moves neighbouring wires and clock trunks
+when it routes in a routed design, so every other net is held: in a separate
+session from the patched DEF, every net but the changed ones is made a
+special net, its wires and vias turned into special wiring, so that the
+router treats them as fixed. Only the changed nets are routed there, and
+their wires are joined into the patched DEF. The number of nets rerouted is
+therefore the number of changed nets. The layout is then extracted and timed
+at every corner, hold at FF above all (+8.1 ps at the start), before DEF,
+GDS and netlist are written.
+
+The sign-off configuration of ``sctp_demux_a1`` includes the locked limits of
+the block. Its frozen start is the kit-update ECO's final DEF, and it keeps
+the base layers, ports, pins, pin order, outline, clock tree and the wires
+and vias of M8 and M9, which carry only the power grid. A goal holds added,
+removed, resized and moved cells at 0, and another holds the workload's
+power at TT to 93.6 mW.

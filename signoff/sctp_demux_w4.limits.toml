@@ -97,3 +97,6 @@ min = 500
 figure = "bench_latency_max_cycles"
 max = 24
 
+[[goal]]
+figure = "die_area_um2"
+max = 32758
