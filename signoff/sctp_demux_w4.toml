@@ -47,8 +47,3 @@ rcx  = "build/w4/kit/rcx_patterns.rules"
 [[goal]]
 figure = "power_mw"
 max    = 78.0
-
-# The outline of the specification, until the die area joins the locked limits
-[[goal]]
-figure = "die_area_um2"
-max    = 32758
