@@ -22,12 +22,15 @@ LEVEL_DESIGN_sctp_demux    := design.json
 LEVEL_BUILD_sctp_demux_w4  := build/w4
 LEVEL_DESIGN_sctp_demux_w4 := design_w4.json
 LEVEL_KIT_sctp_demux_w4    := updated
+LEVEL_BUILD_sctp_demux_a1  := build/a1
+LEVEL_DESIGN_sctp_demux_a1 := design_a1.json
+LEVEL_KIT_sctp_demux_a1    := updated
 
 BUILD       := $(LEVEL_BUILD_$(LEVEL))
 DESIGN_JSON := $(LEVEL_DESIGN_$(LEVEL))
 LEVEL_KIT   := $(LEVEL_KIT_$(LEVEL))
 ifeq ($(BUILD),)
-$(error unknown LEVEL '$(LEVEL)', expected sctp_demux or sctp_demux_w4)
+$(error unknown LEVEL '$(LEVEL)', expected sctp_demux, sctp_demux_w4 or sctp_demux_a1)
 endif
 
 .PHONY: all
@@ -57,6 +60,9 @@ $(STAMP_DIR)/%.sha256: FORCE
 
 # ---------------------------------------------------------------- kit-update ECO
 -include eco/eco.mk
+
+# ---------------------------------------------------------------- revision 2, metal-only ECO
+-include eco/a1.mk
 
 # ---------------------------------------------------------------- testbench
 -include tb/tb.mk
