@@ -348,6 +348,8 @@ proc net_loads {net} {
   return [list $loads $ports]
 }
 
+source [file join [file dirname [info script]] .. flow clock_gate_of.tcl]
+
 proc clock_port {inst pin} {
   set net [[$inst findITerm $pin] getNet]
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -356,12 +358,7 @@ proc clock_port {inst pin} {
         return [$bterm getName]
       }
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       return ""
     }
