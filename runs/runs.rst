@@ -38,6 +38,7 @@ on the placed design. Area is the die.
    S6    070064f     sign-off      1.1 RTL     +55.0    0         +6.1      --        0    35,869
    E3    070064f     ECO sign-off  1.1 RTL     +47.9    0         +8.1      --        0    35,869
    W3    070064f     sign-off      4 slots     +66.1    0         +6.4      --        0    32,758
+   W4    070064f     placement     4 slots     +23.9    0         -10.4     223       --   32,758
    ====  ==========  ============  ==========  =======  ========  ========  ========  ===  ===========
 
 P1 ran on an uncommitted tree, with the byte rotators and several units still
@@ -75,5 +76,8 @@ is the level's first whole sign-off, and its overflow is the flow's global
 route after its last pass, every edge with free tracks. Run M3 records the
 level's mutants. S6, E3 and W3 are release 1.2, all three levels built by one
 ``make signoff`` in a clean checkout of commit 070064f. S6 and E3 repeat the
-figures of S5 and E2 exactly, and W3 those of W2.
+figures of S5 and E2 exactly, and W3 those of W2. W4 is the four-slot
+level's congestion and SRAM clock pins, read on the layout of 070064f rebuilt
+with the same DEFs. Its figures are those of the congestion report at
+placement, as for W1.
 
