@@ -1,0 +1,61 @@
+#!/usr/bin/env python3
+# ============================================================================
+# revision2_fault.py : deliberate test bug in the revision 2 RTL copy
+# ============================================================================
+
+import sys
+from pathlib import Path
+
+REWRITER = Path("build/a1/src/rtl/rewriter.sv")
+
+DROP_TERM = "starting.discard = starting.discard | (starting.flags[5] & drop_unmatched);"
+
+# ---------------------------------------------------------------- faults
+# Each fault is a list of (text, replacement) pairs, every text found once.
+FAULTS = {
+    # the rewriter never reads the bit, so no chunk is dropped
+    "drop_ignored": [
+        (DROP_TERM,
+         "starting.discard = starting.discard;"),
+    ],
+
+    # only an entry that waited in the pending register is dropped; one that
+    # goes straight to the active register is still sent
+    "drop_sends_record": [
+        (DROP_TERM,
+         "starting.discard = starting.discard | (pending_valid & starting.flags[5] & drop_unmatched);"),
+    ],
+
+    # a dropped chunk pulses RECORDS as the rewriter starts it
+    "drop_counts_record": [
+        ("    .record_pulse  (record_pulse)\n",
+         "    .record_pulse  (sent_pulse)\n"),
+        ("  rewriter_egress u_egress (",
+         "  logic sent_pulse;\n"
+         "  logic dropped_pulse;\n"
+         "\n"
+         "  always_ff @(posedge clk) begin\n"
+         "    dropped_pulse <= active_free & (pending_valid | rl_valid) & starting.flags[5] & drop_unmatched;\n"
+         "  end\n"
+         "\n"
+         "  assign record_pulse = sent_pulse | dropped_pulse;\n"
+         "\n"
+         "  rewriter_egress u_egress ("),
+    ],
+}
+
+
+def main():
+    if len(sys.argv) != 2 or sys.argv[1] not in FAULTS:
+        sys.exit("usage: revision2_fault.py " + "|".join(FAULTS))
+    text = REWRITER.read_text()
+    for old, new in FAULTS[sys.argv[1]]:
+        if text.count(old) != 1:
+            sys.exit(f"revision2_fault.py: {REWRITER} holds {text.count(old)} copies of {old.strip()!r}")
+        text = text.replace(old, new)
+    REWRITER.write_text(text)
+    print(f"planted {sys.argv[1]} in {REWRITER}")
+
+
+if __name__ == "__main__":
+    main()
