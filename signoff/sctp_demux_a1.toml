@@ -62,3 +62,21 @@ max    = 93.6
 figure = "eco_changed_cells"
 value  = "cells_added + cells_removed + cells_resized + cells_moved"
 max    = 0
+
+# ---------------------------------------------------------------- faults
+# The mutant draw seldom lands in revision 2's expressions, so each of the
+# rewriter's new duties has a planted fault of its own.
+[[fault]]
+name  = "drop_ignored"
+build = "make a1-source && python3 tests/faults/revision2_fault.py drop_ignored"
+fails = "bench"
+
+[[fault]]
+name  = "drop_sends_record"
+build = "make a1-source && python3 tests/faults/revision2_fault.py drop_sends_record"
+fails = "bench"
+
+[[fault]]
+name  = "drop_counts_record"
+build = "make a1-source && python3 tests/faults/revision2_fault.py drop_counts_record"
+fails = "bench"
