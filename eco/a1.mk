@@ -19,3 +19,60 @@ a1-source:
 	find $(A1_SOURCE).new -name '*.orig' -delete
 	rm -rf $(A1_SOURCE)
 	mv $(A1_SOURCE).new $(A1_SOURCE)
+
+# ---------------------------------------------------------------- revision 2 synthesis
+# The patched copy, synthesized as the other levels are, is the reference
+# that equivalence proves the ECO's netlist against.
+.PHONY: a1 a1-synth
+a1-synth: a1-source
+	$(MAKE) --no-print-directory LEVEL=sctp_demux_a1 synth
+
+a1: a1-synth
+	$(MAKE) --no-print-directory a1-layout
+
+# ---------------------------------------------------------------- metal-only ECO
+# From the kit-update ECO's final database: only connections change, the
+# changed nets are routed with every other wire held, and the result is
+# extracted and timed at every corner before the views are written.
+A1_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/a1
+A1_DIR     := $(ROOT)/build/a1/final
+A1_EDITS   ?= $(ROOT)/eco/revision2_netlist.tcl
+
+A1_MAKE = $(FLOW_MAKE) FLOW_VARIANT=a1 NUM_CORES=$(ECO_THREADS) \
+            SLOW_LIB_FILES='$(KIT_LIBS_SS) $(SRAM_LIBS)' FAST_LIB_FILES='$(KIT_LIBS_FF) $(SRAM_LIBS)' \
+            LAYER_PARASITICS_FILE=$(abspath $(KIT_LAYER_RC)) RCX_RULES=$(abspath $(KIT_RULES))
+
+STAMP_INPUTS_a1 := $(ECO_RESULTS)/6_final.odb $(STAMP_DIR)/kit.sha256 $(A1_EDITS) \
+                   eco/a1.tcl flow/stage_summary.tcl constraints/func.sdc
+$(STAMP_DIR)/a1.sha256: $(ECO_DIR)/$(DESIGN).gds
+
+.PHONY: a1-layout
+a1-layout: flow-tool $(A1_DIR)/$(DESIGN).gds
+
+$(A1_DIR)/$(DESIGN).gds: $(STAMP_DIR)/a1.sha256
+	rm -rf $(A1_RESULTS) $(A1_DIR)
+	mkdir -p $(A1_RESULTS) $(A1_DIR)
+	cp $(ECO_RESULTS)/6_final.odb $(A1_RESULTS)/6_0_start.odb
+	$(A1_MAKE) run RUN_SCRIPT=$(ROOT)/eco/a1.tcl RUN_LOG_NAME_STEM=6_0_a1 \
+	  A1_START=6_0_start.odb A1_RESULT=6_1_fill.odb A1_EDITS=$(A1_EDITS) A1_SDC=$(ROOT)/constraints/func.sdc \
+	  A1_RULES=$(abspath $(KIT_RULES)) A1_SPEF=$(A1_RESULTS)/6_0_a1.spef \
+	  A1_SUMMARY=$(A1_DIR)/a1_summary.txt A1_NETS=$(A1_DIR)/a1_nets.txt
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(A1_RESULTS)/6_1_fill.sdc
+	$(A1_MAKE) do-6_report
+	$(A1_MAKE) do-gds
+	cp $(A1_RESULTS)/6_final.odb  $(A1_DIR)/$(DESIGN).odb
+	cp $(A1_RESULTS)/6_final.def  $(A1_DIR)/$(DESIGN).def
+	cp $(A1_RESULTS)/6_final.v    $(A1_DIR)/$(DESIGN).v
+	cp $(A1_RESULTS)/6_final.spef $(A1_DIR)/$(DESIGN).spef
+	cp $(A1_RESULTS)/6_final.gds  $(A1_DIR)/$(DESIGN).gds
+
+# ---------------------------------------------------------------- patch
+# Derives the connections from the kit-update ECO's final netlist and DEF.
+# The result is committed, and the ECO stage checks that every pin it moves
+# is still on the net that the patch was written against.
+A1_LIBS := $(foreach group,AO OA SIMPLE INVBUF,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_RVT_TT_nldm_*.lib.gz))
+
+.PHONY: a1-patch
+a1-patch: $(ECO_DIR)/$(DESIGN).gds
+	python3 eco/revision2_patch.py $(ECO_DIR)/$(DESIGN).v $(ECO_DIR)/$(DESIGN).def $(addprefix --lib ,$(A1_LIBS)) \
+	  -o eco/revision2_netlist.tcl --table build/a1/revision2_patch.rst
