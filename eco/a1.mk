@@ -70,7 +70,8 @@ $(A1_DIR)/$(DESIGN).gds: $(STAMP_DIR)/a1.sha256
 # Derives the connections from the kit-update ECO's final netlist and DEF.
 # The result is committed, and the ECO stage checks that every pin it moves
 # is still on the net that the patch was written against.
-A1_LIBS := $(foreach group,AO OA SIMPLE INVBUF,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_RVT_TT_nldm_*.lib.gz))
+A1_LIBS := $(foreach group,AO OA SIMPLE INVBUF,$(foreach vt,RVT LVT SLVT,\
+             $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib.gz)))
 
 .PHONY: a1-patch
 a1-patch: $(ECO_DIR)/$(DESIGN).gds
