@@ -60,12 +60,24 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
 # ---------------------------------------------------------------- scan
 export POST_TAPCELL_TCL    = $(FLOW_DIR)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 
 export SCAN_CHAINS         = 24
 export SCAN_LOCKUP_CELL    = DLLx1_ASAP7_75t_R
 # Asynchronous inputs whose first register must not end a chain
 export SCAN_ASYNC_PORTS    = rst_n axil_rst_n
+
+# ---------------------------------------------------------------- spare cells
+# Clusters are placed after global placement, ahead of the scan chains. A
+# pitch of 18.8 x 21.6 um gives 14 x 6 grid points over the core, and 48 of
+# them lie outside the macros, their halos and the channels: 28 in the band
+# under the macros, 16 beside the keys and state column and 4 beside the
+# port map. The script stops if the grid gives another count.
+export SPARE_CLUSTERS      = 48
+export SPARE_PITCH_X       = 18.8
+export SPARE_PITCH_Y       = 21.6
+# The flow drops the floorplan's settings before placement.
+export SPARE_MACRO_HALO    = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 
 # ---------------------------------------------------------------- placement
 export PLACE_DENSITY       = 0.60

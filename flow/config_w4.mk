@@ -13,3 +13,6 @@ export SRAM_WINDOW_MACROS  = 1
 # 2:1 with whole row pairs, and is fixed here.
 export DIE_AREA            = 0 0 255.960 127.980
 export CORE_AREA           = 2.160 2.160 253.800 125.820
+
+# ---------------------------------------------------------------- spare cells
+export SPARE_CLUSTERS      = 0
