@@ -79,6 +79,9 @@ $(STAMP_DIR)/%.sha256: FORCE
 # ---------------------------------------------------------------- SRAM clock gate enables
 -include scripts/gate_enables.mk
 
+# ---------------------------------------------------------------- spare cells
+-include scripts/spares.mk
+
 # ---------------------------------------------------------------- continuous integration
 CI_DIR      := $(BUILD)/ci
 CI_STAGE    := $(BUILD)/flow/results/asap7/$(DESIGN)/base/3_3_place_gp
@@ -112,6 +115,7 @@ ci-own-checks:
 	$(MAKE) --no-print-directory check-floorplan-bad
 	$(MAKE) --no-print-directory check-clocks-bad
 	$(MAKE) --no-print-directory check-gate-enables-bad
+	$(MAKE) --no-print-directory check-spares-bad
 	$(MAKE) --no-print-directory flow-ci-bad
 	$(MAKE) --no-print-directory scan-shift-bad SCAN_NETLIST=$(CI_STAGE).v
 	$(MAKE) --no-print-directory xcheck
