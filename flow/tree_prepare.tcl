@@ -53,5 +53,42 @@ foreach inst [$block getInsts] {
   $gate setLocation [expr {$pin_x - [[$gate getMaster] getWidth] / 2}] $gate_y
   $gate setPlacementStatus PLACED
 }
+
+# ---------------------------------------------------------------- spare flip-flops
+# The spare flip-flops stand in pairs at their grid points. Left on the
+# clock net, they took about 90 clock buffers of light load, which spread
+# the fast corner's latencies by 13 ps more and cost 1,600 more hold
+# buffers. A spare flip-flop within 30 um of a register on the ungated
+# clock is taken off here and joined to the nearest leaf once the tree
+# stands. The others stay for the tree builder, because the band's eastern
+# end has no such register and one leaf there took 18 spares over 120 um of
+# wire, which put 80 ps of skew on the registers at SS.
+set clock_net [[$block findBTerm clk] getNet]
+set registers {}
+set spares {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]} continue
+  if {[regexp {^spare_[0-9]+_flop_[0-9]+$} [$inst getName]]} {
+    lappend spares $inst
+  } else {
+    lappend registers [$inst getLocation]
+  }
+}
+set reach [ord::microns_to_dbu 30]
+set ::spare_flops {}
+foreach inst $spares {
+  lassign [$inst getLocation] x y
+  foreach location $registers {
+    lassign $location register_x register_y
+    if {abs($register_x - $x) + abs($register_y - $y) <= $reach} {
+      lappend ::spare_flops [$inst getName]
+      [$inst findITerm CLK] disconnect
+      break
+    }
+  }
+}
+
 detailed_placement
 puts "tree_prepare: [expr {[llength $::sram_clocks] / 3}] SRAM clock gates set aside and placed at their clock pins"
+puts "tree_prepare: [llength $::spare_flops] of [llength $spares] spare flip-flops set aside"

@@ -88,6 +88,33 @@ source $::env(TREE_ROUTE_TCL)
 global_route -allow_congestion
 estimate_parasitics -global_routing
 
+# ---------------------------------------------------------------- spare flip-flops
+# Each spare flip-flop joins the nearest leaf of the clk tree that clocks
+# registers with no gate on the way.
+if {[llength $::spare_flops]} {
+  set leaves [leaf_buffers $block clk]
+  set farthest 0
+  routed_edit {
+    foreach name $::spare_flops {
+      set inst [$block findInst $name]
+      lassign [centre_of $inst] x y
+      set best {}
+      foreach leaf $leaves {
+        lassign [centre_of $leaf] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+          set best [list $distance $leaf]
+        }
+      }
+      lassign $best distance leaf
+      [$inst findITerm CLK] connect [[$leaf getFirstOutput] getNet]
+      set farthest [expr {max($farthest, $distance)}]
+    }
+  }
+  puts [format "tree_repair: %d spare flip-flops on their nearest register leaves, at most %.1f um away" \
+          [llength $::spare_flops] [ord::dbu_to_microns $farthest]]
+}
+
 # ---------------------------------------------------------------- SRAM clocks
 # The SRAM clock gates sit beside the macro row, up to 90 um from any leaf.
 # Hung on a leaf net, that wire slowed the leaf's registers by up to 150 ps,
