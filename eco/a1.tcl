@@ -49,7 +49,14 @@ foreach edit $::a1_edits {
     $net setSigType SIGNAL
     summary_emit $summary "new net $net_name"
   }
+  # Spares, their tie cells and tie nets are marked so that repair leaves
+  # them alone, and a marked pin can't be moved.
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
   set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $old setDoNotTouch 0
+  }
   set old_name [expr {$old eq "NULL" ? "-" : [$old getName]}]
   if {$old_name ne $expected} {
     error "a1: $inst_name/$pin_name is on $old_name, the patch expects $expected"
@@ -175,6 +182,19 @@ foreach scene [sta::scenes] {
 }
 summary_timing $summary "after the metal-only ECO, extracted, scan_en free"
 summary_electrical $summary
+
+# Worst paths through the patch's own nets
+summary_emit $summary "== slack through the new nets (ps)"
+summary_emit $summary [format "%-36s %10s %10s" net "setup SS" "hold FF"]
+foreach net [lsort [dict keys $changed]] {
+  if {![string match eco_* $net]} continue
+  set row [list $net]
+  foreach {side scene} {max slow min fast} {
+    set path [lindex [find_timing_paths -path_delay $side -scenes $scene -through [get_nets $net]] 0]
+    lappend row [expr {$path eq "" ? "--" : [format %.1f [get_property $path slack]]}]
+  }
+  summary_emit $summary [format "%-36s %10s %10s" {*}$row]
+}
 foreach side {max min} {
   foreach scene [sta::scenes] {
     set path [lindex [find_timing_paths -path_delay $side -scenes [$scene name] -sort_by_slack] 0]

@@ -199,20 +199,27 @@ def main():
     gate("NOR2", core_anchor, {"A": nets["not_core_reset"], "B": new("not_drop_next")}, new("drop_next"), "DROP_UNMATCHED reset")
     connect(flop, "D", new("drop_next"), "DROP_UNMATCHED register")
 
-    # Read data bit 1: the identifier's 1 and CONTROL's DROP_UNMATCHED
-    gate("NAND2", core_anchor, {"A": nets["not_pm_done"], "B": nets["config_hit"]}, new("not_config_read"), "CONTROL read")
-    gate("NOR2", core_anchor, {"A": new("not_config_read"), "B": new("not_word2_decode")}, new("control_read"), "CONTROL read")
-    gate("INV", core_anchor, {"A": new("control_read")}, new("not_control_read"), "CONTROL read")
-    gate("NOR2", core_anchor, {"A": read1_pins["A2"], "B": nets["select_id"]}, new("not_read1"), "read data bit 1")
-    gate("OAI21", core_anchor, {"A1": drop_n, "A2": new("not_control_read"), "B": new("not_read1")},
+    # Read data bit 1: the identifier's 1 and CONTROL's DROP_UNMATCHED. The
+    # read multiplexer is the late input, so these gates stand by the register.
+    read1_anchor = place_of(read1)
+    gate("NAND2", read1_anchor, {"A": nets["not_pm_done"], "B": nets["config_hit"]}, new("not_config_read"), "CONTROL read")
+    gate("NOR2", read1_anchor, {"A": new("not_config_read"), "B": new("not_word2_decode")}, new("control_read"), "CONTROL read")
+    gate("INV", read1_anchor, {"A": new("control_read")}, new("not_control_read"), "CONTROL read")
+    gate("NOR2", read1_anchor, {"A": read1_pins["A2"], "B": nets["select_id"]}, new("not_read1"), "read data bit 1")
+    gate("OAI21", read1_anchor, {"A1": drop_n, "A2": new("not_control_read"), "B": new("not_read1")},
          new("read1"), "read data bit 1")
     connect(read1_mux, "A2", new("read1"), "read data bit 1")
     connect(read1_mux, "A3", new("read1"), "read data bit 1")
 
-    # Read data bit 0: the identifier's 0
-    gate("INV", core_anchor, {"A": read0_pins["B"]}, new("not_read0"), "read data bit 0")
-    gate("NOR2", core_anchor, {"A": new("not_read0"), "B": nets["select_id"]}, new("read0"), "read data bit 0")
-    connect(read0_mux, "B", new("read0"), "read data bit 0")
+    # Read data bit 0: the identifier's 0. The register's multiplexer is
+    # replaced by one that also clears the bit, so that the late read data
+    # passes two gates where it passed one.
+    read0_anchor = place_of(read0)
+    gate("INV", read0_anchor, {"A": nets["select_id"]}, new("not_select_id"), "read data bit 0")
+    gate("AOI22", read0_anchor, {"A1": read0_pins["A1"], "A2": read0_pins["A2"], "B1": read0_pins["B"],
+                                 "B2": new("not_select_id")}, new("not_read0_next"), "read data bit 0")
+    gate("INV", read0_anchor, {"A": new("not_read0_next")}, new("read0_next"), "read data bit 0")
+    connect(read0, "D", new("read0_next"), "read data bit 0")
 
     # DROP_UNMATCHED to the rewriter, repeated where the wire is long
     rewriter_anchor = place_of(active22)
