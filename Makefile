@@ -180,25 +180,54 @@ OWN_CHECKS_eco    := "scan-shift SCAN_NETLIST=$(ECO_STAGE).v SCAN_DIR=$(BUILD)/s
                      "check-gate-enables GATE_ENABLE_NETLIST=$(ECO_STAGE).v GATE_ENABLE_LOG=6_check_gate_enables_eco" \
                      "eco-compare"
 
+A1_STAGE          := $(BUILD)/flow/results/asap7/$(DESIGN)/a1/6_final
+OWN_CHECKS_a1     := "scan-shift SCAN_NETLIST=$(A1_STAGE).v SCAN_DIR=$(BUILD)/scan/a1" \
+                     "xcheck-netlist XCHECK_NETLIST=$(A1_STAGE).v XCHECK_MODELS_DIR=$(BUILD)/scan/a1/shift" \
+                     "xcheck-netlist-fault XCHECK_NETLIST=$(A1_STAGE).v XCHECK_MODELS_DIR=$(BUILD)/scan/a1/shift" \
+                     "cell-report CELL_REPORT_INPUT=$(A1_STAGE).def" \
+                     "check-floorplan FLOORPLAN_DEF=$(A1_STAGE).def FLOORPLAN_REFERENCE=$(ECO_STAGE).def" \
+                     "a1-check-clocks" \
+                     "check-gate-enables GATE_ENABLE_NETLIST=$(A1_STAGE).v GATE_ENABLE_LOG=6_check_gate_enables_a1" \
+                     "check-spares SPARES_DEF=$(A1_STAGE).def SPARES_REFERENCE=$(ECO_STAGE).def" \
+                     "a1-compare" \
+                     "a1-compare-bad"
+
 # The four-slot level's checks run with LEVEL=sctp_demux_w4, so the paths
-# above lead into its own folder.
+# above lead into its own folder. It has no spare cells.
 OWN_CHECKS_w4     := $(OWN_CHECKS_frozen)
+OWN_CHECKS_frozen += "check-spares SPARES_DEF=$(FINAL_STAGE).def"
+OWN_CHECKS_eco    += "check-spares SPARES_DEF=$(ECO_STAGE).def"
 
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory a1
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full \
 	  || failed="$$failed sign-off(frozen)"; \
 	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco \
 	  || failed="$$failed sign-off(eco)"; \
+	signoff run signoff/$(DESIGN)_a1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/a1/signoff/full \
+	  || failed="$$failed sign-off(a1)"; \
 	$(MAKE) --no-print-directory signoff-own-frozen || failed="$$failed own-checks(frozen)"; \
 	$(MAKE) --no-print-directory signoff-own-eco || failed="$$failed own-checks(eco)"; \
+	$(MAKE) --no-print-directory signoff-own-a1 || failed="$$failed own-checks(a1)"; \
 	$(MAKE) --no-print-directory signoff-w4 || failed="$$failed sctp_demux_w4"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "make signoff: verdicts in $(BUILD)/signoff/full, $(BUILD)/signoff/eco and build/w4/signoff/full, own checks pass or stand listed"
+	echo "make signoff: verdicts in $(BUILD)/signoff/full, $(BUILD)/signoff/eco, build/a1/signoff/full and build/w4/signoff/full, own checks pass or stand listed"
+
+# Revision 2 alone, from the kit-update ECO to its verdict and own checks
+.PHONY: signoff-a1
+signoff-a1:
+	$(MAKE) --no-print-directory a1
+	@failed=""; \
+	signoff run signoff/$(DESIGN)_a1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/a1/signoff/full \
+	  || failed="$$failed sign-off(a1)"; \
+	$(MAKE) --no-print-directory signoff-own-a1 || failed="$$failed own-checks(a1)"; \
+	if [ -n "$$failed" ]; then echo "make signoff-a1: FAIL in$$failed"; exit 1; fi; \
+	echo "make signoff-a1: verdict in build/a1/signoff/full, own checks pass or stand listed"
 
 # The four-slot level alone, from its sources to its verdict and own checks
 .PHONY: signoff-w4

@@ -77,3 +77,30 @@ A1_LIBS := $(foreach group,AO OA SIMPLE INVBUF,$(foreach vt,RVT LVT SLVT,\
 a1-patch: $(ECO_DIR)/$(DESIGN).gds
 	python3 eco/revision2_patch.py $(ECO_DIR)/$(DESIGN).v $(ECO_DIR)/$(DESIGN).def $(addprefix --lib ,$(A1_LIBS)) \
 	  -o eco/revision2_netlist.tcl --table build/a1/revision2_patch.rst
+
+# ---------------------------------------------------------------- own checks
+# The layout with the updated kit's libraries and its own extraction
+.PHONY: a1-check-clocks a1-compare a1-picture
+a1-check-clocks: flow-tool $(A1_DIR)/$(DESIGN).gds
+	$(A1_MAKE) run RUN_SCRIPT=$(ROOT)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=6_check_clocks \
+	  CHECK_ODB=$(A1_RESULTS)/6_final.odb CHECK_SPEF=$(A1_RESULTS)/6_final.spef \
+	  CHECK_SDC=$(ROOT)/constraints/func.sdc $(CLOCK_CHECK_LIMITS)
+
+# No cell added, removed, resized or moved against the kit-update ECO, and
+# outline, pins and untouched connections as they were
+a1-compare: $(A1_DIR)/$(DESIGN).gds
+	python3 scripts/eco_compare.py $(ECO_DIR)/$(DESIGN).def $(A1_DIR)/$(DESIGN).def --limit 0 \
+	  --rewired $(A1_DIR)/a1_nets.txt
+
+a1-picture: flow-tool $(A1_DIR)/$(DESIGN).gds
+	$(VIEW_MAKE) FLOW_VARIANT=a1 run RUN_SCRIPT=$(ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=6_picture PICTURE_STAGE=6_final
+
+# The same comparison with no net allowed to change must fail.
+.PHONY: a1-compare-bad
+a1-compare-bad: $(A1_DIR)/$(DESIGN).gds
+	@: > $(A1_DIR)/no_nets.txt
+	@if python3 scripts/eco_compare.py $(ECO_DIR)/$(DESIGN).def $(A1_DIR)/$(DESIGN).def --limit 0 \
+	     --rewired $(A1_DIR)/no_nets.txt > $(A1_DIR)/compare_bad.log; then \
+	  cat $(A1_DIR)/compare_bad.log; echo "FAIL a1-compare-bad: rewired nets went unreported"; exit 1; fi
+	@grep "^FAIL .* nets rewired away from any changed cell" $(A1_DIR)/compare_bad.log
+	@echo "pass a1-compare-bad (the rewired nets were reported)"

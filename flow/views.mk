@@ -59,6 +59,17 @@ VIEWS_LIBS_FF  = $(KIT_LIBS_FF)
 VIEWS_RULES    = $(KIT_RULES)
 endif
 
+# Revision 2 reads the metal-only ECO's layout with the updated kit.
+ifeq ($(VIEWS_LEVEL),a1)
+VIEWS_ODB     := $(BUILD)/a1/final/$(DESIGN).odb
+VIEWS_DEF     := $(BUILD)/a1/final/$(DESIGN).def
+VIEWS_GDS     := $(BUILD)/a1/final/$(DESIGN).gds
+VIEWS_LIBS_SS  = $(KIT_LIBS_SS)
+VIEWS_LIBS_TT  = $(KIT_LIBS_TT)
+VIEWS_LIBS_FF  = $(KIT_LIBS_FF)
+VIEWS_RULES    = $(KIT_RULES)
+endif
+
 # The final DEF is copied along with the merged GDS.
 $(FINAL_DIR)/$(DESIGN).def: $(FINAL_DIR)/$(DESIGN).gds
 

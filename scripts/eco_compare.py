@@ -56,6 +56,7 @@ def main():
     parser.add_argument("start")
     parser.add_argument("final")
     parser.add_argument("--limit", type=int, required=True, help="most standard cells that may change")
+    parser.add_argument("--rewired", help="file of the nets that a metal fix rewires; any other rewired net fails")
     arguments = parser.parse_args()
 
     try:
@@ -89,6 +90,13 @@ def main():
     rewired = [net for net in start["nets"]
                if start["nets"][net] != final["nets"].get(net)
                and not any(inst in touched for inst, _ in start["nets"][net] | final["nets"].get(net, set()))]
+    if arguments.rewired:
+        allowed = set(open(arguments.rewired).read().split())
+        print(f"nets rewired           {len(rewired):8d}  of {len(allowed)} that the fix changes")
+        rewired = [net for net in rewired if net not in allowed]
+        missing = sorted(net for net in allowed if net in start["nets"] and start["nets"][net] == final["nets"].get(net))
+        if missing:
+            faults.append(f"{len(missing)} nets of the fix unchanged, such as {missing[0]}")
     if rewired:
         faults.append(f"{len(rewired)} nets rewired away from any changed cell, such as {sorted(rewired)[0]}")
 
