@@ -280,3 +280,56 @@ flip-flop's clock-to-output is 13 to 40 ps slower than an SLVT one, and an
 RVT XOR2 about 19 ps slower than an SLVT one. Neither faster class is used by
 the level, because synthesis reads RVT alone and both synthesis and repair
 bar the banned classes, as on the base level since release 1.0.
+
+8. Findings on spare cells and revision 2
+=========================================
+
+Revision 2, the spare cells and the metal-only ECO (*sctp_demux Block
+Specification*, sections 10 and 12) were reviewed from the requirements and
+those sections alone, by recomputing the spare count, area and utilization
+from the kit's LEF, the drive of the spare cells from its Liberty files, and
+the budgets of section 10. The cluster arithmetic (6.696 um, 1.81 um2, 672
+cells, 0.25 points), the channel and supply figures and the ECO budgets of
+releases 1.0 and 1.1 were found correct.
+
+.. table:: Findings DR-47 to DR-56
+
+   =====  ======  ============================================  ============================================  ==========================================
+   ID     Sev.    Failing case                                  Fix                                           Covered by
+   =====  ======  ============================================  ============================================  ==========================================
+   DR-47  high    The DROP_UNMATCHED net runs about 160 um      Section 12.4: repeaters from spare inverters  ``a1.tcl`` slack per new net; sign-off
+                  from the register logic to the rewriter,      at most 60 um apart (two on the 163 um net),  electrical on ``sctp_demux_a1`` (no slew
+                  beyond what an x1 spare drives under the 320  the register logic by the register, the       or capacitance miss)
+                  ps slew limit at SS                           discard logic by the rewriter
+   DR-48  high    The fix lands on endpoints that may have no   Slack through every new net is reported       ``a1.tcl`` timing (setup SS +25.8 ps, hold
+                  setup margin, and no cell may be resized      before the views are written and the stage    FF +5.4 ps); sign-off slack
+                  after it                                      stops on any miss; bit 0 of the read data
+                                                                gets its own multiplexer (section 12.4)
+                                                                after the first try missed by 90.1 ps
+   DR-49  high    Nothing shows that the change can be made     Section 12.4 lists every joined net, found    ``revision2_patch.py`` checks the
+                  from existing nets and the cluster contents   by its function in the netlist, and the 20    identities it relies on; equivalence and
+                                                                spares used; the release entry already        gate-level simulation of the twelve runs
+                                                                carries the unmatched flag
+   DR-50  medium  The port rule for a write in flight cannot    The testbench decides by release order and    Runs ``associations`` and ``random`` of
+                  catch a chunk dropped long before the write   the write's address and response phases, so   the revision 2 bench
+                                                                only chunks in flight at the write may go
+                                                                either way
+   DR-51  medium  Nets that only lose pins (tie nets, the old   Every net whose pins change, gained or lost,  ``nets_rerouted`` of the frozen check
+                  next-state nets) would keep wires to the      is routed again; the count is reported        equals the stage's changed-net count (41)
+                  moved pins
+   DR-52  medium  The frozen table for ``sctp_demux_a1`` holds  The floorplan check compares the grid,        ``check-floorplan`` with the ECO layout as
+                  M8 and M9 only, while the grid also uses M1   macros, pins and outline with the kit-update  reference, in the level's own checks
+                  to M7                                         ECO's layout; base layers hold every cell
+                                                                and filler
+   DR-53  medium  The kit-update ECO's 4% budget still uses     Section 10 gives release 1.3's base, 65,175   Change goal of ``sctp_demux_eco``; ``eco-
+                  release 1.1's cell count                      standard cells with the spares, and 2,607     compare``
+                                                                cells
+   DR-54  low     Scan chain lengths in section 9.4 no longer   Section 9.4 gives the lengths of each level   ``check-floorplan`` chain count and
+                  hold with 96 spare flip-flops                                                               lengths; ``scan-shift``
+   DR-55  low     The spare check reads flip-flop clock and     Tied means logic inputs and flip-flop data    ``check-spares`` and ``check-spares-bad``
+                  scan pins as untied, and has no distance      inputs; limits of 25 um from logic rows and
+                  limit                                         90 um from any row, channels included
+   DR-56  low     A register with an asynchronous reset in the  The patch's register has a synchronous        Gate-level simulation of the revision 2
+                  patch could not be built on the spare flip-   reset, decoded into its data input            bench; equivalence (open, see the pending
+                  flop, which has no reset pin                                                                list)
+   =====  ======  ============================================  ============================================  ==========================================

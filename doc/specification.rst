@@ -980,6 +980,10 @@ flip-flops. The 88 flip-flops of the ``axil_clk`` domain lead one chain, which
 enters the ``clk`` domain through one DLLx1 lockup latch. ``scan_en`` is
 buffered as a tree.
 
+From release 1.3 the eight-slot level's chains also hold its 96 spare
+flip-flops (section 12.2), so they are 598 or 599 flip-flops long, 14,361 in
+all. The four-slot level has no spares (section 11.8).
+
 10. Kit-update ECO
 ==================
 
@@ -1007,8 +1011,9 @@ at the new capacitance. The count takes added, removed, resized and moved
 instances together. Its base is the standard cells of the frozen layout of
 the same release, which leave out the filler and tap cells: 63,119 in release
 1.0, so at most 2,524 could change, and 64,802 in release 1.1, so at most
-2,592 may change. Filler cells that are taken away to make room are reported
-apart.
+2,592 may change. Release 1.3's frozen layout has 65,175 standard cells, the
+672 spare cells included, so at most 2,607 may change. Filler cells that are
+taken away to make room are reported apart.
 
 The updated kit is built from the installed one by ``make kit``: the Liberty
 files of every corner lose the banned cells, whole, so that a banned instance
@@ -1098,9 +1103,8 @@ utilization of the standard cells and macros of the first synthesis.
    ==========================  =====================
 
 The die covers 32,758 um2 and the core 31,118 um2. The outline is fixed
-from the level's own first synthesis, in its flow settings, and held by a
-die-area goal of its sign-off configuration until it joins the locked
-limits.
+from the level's own first synthesis, in its flow settings, and the locked
+limits of the level hold its die area to 32,758 um2.
 
 11.4 Macro row
 --------------
@@ -1258,8 +1262,9 @@ below, all RVT and none of a banned class.
    =======================  =====  ============================================
 
 A cluster is 6.70 um of one row, 1.81 um2. The grid is set in the level's
-flow settings by its pitch in x and y and the number of clusters that it
-must give. Grid points that fall inside a macro, its halo or a channel
+flow settings by its pitch in x and y, 18.8 x 21.6 um on the eight-slot
+level (14 x 6 points), and the script stops if it gives another number of
+clusters than the settings name. Grid points that fall inside a macro, its halo or a channel
 between macros are left out, so the clusters cover the band below the
 macros and the logic beside them. The eight-slot level has 48 clusters, 672
 cells (1.04%) and 86.8 um2, which adds 0.25 points to the utilization of
@@ -1276,10 +1281,20 @@ the 24 scan chains by location with the other flip-flops, so that a
 flip-flop taken into use by a fix is already scanned. In functional mode a
 spare flip-flop holds 0 and drives only the next scan input.
 
+Standing alone on the ungated clock, the 96 spare flip-flops drew about 90
+lightly loaded tree buffers in the first closure, which widened the clock
+spread at FF by 13 ps, added 1,400 hold buffers and took utilization to
+60.2%. A spare flip-flop within 30 um of a register on the ungated clock is
+therefore taken off the clock while the tree is built and then joined to
+that register's leaf buffer (82 of the 96). The other 14 are left to the tree
+builder. Utilization after routing is then 59.7%.
+
 An own check reads a layout and reports the clusters: their count, the
 cells of each, the largest distance from any point of a standard-cell row to
-the nearest cluster, the threshold voltage, no banned class, and every spare
-input tied. On a layout after a metal fix it also lists the spares that the
+the nearest cluster, the threshold voltage, no banned class, and every logic
+input and flip-flop data input tied. The distance is held to 25 um from the
+logic rows and to 90 um from any row, because no cluster stands in a channel
+between macros (19.5 and 85.2 um on the eight-slot level). On a layout after a metal fix it also lists the spares that the
 fix took into use.
 
 12.3 Metal-only ECO
@@ -1318,11 +1333,11 @@ connections. Each changed input is taken off its net and joined to its new
 one, and each spare output is joined to the net that it drives. No cell is
 added, removed, resized or moved, fill and tie cells included, so the base
 layers are unchanged. The router moves neighbouring wires and clock trunks
-when it routes in a routed design, so every other net is held: in a separate
-session from the patched DEF, every net but the changed ones is made a
-special net, its wires and vias turned into special wiring, so that the
-router treats them as fixed. Only the changed nets are routed there, and
-their wires are joined into the patched DEF. The number of nets rerouted is
+when it routes in a routed design, so every other net is held: while the
+changed nets are routed, every other signal net is made a special net,
+whose wiring the router takes as fixed, and afterwards a signal net again.
+Copying the wires into special wiring as well made every via count twice
+(633,782 cut shorts). The number of nets rerouted is
 therefore the number of changed nets. The layout is then extracted and timed
 at every corner, hold at FF above all (+8.1 ps at the start), before DEF,
 GDS and netlist are written.
@@ -1333,3 +1348,110 @@ the base layers, ports, pins, pin order, outline, clock tree and the wires
 and vias of M8 and M9, which carry only the power grid. A goal holds added,
 removed, resized and moved cells at 0, and another holds the workload's
 power at TT to 93.6 mW.
+
+12.4 Revision 2 patch
+---------------------
+
+The revision 2 synthesis (47,738 standard cells, 14,266 flip-flops) differs
+from revision 1 in four registers: the new ``drop_unmatched``, bits 0 and 1
+of the read data (the identifier's low bits and CONTROL bit 1), and the
+discard bit of the rewriter's active entry (``active[22]``). The patch is
+derived from the kit-update ECO's final netlist by ``eco/revision2_patch.py``
+(``make a1-patch``), which finds each joined net by its function under random
+register states and the three next-state nets by the cell that drives the
+register's data pin, and takes each spare from the cluster nearest to the
+register that it feeds. It is committed as ``eco/revision2_netlist.tcl``.
+
+The next states are built as follows, with ``we`` the accepted CONTROL
+write (the existing register-write net and the address decode of word 2),
+``q`` the register's own value and ``en`` the read-data load enable:
+
+.. table:: Next states of the patch
+
+   ===========================  ==================================================  ============================
+   Register                     Next state in revision 2                            Spares
+   ===========================  ==================================================  ============================
+   DROP_UNMATCHED               reset ? 0 : (we ? data[1] : q)                      SDFHx1, NAND2, INV, 3 NOR2,
+                                                                                    AOI21
+   Read data bit 1              en ? (old value | ID read | CONTROL read and         NAND2, 2 NOR2, INV, OAI21
+                                DROP_UNMATCHED) : q
+   Read data bit 0              en ? (old value and not ID read) : q                2 INV, AOI22
+   Active entry discard         load ? (discard | unmatched and DROP_UNMATCHED)     3 INV (two repeaters), AOI21,
+                                : q                                                 INV
+   ===========================  ==================================================  ============================
+
+Bit 0's register gets a multiplexer of its own (AOI22 and INV) in place of
+the existing AO21, because the read data arrives late: two gates after the
+existing AO21 missed setup at SS by 90.1 ps in the first try, and the new
+multiplexer leaves +26.2 ps. The DROP_UNMATCHED net is 163 um long, so two
+spare inverters repeat it on its way to the rewriter. The patch takes 20
+spares of clusters 44 to 46 by the registers, clusters 41 and 19 for the
+repeaters and cluster 21 by the rewriter, and
+changes 41 nets, 19 of them new. The table is written by the patch script.
+
+.. table:: Connections of the revision 2 patch
+
+   ======================================  ===================  ===  =============================  ==============================
+   Instance                                Cell                 Pin  Net                            Purpose
+   ======================================  ===================  ===  =============================  ==============================
+   spare_45_nand2_0                        NAND2x1_ASAP7_75t_R  A    _009832_                       CONTROL address
+   spare_45_nand2_0                        NAND2x1_ASAP7_75t_R  B    _032568_                       CONTROL address
+   spare_45_nand2_0                        NAND2x1_ASAP7_75t_R  Y    eco_rev2_not_word2_decode      CONTROL address
+   spare_45_inverter_0                     INVx1_ASAP7_75t_R    A    _018898_                       CONTROL write
+   spare_45_inverter_0                     INVx1_ASAP7_75t_R    Y    eco_rev2_not_register_write    CONTROL write
+   spare_45_nor2_0                         NOR2x1_ASAP7_75t_R   A    eco_rev2_not_register_write    CONTROL write
+   spare_45_nor2_0                         NOR2x1_ASAP7_75t_R   B    eco_rev2_not_word2_decode      CONTROL write
+   spare_45_nor2_0                         NOR2x1_ASAP7_75t_R   Y    eco_rev2_control_write         CONTROL write
+   spare_45_nor2_1                         NOR2x1_ASAP7_75t_R   A    eco_rev2_control_write         DROP_UNMATCHED hold
+   spare_45_nor2_1                         NOR2x1_ASAP7_75t_R   B    spare_45_flop_0_scan_QN        DROP_UNMATCHED hold
+   spare_45_nor2_1                         NOR2x1_ASAP7_75t_R   Y    eco_rev2_drop_held             DROP_UNMATCHED hold
+   spare_45_aoi21_0                        AOI21x1_ASAP7_75t_R  A1   eco_rev2_control_write         DROP_UNMATCHED next state
+   spare_45_aoi21_0                        AOI21x1_ASAP7_75t_R  A2   _016890_                       DROP_UNMATCHED next state
+   spare_45_aoi21_0                        AOI21x1_ASAP7_75t_R  B    eco_rev2_drop_held             DROP_UNMATCHED next state
+   spare_45_aoi21_0                        AOI21x1_ASAP7_75t_R  Y    eco_rev2_not_drop_next         DROP_UNMATCHED next state
+   spare_44_nor2_1                         NOR2x1_ASAP7_75t_R   A    net2470                        DROP_UNMATCHED reset
+   spare_44_nor2_1                         NOR2x1_ASAP7_75t_R   B    eco_rev2_not_drop_next         DROP_UNMATCHED reset
+   spare_44_nor2_1                         NOR2x1_ASAP7_75t_R   Y    eco_rev2_drop_next             DROP_UNMATCHED reset
+   spare_45_flop_0                         SDFHx1_ASAP7_75t_R   D    eco_rev2_drop_next             DROP_UNMATCHED register
+   spare_45_nand2_1                        NAND2x1_ASAP7_75t_R  A    net995                         CONTROL read
+   spare_45_nand2_1                        NAND2x1_ASAP7_75t_R  B    _018897_                       CONTROL read
+   spare_45_nand2_1                        NAND2x1_ASAP7_75t_R  Y    eco_rev2_not_config_read       CONTROL read
+   spare_46_nor2_0                         NOR2x1_ASAP7_75t_R   A    eco_rev2_not_config_read       CONTROL read
+   spare_46_nor2_0                         NOR2x1_ASAP7_75t_R   B    eco_rev2_not_word2_decode      CONTROL read
+   spare_46_nor2_0                         NOR2x1_ASAP7_75t_R   Y    eco_rev2_control_read          CONTROL read
+   spare_45_inverter_1                     INVx1_ASAP7_75t_R    A    eco_rev2_control_read          CONTROL read
+   spare_45_inverter_1                     INVx1_ASAP7_75t_R    Y    eco_rev2_not_control_read      CONTROL read
+   spare_46_nor2_1                         NOR2x1_ASAP7_75t_R   A    _033868_                       read data bit 1
+   spare_46_nor2_1                         NOR2x1_ASAP7_75t_R   B    _034399_                       read data bit 1
+   spare_46_nor2_1                         NOR2x1_ASAP7_75t_R   Y    eco_rev2_not_read1             read data bit 1
+   spare_45_oai21_0                        OAI21x1_ASAP7_75t_R  A1   spare_45_flop_0_scan_QN        read data bit 1
+   spare_45_oai21_0                        OAI21x1_ASAP7_75t_R  A2   eco_rev2_not_control_read      read data bit 1
+   spare_45_oai21_0                        OAI21x1_ASAP7_75t_R  B    eco_rev2_not_read1             read data bit 1
+   spare_45_oai21_0                        OAI21x1_ASAP7_75t_R  Y    eco_rev2_read1                 read data bit 1
+   _067331_                                AO32x1_ASAP7_75t_R   A2   eco_rev2_read1                 read data bit 1
+   _067331_                                AO32x1_ASAP7_75t_R   A3   eco_rev2_read1                 read data bit 1
+   spare_46_inverter_0                     INVx1_ASAP7_75t_R    A    _034399_                       read data bit 0
+   spare_46_inverter_0                     INVx1_ASAP7_75t_R    Y    eco_rev2_not_select_id         read data bit 0
+   spare_45_aoi22_0                        AOI22x1_ASAP7_75t_R  A1   _033715_                       read data bit 0
+   spare_45_aoi22_0                        AOI22x1_ASAP7_75t_R  A2   net2459                        read data bit 0
+   spare_45_aoi22_0                        AOI22x1_ASAP7_75t_R  B1   _033837_                       read data bit 0
+   spare_45_aoi22_0                        AOI22x1_ASAP7_75t_R  B2   eco_rev2_not_select_id         read data bit 0
+   spare_45_aoi22_0                        AOI22x1_ASAP7_75t_R  Y    eco_rev2_not_read0_next        read data bit 0
+   spare_44_inverter_1                     INVx1_ASAP7_75t_R    A    eco_rev2_not_read0_next        read data bit 0
+   spare_44_inverter_1                     INVx1_ASAP7_75t_R    Y    eco_rev2_read0_next            read data bit 0
+   u_core_regs.bus_read_data[0]$_DFFE_PP_  SDFHx1_ASAP7_75t_R   D    eco_rev2_read0_next            read data bit 0
+   spare_41_inverter_1                     INVx1_ASAP7_75t_R    A    spare_45_flop_0_scan_QN        DROP_UNMATCHED repeater
+   spare_41_inverter_1                     INVx1_ASAP7_75t_R    Y    eco_rev2_drop_repeated_0       DROP_UNMATCHED repeater
+   spare_19_inverter_1                     INVx1_ASAP7_75t_R    A    eco_rev2_drop_repeated_0       DROP_UNMATCHED repeater
+   spare_19_inverter_1                     INVx1_ASAP7_75t_R    Y    eco_rev2_drop_repeated_1       DROP_UNMATCHED repeater
+   spare_21_inverter_0                     INVx1_ASAP7_75t_R    A    eco_rev2_drop_repeated_1       DROP_UNMATCHED at the rewriter
+   spare_21_inverter_0                     INVx1_ASAP7_75t_R    Y    eco_rev2_drop_at_rewriter      DROP_UNMATCHED at the rewriter
+   spare_21_aoi21_0                        AOI21x1_ASAP7_75t_R  A1   _022702_                       active entry discard
+   spare_21_aoi21_0                        AOI21x1_ASAP7_75t_R  A2   eco_rev2_drop_at_rewriter      active entry discard
+   spare_21_aoi21_0                        AOI21x1_ASAP7_75t_R  B    _022743_                       active entry discard
+   spare_21_aoi21_0                        AOI21x1_ASAP7_75t_R  Y    eco_rev2_not_starting_discard  active entry discard
+   spare_21_inverter_1                     INVx1_ASAP7_75t_R    A    eco_rev2_not_starting_discard  active entry discard
+   spare_21_inverter_1                     INVx1_ASAP7_75t_R    Y    eco_rev2_starting_discard      active entry discard
+   _056352_                                AO32x1_ASAP7_75t_R   A2   eco_rev2_starting_discard      active entry discard
+   _056352_                                AO32x1_ASAP7_75t_R   A3   eco_rev2_starting_discard      active entry discard
+   ======================================  ===================  ===  =============================  ==============================
