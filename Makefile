@@ -87,7 +87,7 @@ CI_DIR      := $(BUILD)/ci
 CI_STAGE    := $(BUILD)/flow/results/asap7/$(DESIGN)/base/3_3_place_gp
 SIGNOFF_CFG := signoff/$(DESIGN).toml
 
-.PHONY: ci ci-function ci-flow ci-early ci-own-checks ci-w4
+.PHONY: ci ci-function ci-flow ci-early ci-own-checks ci-w4 ci-a1
 
 # Function checks on the RTL: lock, design, bench, coverage and mutants.
 ci-function:
@@ -115,6 +115,7 @@ ci-own-checks:
 	$(MAKE) --no-print-directory check-floorplan-bad
 	$(MAKE) --no-print-directory check-clocks-bad
 	$(MAKE) --no-print-directory check-gate-enables-bad
+	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(CI_STAGE).def
 	$(MAKE) --no-print-directory check-spares-bad
 	$(MAKE) --no-print-directory flow-ci-bad
 	$(MAKE) --no-print-directory scan-shift-bad SCAN_NETLIST=$(CI_STAGE).v
@@ -133,7 +134,17 @@ ci-w4:
 	signoff run signoff/sctp_demux_w4.toml --early build/w4/flow/results/asap7/$(DESIGN)/base/3_3_place_gp.def \
 	  --out build/w4/ci/early
 
-ci: ci-function ci-flow ci-early ci-own-checks ci-w4
+# Revision 2: the bench of the patched copy, all twelve runs, and the
+# copy's synthesis proved equal to its RTL
+ci-a1:
+	$(MAKE) --no-print-directory a1-source
+	$(MAKE) --no-print-directory kit
+	mkdir -p build/a1/ci
+	signoff run signoff/sctp_demux_a1.toml --only lock,design,bench --out build/a1/ci/function
+	$(MAKE) --no-print-directory LEVEL=sctp_demux_a1 synth
+	$(MAKE) --no-print-directory LEVEL=sctp_demux_a1 equivalence
+
+ci: ci-function ci-flow ci-early ci-own-checks ci-w4 ci-a1
 
 # ---------------------------------------------------------------- reset check on a netlist, bad input
 # The four-state reset check through a routed netlist, with the resets never

@@ -50,3 +50,14 @@ check-spares-bad:
 	 { cat $(SPARES_BAD_DIR)/reference.log; echo "check-spares-bad: the comparison missed the spare taken into use"; exit 1; }
 	@grep "^info" $(SPARES_BAD_DIR)/reference.log
 	@echo "check-spares-bad: the check failed as it should"
+
+# ---------------------------------------------------------------- picture
+# The final layout's picture with the spare clusters outlined. Revision 2's
+# is made with SPARES_PICTURE_DEF=build/a1/final/sctp_demux.def and
+# SPARES_PICTURE=build/flow/results/asap7/sctp_demux/a1/6_final.png.
+SPARES_PICTURE_DEF ?= $(FINAL_DIR)/$(DESIGN).def
+SPARES_PICTURE     ?= $(FLOW_RESULTS)/6_final.png
+
+.PHONY: spares-picture
+spares-picture:
+	python3 scripts/mark_spares.py $(SPARES_PICTURE_DEF) $(SPARES_PICTURE) $(basename $(SPARES_PICTURE))_spares.png
