@@ -241,7 +241,33 @@ and read back the same way:
 
     make views VIEWS_LEVEL=w4                # four-slot level, build/w4/views/w4
 
-11. Known limits
+11. Spare cells and revision 2
+==============================
+
+The eight-slot block carries 48 clusters of spare cells from release 1.3 on,
+672 RVT cells on a grid over the standard-cell rows, so that a fix after the
+base layers can be made in metal. Their 96 flip-flops are on the clock tree
+and in the 24 scan chains, which are 598 or 599 flip-flops long on the
+eight-slot levels. In functional mode a spare flip-flop holds 0 and drives
+only the next scan input, so the spares change no function, port or
+timing arc of the views. They add 0.4 mW to the workload's power at TT,
+85.9 mW in release 1.2 against 86.3 mW (run S7), most of it the clock pins
+of the spare flip-flops.
+
+Revision 2 (``sctp_demux_a1``, section 4.1 of the interface) is the first
+such fix: DROP_UNMATCHED in CONTROL bit 1 and the identifier 0x53437002,
+wired on 20 spares of the kit-update ECO's database with only metal changed.
+Its views are built as the others are:
+
+.. code-block:: text
+
+    make a1 views VIEWS_LEVEL=a1             # revision 2, build/views/a1
+
+A top that mixes revisions tells them apart by the identifier. Revision 2's
+ports, pin places, abstract and timing arcs are those of revision 1, so the
+same floorplan and constraints serve both.
+
+12. Known limits
 ================
 
 * The timing models leave out the constraints on ``scan_out`` that end at an

@@ -227,3 +227,38 @@ is 8 on the ``sctp_demux`` level and 4 on the four-slot level
    0x138    RESYNC_BEATS        Ingress beats discarded after a core reset
    0x13C    SESSION_ROUTED      First fragments routed by the port map
    =======  ==================  ===============================================================
+
+4.1 Revision 2
+--------------
+
+Revision 2, the level ``sctp_demux_a1``, has the same ports, addresses and
+counters. It adds one control bit and changes the identifier, as the table
+below gives. Revision 1 is every other level.
+
+.. table:: Register changes of revision 2
+
+   =======  ========  ====  ==========  ====================================================
+   Address  Name      Type  Reset       Revision 2
+   =======  ========  ====  ==========  ====================================================
+   0x000    ID        RO    0x53437002  Reads 0x53437001 on revision 1
+   0x008    CONTROL   RW    0           [1] DROP_UNMATCHED: while 1, unmatched chunks are
+                                        dropped. Every accepted write sets it to bit 1 of
+                                        the write data, a write that starts a flush and
+                                        one whose flush is ignored included. [0] FLUSH as
+                                        on revision 1
+   =======  ========  ====  ==========  ====================================================
+
+An unmatched chunk, which UNMATCHED counts, is dropped while DROP_UNMATCHED
+is 1: its blocks are freed and no record is sent, and it is not counted in
+RECORDS. Matched chunks, ``tdest``, the other counters and the order of the
+records that are sent do not depend on the bit. Software writes 3 to flush
+while dropping and 1 to flush while keeping.
+
+The bit is read once for each chunk, when the rewriter starts on it, so an
+unmatched chunk that is in flight at a CONTROL write may follow either
+value. A chunk whose record left the egress port before the write's address
+phase was sent by the old value, and a chunk whose first ingress beat
+arrives after the write response follows the new one. Either way a record
+is sent whole or not at all, and UNMATCHED counts every unmatched chunk. A
+write answered SLVERR during the table clear leaves the bit unchanged, and a
+core reset clears it.
