@@ -251,8 +251,7 @@ and in the 24 scan chains, which are 598 or 599 flip-flops long on the
 eight-slot levels. In functional mode a spare flip-flop holds 0 and drives
 only the next scan input, so the spares change no function, port or
 timing arc of the views. They add 0.4 mW to the workload's power at TT,
-85.9 mW in release 1.2 against 86.3 mW (run S7), most of it the clock pins
-of the spare flip-flops.
+85.9 mW in release 1.2 against 86.3 mW (run S7).
 
 Revision 2 (``sctp_demux_a1``, section 4.1 of the interface) is the first
 such fix: DROP_UNMATCHED in CONTROL bit 1 and the identifier 0x53437002,
