@@ -100,10 +100,10 @@ endif
 # ---------------------------------------------------------------- inputs
 .PHONY: views-inputs
 views-inputs: $(VIEWS_ODB) $(VIEWS_DEF) $(VIEWS_GDS)
-	@case "$(VIEWS_LEVEL)" in eco|frozen|w4) ;; \
-	  *) echo "views: VIEWS_LEVEL is '$(VIEWS_LEVEL)', not eco, frozen or w4"; exit 1;; esac
+	@case "$(VIEWS_LEVEL)" in eco|frozen|w4|a1) ;; \
+	  *) echo "views: VIEWS_LEVEL is '$(VIEWS_LEVEL)', not eco, frozen, w4 or a1"; exit 1;; esac
 	@$(foreach corner,SS TT FF,test -n "$(strip $(VIEWS_LIBS_$(corner)))" \
-	  || { echo "views: no $(corner) cell libraries for the $(VIEWS_LEVEL) level$(if $(filter eco w4,$(VIEWS_LEVEL)), (make kit))"; exit 1; };)
+	  || { echo "views: no $(corner) cell libraries for the $(VIEWS_LEVEL) level$(if $(filter eco w4 a1,$(VIEWS_LEVEL)), (make kit))"; exit 1; };)
 	@test -n "$(strip $(VIEWS_RULES))" || { echo "views: no extraction rules for the $(VIEWS_LEVEL) level"; exit 1; }
 	@for file in $(STAMP_INPUTS_views-$(VIEWS_LEVEL)); do \
 	  test -f $$file || { echo "views: $$file is missing"; exit 1; }; \
