@@ -39,6 +39,9 @@ on the placed design. Area is the die.
    E3    070064f     ECO sign-off  1.1 RTL     +47.9    0         +8.1      --        0    35,869
    W3    070064f     sign-off      4 slots     +66.1    0         +6.4      --        0    32,758
    W4    070064f     placement     4 slots     +23.9    0         -10.4     223       --   32,758
+   S7    (tree)      sign-off      spares      +54.5    0         +4.3      --        0    35,869
+   E4    (tree)      ECO sign-off  spares      +47.3    0         +5.6      --        0    35,869
+   A1    (tree)      metal ECO     revision 2  +47.3    0         +5.6      --        0    35,869
    ====  ==========  ============  ==========  =======  ========  ========  ========  ===  ===========
 
 P1 ran on an uncommitted tree, with the byte rotators and several units still
@@ -81,3 +84,9 @@ level's congestion and SRAM clock pins, read on the layout of 070064f rebuilt
 with the same DEFs. Its figures are those of the congestion report at
 placement, as for W1.
 
+S7 is the frozen level closed again with 48 spare clusters and E4 its
+kit-update ECO, which again changed no cell. A1 is revision 2, made on 20 of
+the spares as a metal-only ECO on E4's database (41 nets rerouted, no cell
+changed). The three ran in the working build folder with the scripts of
+commit 7473d79 and are signed off with the figures above, not from a clean
+checkout.

@@ -4,37 +4,56 @@ sctp_demux,bench_cycles,19151
 sctp_demux,bench_egress_beats_per_kcycle,1000
 sctp_demux,bench_ingress_beats_per_kcycle,1000
 sctp_demux,bench_latency_max_cycles,20
-sctp_demux,cell_area_um2,10020.5
+sctp_demux,cell_area_um2,10085.3
 sctp_demux,core_area_um2,34152.2
 sctp_demux,die_area_um2,35869.1
 sctp_demux,excepted_endpoints,7138
 sctp_demux,exceptions,20
-sctp_demux,hold_slack_ns,0.006067
+sctp_demux,hold_slack_ns,0.004284
 sctp_demux,max_delays_ns,13
 sctp_demux,period_ns,1
-sctp_demux,power_mw,85.9054
-sctp_demux,setup_slack_ns,0.054966
+sctp_demux,power_mw,86.293
+sctp_demux,setup_slack_ns,0.054466
 sctp_demux,synth_cells,47847
-sctp_demux,timed_endpoints,59904
-sctp_demux,wire_length_um,502959
+sctp_demux,timed_endpoints,60096
+sctp_demux,wire_length_um,505929
+sctp_demux_a1,bench_chunks_per_kcycle,500
+sctp_demux_a1,bench_cycles,19151
+sctp_demux_a1,bench_egress_beats_per_kcycle,1000
+sctp_demux_a1,bench_ingress_beats_per_kcycle,1000
+sctp_demux_a1,bench_latency_max_cycles,20
+sctp_demux_a1,cell_area_um2,10085.3
+sctp_demux_a1,core_area_um2,34152.2
+sctp_demux_a1,die_area_um2,35869.1
+sctp_demux_a1,eco_changed_cells,0
+sctp_demux_a1,excepted_endpoints,7140
+sctp_demux_a1,exceptions,20
+sctp_demux_a1,hold_slack_ns,0.0056
+sctp_demux_a1,max_delays_ns,13
+sctp_demux_a1,period_ns,1
+sctp_demux_a1,power_mw,86.6129
+sctp_demux_a1,setup_slack_ns,0.047273
+sctp_demux_a1,synth_cells,47738
+sctp_demux_a1,timed_endpoints,60098
+sctp_demux_a1,wire_length_um,506392
 sctp_demux_eco,bench_chunks_per_kcycle,500
 sctp_demux_eco,bench_cycles,19151
 sctp_demux_eco,bench_egress_beats_per_kcycle,1000
 sctp_demux_eco,bench_ingress_beats_per_kcycle,1000
 sctp_demux_eco,bench_latency_max_cycles,20
-sctp_demux_eco,cell_area_um2,10020.5
+sctp_demux_eco,cell_area_um2,10085.3
 sctp_demux_eco,core_area_um2,34152.2
 sctp_demux_eco,die_area_um2,35869.1
 sctp_demux_eco,excepted_endpoints,7138
 sctp_demux_eco,exceptions,20
-sctp_demux_eco,hold_slack_ns,0.008052
+sctp_demux_eco,hold_slack_ns,0.0056
 sctp_demux_eco,max_delays_ns,13
 sctp_demux_eco,period_ns,1
-sctp_demux_eco,power_mw,86.213
-sctp_demux_eco,setup_slack_ns,0.047921
+sctp_demux_eco,power_mw,86.6109
+sctp_demux_eco,setup_slack_ns,0.047273
 sctp_demux_eco,synth_cells,47847
-sctp_demux_eco,timed_endpoints,59904
-sctp_demux_eco,wire_length_um,502959
+sctp_demux_eco,timed_endpoints,60096
+sctp_demux_eco,wire_length_um,505929
 sctp_demux_w4,bench_chunks_per_kcycle,500
 sctp_demux_w4,bench_cycles,18915
 sctp_demux_w4,bench_egress_beats_per_kcycle,1000
