@@ -124,6 +124,7 @@ ci-own-checks:
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(CI_STAGE).v
 	$(MAKE) --no-print-directory xcheck-netlist-fault XCHECK_NETLIST=$(CI_STAGE).v
 	$(MAKE) --no-print-directory eco-compare-bad
+	$(MAKE) --no-print-directory eco-nets-test
 
 # The four-slot level: synthesis on the updated kit, the flow through global
 # placement with its checks and the floorplan check, and the early run

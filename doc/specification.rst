@@ -1357,10 +1357,16 @@ from revision 1 in four registers: the new ``drop_unmatched``, bits 0 and 1
 of the read data (the identifier's low bits and CONTROL bit 1), and the
 discard bit of the rewriter's active entry (``active[22]``). The patch is
 derived from the kit-update ECO's final netlist by ``eco/revision2_patch.py``
-(``make a1-patch``), which finds each joined net by its function under random
-register states and the three next-state nets by the cell that drives the
-register's data pin, and takes each spare from the cluster nearest to the
-register that it feeds. It is committed as ``eco/revision2_netlist.tcl``.
+(``make a1-patch``), which finds each joined net by its function and the
+three next-state nets by the cell that drives the register's data pin, and
+takes each spare from the cluster nearest to the register that it feeds.
+Random register states only nominate a net: the script joins a net only
+when its whole truth table, over every value of the registers and ports
+that it or the wanted function reads (at most 24), equals the function.
+The first patch took, for the core reset, a net that random states could
+not tell from it, which is also high on a register write to word 7 of the
+configuration block; that made DROP_UNMATCHED clear on such a write, and
+equivalence found it (run A1). It is committed as ``eco/revision2_netlist.tcl``.
 
 The next states are built as follows, with ``we`` the accepted CONTROL
 write (the existing register-write net and the address decode of word 2),
@@ -1409,7 +1415,7 @@ changes 41 nets, 19 of them new. The table is written by the patch script.
    spare_45_aoi21_0                        AOI21x1_ASAP7_75t_R  A2   _016890_                       DROP_UNMATCHED next state
    spare_45_aoi21_0                        AOI21x1_ASAP7_75t_R  B    eco_rev2_drop_held             DROP_UNMATCHED next state
    spare_45_aoi21_0                        AOI21x1_ASAP7_75t_R  Y    eco_rev2_not_drop_next         DROP_UNMATCHED next state
-   spare_44_nor2_1                         NOR2x1_ASAP7_75t_R   A    net2470                        DROP_UNMATCHED reset
+   spare_44_nor2_1                         NOR2x1_ASAP7_75t_R   A    net5374                        DROP_UNMATCHED reset
    spare_44_nor2_1                         NOR2x1_ASAP7_75t_R   B    eco_rev2_not_drop_next         DROP_UNMATCHED reset
    spare_44_nor2_1                         NOR2x1_ASAP7_75t_R   Y    eco_rev2_drop_next             DROP_UNMATCHED reset
    spare_45_flop_0                         SDFHx1_ASAP7_75t_R   D    eco_rev2_drop_next             DROP_UNMATCHED register

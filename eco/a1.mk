@@ -78,6 +78,11 @@ a1-patch: $(ECO_DIR)/$(DESIGN).gds
 	python3 eco/revision2_patch.py $(ECO_DIR)/$(DESIGN).v $(ECO_DIR)/$(DESIGN).def $(addprefix --lib ,$(A1_LIBS)) \
 	  -o eco/revision2_netlist.tcl --table build/a1/revision2_patch.rst
 
+# The net finder's proof, seen to refuse a net that random vectors nominate
+.PHONY: eco-nets-test
+eco-nets-test:
+	python3 tests/eco_nets_prove.py build/eco_nets_test $(addprefix --lib ,$(A1_LIBS))
+
 # ---------------------------------------------------------------- own checks
 # The layout with the updated kit's libraries and its own extraction
 .PHONY: a1-check-clocks a1-compare a1-picture

@@ -20,7 +20,7 @@ set a1_edits {
   {spare_45_aoi21_0 A2 _016890_ spare_45_low}
   {spare_45_aoi21_0 B eco_rev2_drop_held spare_45_low}
   {spare_45_aoi21_0 Y eco_rev2_not_drop_next -}
-  {spare_44_nor2_1 A net2470 spare_44_low}
+  {spare_44_nor2_1 A net5374 spare_44_low}
   {spare_44_nor2_1 B eco_rev2_not_drop_next spare_44_low}
   {spare_44_nor2_1 Y eco_rev2_drop_next -}
   {spare_45_flop_0 D eco_rev2_drop_next spare_45_low}

@@ -112,8 +112,12 @@ def main():
     for label, expression in functions.items():
         same, _ = simulation.nets_equal(simulation.evaluate(expression))
         same = [net for net in same if net in drivers and net not in port_nets]
+        # Random vectors nominate; only a net proved equal over its full truth
+        # table is joined (a net that differed only on writes to one register
+        # address once passed the vectors).
+        same = [net for net in same if simulation.prove(net, expression)]
         if not same:
-            fail(f"no net computes {label}")
+            fail(f"no net is proved to compute {label}")
         nets[label] = min(same, key=lambda net: distance(place_of(drivers[net][0]), core_anchor))
 
     # ---------------------------------------------------------------- next-state nets by structure

@@ -5,6 +5,10 @@
 """Simulate a flat gate-level netlist with random register states and find the
 nets whose function equals a given expression of register states and ports,
 or its complement. Used to choose the existing nets that a metal fix joins.
+Random vectors only nominate nets: prove() then compares a net with the
+expression over every value of the registers and ports that either reads
+(a full truth table), since a rare case, such as a write to one register
+address, can hide from random vectors.
 
     eco_nets.py NETLIST --lib LIB [--lib LIB ...] --target NAME=EXPR [...]
 
@@ -116,6 +120,10 @@ class Simulation:
 
         # Registers, latches, clock gates and macros start each vector at random.
         combinational = []
+        self.sources = {}  # net: (kind, name, inverted) for register outputs, ports and free nets
+        for direction, name in self.ports:
+            if direction == "input":
+                self.sources[name] = ("port", name, False)
         for cell, name, pins in self.instances:
             outputs = self.functions.get(cell)
             if re.match(r"(DFF|SDF|DHL|DLL|ICG|fakeram|TAP|FILL|DECAP)", cell) or outputs is None:
@@ -124,10 +132,13 @@ class Simulation:
                 for pin, net in pins.items():
                     if pin == "QN":
                         value[net] = ~state & MASK
+                        self.sources[net] = ("reg", name, True)
                     elif pin == "Q":
                         value[net] = state
+                        self.sources[net] = ("reg", name, False)
                     elif pin == "GCLK" or pin.startswith("rd_out"):
                         value[net] = self.fresh()
+                        self.sources[net] = ("free", net, False)
                 continue
             combinational.append((cell, name, pins, {pin: compile_function(text) for pin, text in outputs.items()}))
 
@@ -140,7 +151,11 @@ class Simulation:
             for pin, net in pins.items():
                 if pin not in outputs and net not in driven:
                     value[net] = self.fresh()
+                    self.sources[net] = ("free", net, False)
                     driven.add(net)
+        self.drivers = {pins[pin]: (cell, name, pins, outputs, pin)
+                        for cell, name, pins, outputs in combinational for pin in outputs if pin in pins}
+        self.assigned = dict(self.assigns)
 
         # Evaluate in passes until nothing is left.
         pending = combinational
@@ -181,6 +196,82 @@ class Simulation:
     def nets_equal(self, bits):
         """Nets equal to bits, and nets equal to its complement"""
         return sorted(self.classes.get(bits, [])), sorted(self.classes.get(~bits & MASK, []))
+
+    def support(self, net):
+        """The sources (register outputs, input ports, free nets) that a net's cone reads."""
+        found, seen, stack = set(), set(), [net]
+        while stack:
+            one = stack.pop()
+            if one in seen or one in ("1'b0", "1'b1"):
+                continue
+            seen.add(one)
+            if one in self.sources:
+                kind, name, _ = self.sources[one]
+                found.add((kind, name))
+            elif one in self.drivers:
+                cell, name, pins, outputs, pin = self.drivers[one]
+                stack.extend(n for p, n in pins.items() if p not in outputs)
+            elif one in self.assigned:
+                stack.append(self.assigned[one])
+            else:
+                raise SystemExit(f"eco_nets: net {one} has no driver and no value")
+        return found
+
+    def prove(self, net, expression, limit=24):
+        """True if the net equals the expression for every value of the sources
+        that either reads, False if some value tells them apart, and None
+        (undecided, never taken as equal) if they read more than limit sources."""
+        used = set()
+
+        def record_reg(prefix):
+            hits = [name for name in self.registers if name == prefix or name.startswith(prefix + "$")]
+            if len(hits) != 1:
+                raise SystemExit(f"eco_nets: register '{prefix}' matches {hits[:4]}")
+            used.add(("reg", hits[0]))
+            return 0
+
+        def record_port(name):
+            used.add(("port", name))
+            return 0
+
+        eval(expression, {"reg": record_reg, "port": record_port})
+        variables = sorted(used | self.support(net))
+        if len(variables) > limit:
+            return None
+        size = 1 << len(variables)
+        mask = (1 << size) - 1
+        table = {}
+        for index, variable in enumerate(variables):
+            run = 1 << index
+            bits, length = ((1 << run) - 1) << run, 2 * run
+            while length < size:
+                bits |= bits << length
+                length *= 2
+            table[variable] = bits & mask
+
+        memo = {"1'b0": 0, "1'b1": mask}
+
+        def value_of(one):
+            if one in memo:
+                return memo[one]
+            if one in self.sources:
+                kind, name, inverted = self.sources[one]
+                bits = table[(kind, name)]
+                result = ~bits & mask if inverted else bits
+            elif one in self.drivers:
+                cell, name, pins, outputs, pin = self.drivers[one]
+                v = {p: value_of(n) for p, n in pins.items() if p not in outputs}
+                result = eval(outputs[pin], {}, {"v": v}) & mask
+            else:
+                result = value_of(self.assigned[one])
+            memo[one] = result
+            return result
+
+        def by_table_reg(prefix):
+            return table[("reg", [name for name in self.registers if name == prefix or name.startswith(prefix + "$")][0])]
+
+        wanted = eval(expression, {"reg": by_table_reg, "port": lambda name: table[("port", name)]}) & mask
+        return value_of(net) == wanted
 
 
 def main():
