@@ -466,12 +466,13 @@ diff -ru a/tb/sctp_demux_tests_pkg.sv b/tb/sctp_demux_tests_pkg.sv
      endtask
  
      // =========================================================================
-@@ -1651,6 +1809,146 @@
+@@ -1651,6 +1809,201 @@
  
        check_counters();
        check_idle();
 +
 +      drop_unmatched_registers();
++      drop_unmatched_other_writes();
 +    endtask
 +
 +    // Reads CONTROL while a flush runs, which must still read FLUSH as 1
@@ -610,10 +611,64 @@ diff -ru a/tb/sctp_demux_tests_pkg.sv b/tb/sctp_demux_tests_pkg.sv
 +      check_register(REG_CONTROL);
 +      check_counters();
 +      check_idle();
++    endtask
++
++    // ------------------------------------------------------------ writes to the other registers
++    // Only a CONTROL write may change the bit. Every other word of the
++    // configuration block that takes a write is written with the bit at 1
++    // and at 0, and so is word 7 of each other block, since a decode of the
++    // word number alone would reach it.
++    task drop_unmatched_other_writes();
++      bit [11:0] words[$];
++      bit [31:0] saved[$];
++      bit [31:0] patterns[$];
++      bit [31:0] value;
++      bit [31:0] want;
++
++      note("DROP_UNMATCHED across writes to the other registers");
++      words = '{REG_ID, REG_STATUS, REG_DEFAULT_TDEST, REG_HOLD_TICK, REG_AGE_STEP, REG_LEARN_BACKOFF,
++                REG_DIAMETER_PPID, REG_COUNTERS + 12'h01C, REG_TYPE_COUNT + 12'h01C, REG_PORT_MAP + 12'h01C};
++      foreach (words[i]) begin
++        read_register(words[i], value);
++        saved.push_back(value);
++      end
++
++      // Data bit 1 both agrees and disagrees with the bit
++      for (int drop = 1; drop >= 0; drop--) begin
++        patterns = '{32'hFFFF_FFFF, 32'h0, random.next()};
++        write_register(REG_CONTROL, drop ? 32'h2 : 32'h0);
++        check_register(REG_CONTROL);
++        want = {30'd0, 1'(drop), 1'b0};
++        foreach (patterns[p]) begin
++          foreach (words[i]) begin
++            write_register(words[i], patterns[p]);
++            read_register(REG_CONTROL, value);
++            if (value !== want) begin
++              fail($sformatf("CONTROL reads %08h after a write of %08h to %03h, expected %08h: DROP_UNMATCHED changed",
++                             value, patterns[p], words[i], want));
++
++              // Put the bit back so that each word is judged alone
++              write_register(REG_CONTROL, drop ? 32'h2 : 32'h0);
++            end
++          end
++
++          // Read-back is the same with the bit at either value
++          foreach (words[i]) check_register(words[i]);
++          write_register(REG_CONTROL, drop ? 32'h0 : 32'h2);
++          foreach (words[i]) check_register(words[i]);
++          write_register(REG_CONTROL, drop ? 32'h2 : 32'h0);
++          check_register(REG_CONTROL);
++        end
++      end
++
++      foreach (words[i]) write_register(words[i], saved[i]);
++      foreach (words[i]) check_register(words[i]);
++      check_counters();
++      check_idle();
      endtask
  
      // =========================================================================
-@@ -2203,6 +2501,63 @@
+@@ -2203,6 +2556,63 @@
        flush_windows();
        check_counters();
        check_idle();
