@@ -80,3 +80,9 @@ fails = "bench"
 name  = "drop_counts_record"
 build = "make a1-source && python3 tests/faults/revision2_fault.py drop_counts_record"
 fails = "bench"
+
+# A write to DIAMETER_PPID also clears the bit, as a metal patch once did
+[[fault]]
+name  = "drop_cleared_by_write"
+build = "make a1-source && python3 tests/faults/revision2_fault.py drop_cleared_by_write"
+fails = "bench"

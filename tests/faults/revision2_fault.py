@@ -6,28 +6,30 @@
 import sys
 from pathlib import Path
 
-REWRITER = Path("build/a1/src/rtl/rewriter.sv")
+REWRITER  = Path("build/a1/src/rtl/rewriter.sv")
+CORE_REGS = Path("build/a1/src/rtl/core_regs.sv")
 
 DROP_TERM = "starting.discard = starting.discard | (starting.flags[5] & drop_unmatched);"
 
 # ---------------------------------------------------------------- faults
-# Each fault is a list of (text, replacement) pairs, every text found once.
+# Each fault names a file and a list of (text, replacement) pairs, every
+# text found once.
 FAULTS = {
     # the rewriter never reads the bit, so no chunk is dropped
-    "drop_ignored": [
+    "drop_ignored": (REWRITER, [
         (DROP_TERM,
          "starting.discard = starting.discard;"),
-    ],
+    ]),
 
     # only an entry that waited in the pending register is dropped; one that
     # goes straight to the active register is still sent
-    "drop_sends_record": [
+    "drop_sends_record": (REWRITER, [
         (DROP_TERM,
          "starting.discard = starting.discard | (pending_valid & starting.flags[5] & drop_unmatched);"),
-    ],
+    ]),
 
     # a dropped chunk pulses RECORDS as the rewriter starts it
-    "drop_counts_record": [
+    "drop_counts_record": (REWRITER, [
         ("    .record_pulse  (record_pulse)\n",
          "    .record_pulse  (sent_pulse)\n"),
         ("  rewriter_egress u_egress (",
@@ -41,20 +43,34 @@ FAULTS = {
          "  assign record_pulse = sent_pulse | dropped_pulse;\n"
          "\n"
          "  rewriter_egress u_egress ("),
-    ],
+    ]),
+
+    # an accepted write to DIAMETER_PPID, word 7 of the configuration block,
+    # also clears the bit
+    "drop_cleared_by_write": (CORE_REGS, [
+        ("    end else if (register_write && word_sample[2:0] == 3'd2) begin\n"
+         "      drop_unmatched <= data_sample[1];\n"
+         "    end\n",
+         "    end else if (register_write && word_sample[2:0] == 3'd2) begin\n"
+         "      drop_unmatched <= data_sample[1];\n"
+         "    end else if (register_write && word_sample[2:0] == 3'd7) begin\n"
+         "      drop_unmatched <= 1'b0;\n"
+         "    end\n"),
+    ]),
 }
 
 
 def main():
     if len(sys.argv) != 2 or sys.argv[1] not in FAULTS:
         sys.exit("usage: revision2_fault.py " + "|".join(FAULTS))
-    text = REWRITER.read_text()
-    for old, new in FAULTS[sys.argv[1]]:
+    target, edits = FAULTS[sys.argv[1]]
+    text = target.read_text()
+    for old, new in edits:
         if text.count(old) != 1:
-            sys.exit(f"revision2_fault.py: {REWRITER} holds {text.count(old)} copies of {old.strip()!r}")
+            sys.exit(f"revision2_fault.py: {target} holds {text.count(old)} copies of {old.strip()!r}")
         text = text.replace(old, new)
-    REWRITER.write_text(text)
-    print(f"planted {sys.argv[1]} in {REWRITER}")
+    target.write_text(text)
+    print(f"planted {sys.argv[1]} in {target}")
 
 
 if __name__ == "__main__":
