@@ -306,10 +306,11 @@ releases 1.0 and 1.1 were found correct.
                   after it                                      stops on any miss; bit 0 of the read data
                                                                 gets its own multiplexer (section 12.4)
                                                                 after the first try missed by 90.1 ps
-   DR-49  high    Nothing shows that the change can be made     Section 12.4 lists every joined net, found    ``revision2_patch.py`` checks the
-                  from existing nets and the cluster contents   by its function in the netlist, and the 20    identities it relies on; equivalence and
-                                                                spares used; the release entry already        gate-level simulation of the twelve runs
-                                                                carries the unmatched flag
+   DR-49  high    Nothing shows that the change can be made     Section 12.4 lists every joined net, found    ``revision2_patch.py`` proves each joined
+                  from existing nets and the cluster contents   by its function in the netlist, and the 20    net over its full truth table
+                                                                spares used; the release entry already        (``eco-nets-test`` shows it refusing a
+                                                                carries the unmatched flag                    near miss); equiv and rtl (run A2); gate-
+                                                                                                              level simulation of the twelve runs
    DR-50  medium  The port rule for a write in flight cannot    The testbench decides by release order and    Runs ``associations`` and ``random`` of
                   catch a chunk dropped long before the write   the write's address and response phases, so   the revision 2 bench
                                                                 only chunks in flight at the write may go
@@ -330,6 +331,6 @@ releases 1.0 and 1.1 were found correct.
                   scan pins as untied, and has no distance      inputs; limits of 25 um from logic rows and
                   limit                                         90 um from any row, channels included
    DR-56  low     A register with an asynchronous reset in the  The patch's register has a synchronous        Gate-level simulation of the revision 2
-                  patch could not be built on the spare flip-   reset, decoded into its data input            bench; equivalence (open, see the pending
-                  flop, which has no reset pin                                                                list)
+                  patch could not be built on the spare flip-   reset, decoded into its data input            bench; equiv and rtl of sign-off (run A2)
+                  flop, which has no reset pin
    =====  ======  ============================================  ============================================  ==========================================

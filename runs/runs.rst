@@ -42,6 +42,7 @@ on the placed design. Area is the die.
    S7    (tree)      sign-off      spares      +54.5    0         +4.3      --        0    35,869
    E4    (tree)      ECO sign-off  spares      +47.3    0         +5.6      --        0    35,869
    A1    (tree)      metal ECO     revision 2  +47.3    0         +5.6      --        0    35,869
+   A2    1d7a6a3     metal ECO     revision 2  +46.5    0         +5.6      --        0    35,869
    ====  ==========  ============  ==========  =======  ========  ========  ========  ===  ===========
 
 P1 ran on an uncommitted tree, with the byte rotators and several units still
@@ -90,3 +91,9 @@ the spares as a metal-only ECO on E4's database (41 nets rerouted, no cell
 changed). The three ran in the working build folder with the scripts of
 commit 7473d79 and are signed off with the figures above, not from a clean
 checkout.
+
+A2 is revision 2 again, with the patch's reset net corrected after the
+equivalence checks of A1 found it also high on a register write to word 7;
+it ran in the working build folder with the layout scripts and patch of
+commit 1d7a6a3 and the bench patch before commit bf183e6, and ended in
+SIGNOFF PASS.
