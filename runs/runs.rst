@@ -43,6 +43,10 @@ on the placed design. Area is the die.
    E4    (tree)      ECO sign-off  spares      +47.3    0         +5.6      --        0    35,869
    A1    (tree)      metal ECO     revision 2  +47.3    0         +5.6      --        0    35,869
    A2    1d7a6a3     metal ECO     revision 2  +46.5    0         +5.6      --        0    35,869
+   S8    54b1277     sign-off      spares      +54.5    0         +4.3      --        0    35,869
+   E5    54b1277     ECO sign-off  spares      +47.3    0         +5.6      --        0    35,869
+   A3    54b1277     metal ECO     revision 2  +46.5    0         +5.6      --        0    35,869
+   W5    54b1277     sign-off      4 slots     +66.1    0         +6.4      --        0    32,758
    ====  ==========  ============  ==========  =======  ========  ========  ========  ===  ===========
 
 P1 ran on an uncommitted tree, with the byte rotators and several units still
@@ -97,3 +101,7 @@ equivalence checks of A1 found it also high on a register write to word 7;
 it ran in the working build folder with the layout scripts and patch of
 commit 1d7a6a3 and the bench patch before commit bf183e6, and ended in
 SIGNOFF PASS.
+
+S8, E5, A3 and W5 are release 1.3, all four levels built by one ``make
+signoff`` in a clean checkout of commit 54b1277. Their figures and final
+DEFs equal those of S7, E4, A2 and W3.

@@ -31,11 +31,11 @@ sctp_demux_a1,exceptions,20
 sctp_demux_a1,hold_slack_ns,0.0056
 sctp_demux_a1,max_delays_ns,13
 sctp_demux_a1,period_ns,1
-sctp_demux_a1,power_mw,86.6129
-sctp_demux_a1,setup_slack_ns,0.047273
+sctp_demux_a1,power_mw,86.6131
+sctp_demux_a1,setup_slack_ns,0.046498
 sctp_demux_a1,synth_cells,47738
 sctp_demux_a1,timed_endpoints,60098
-sctp_demux_a1,wire_length_um,506392
+sctp_demux_a1,wire_length_um,506377
 sctp_demux_eco,bench_chunks_per_kcycle,500
 sctp_demux_eco,bench_cycles,19151
 sctp_demux_eco,bench_egress_beats_per_kcycle,1000
