@@ -113,7 +113,10 @@ changed against the limit of 2,607, outline, pins and connections as
 frozen.
 
 The layout picture of revision 2 (``doc/a1_routed.png``) was drawn on this
-build (``make a1-picture`` and ``make spares-picture``).
+build (``make a1-picture`` and ``make spares-picture``). On the same build ``make
+views`` built the hand-off views of all four levels (``VIEWS_LEVEL`` a1,
+frozen, eco and w4), each corner's timing view in a session of its own, and
+read each one back.
 
 4. Not checked
 ==============
