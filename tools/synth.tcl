@@ -85,7 +85,13 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# The level's functional constraints: constraints/func.sdc, or the 1.2 GHz
+# grade's, which set its periods and read that file
+set sdc_file constraints/func.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+  set sdc_file $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Port budgets count from the registers' mean clock arrival. Ideal clocks keep
 # the estimated tree depth off both ends of a port path.
