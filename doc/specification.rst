@@ -1461,3 +1461,219 @@ changes 41 nets, 19 of them new. The table is written by the patch script.
    _056352_                                AO32x1_ASAP7_75t_R   A2   eco_rev2_starting_discard      active entry discard
    _056352_                                AO32x1_ASAP7_75t_R   A3   eco_rev2_starting_discard      active entry discard
    ======================================  ===================  ===  =============================  ==============================
+
+13. 1.2 GHz grade
+=================
+
+13.1 Purpose and build
+----------------------
+
+``sctp_demux_f12`` is the eight-slot block for a switch whose tap ports run
+at a higher line rate. It keeps the rates per cycle of the base level (one
+beat a cycle on each stream, a chunk every two cycles, at most 24 cycles of
+latency) at a core clock of 1.2 GHz. It is a new layout with base layers of
+its own, not an ECO of the frozen level, and it carries:
+
+- eight window slots and revision 2's function (section 12), built from the
+  released revision 2 patches of the RTL and the testbench applied to a copy,
+- the grade's own RTL patch, applied to that copy after revision 2's,
+- the updated kit of section 10 from synthesis on, as the four-slot level,
+- spare cells placed by the script of section 12.2.
+
+The released RTL and testbench stay as they are. The locked testbench with
+revision 2's patch runs unchanged on the grade.
+
+.. table:: Levels of release 1.4
+
+   ====================  ===============  ===============================  ==========  ========
+   Level                 Function         Layout                           Kit         Clock
+   ====================  ===============  ===============================  ==========  ========
+   ``sctp_demux``        revision 1       frozen level with spare cells    installed   1.0 GHz
+   ``sctp_demux_eco``    revision 1       kit-update ECO of section 10     updated     1.0 GHz
+   ``sctp_demux_a1``     revision 2       metal-only ECO on the above      updated     1.0 GHz
+   ``sctp_demux_w4``     revision 1, 4    section 11, no spare cells       updated     1.0 GHz
+                         slots
+   ``sctp_demux_f12``    revision 2       this section, spare cells        updated     1.2 GHz
+   ====================  ===============  ===============================  ==========  ========
+
+13.2 Clocks and budgets
+-----------------------
+
+The grade's constraints set the two periods and read the functional
+constraints of every other level, so the budgets that are a core or bus
+period follow the clock and the port budgets of the statement of work stay
+absolute. ``axil_clk`` is still divided by two from the core clock's
+source and timed as synchronous.
+
+.. table:: Clocks and budgets of the grade
+
+   ===================================  ==============  ==============
+   Quantity                             1.0 GHz levels  1.2 GHz grade
+   ===================================  ==============  ==============
+   ``clk`` period                       1000 ps         833 ps
+   ``axil_clk`` period                  2000 ps         1666 ps
+   Shift clock, both ports              10 ns           10 ns
+   Uncertainty, setup and hold          30 ps, 8 ps     30 ps, 8 ps
+   Ingress input delay                  400 ps          400 ps
+   Egress output, ``m_axis_tready``     450 ps          450 ps
+   AXI4-Lite, each way                  1000 ps         1000 ps
+   ``rst_n`` to its synchronizer        1000 ps         833 ps
+   ``axil_rst_n`` to its synchronizer   2000 ps         1666 ps
+   Test inputs, input delay             500 ps          416 ps
+   ===================================  ==============  ==============
+
+Inside the block, a register-to-register path loses 167 ps, 17% of its
+time. A path from an ingress input keeps 403 ps to its first flip-flop
+(433 ps at 1 GHz less the period's difference, after the uncertainty), and
+``m_axis_tready`` keeps 353 ps. The AXI4-Lite ports keep 636 ps inside the
+block.
+
+13.3 Trial placement
+--------------------
+
+The grade's first synthesis, of the revision 2 copy on the updated kit at
+833 ps, gave 48,525 cells, 14,266 of them registers, and was placed on an
+outline sized as in section 8.1 (run F1). The placed design, timed at SS in
+the functional mode with the scan flip-flops, clock gates, OCV derates and
+uncertainty of sign-off and ideal clocks, had the endpoints below by unit.
+
+.. table:: Endpoints of the trial placement at SS
+
+   ===================  ===========  ============  ============
+   Unit                 Below 0 ps   Below 42 ps   Worst slack
+   ===================  ===========  ============  ============
+   reorder manager      15           52            -22.1 ps
+   rewriter             7            52            -18.0 ps
+   lookup               4            20            -10.0 ps
+   splitter             0            26            +2.9 ps
+   registers            0            6             +18.3 ps
+   chunk buffer         0            1             +27.7 ps
+   session stage        0            1             +28.6 ps
+   ports                0            1             +38.1 ps
+   Total                26           159           -22.1 ps
+   ===================  ===========  ============  ============
+
+Grouped by the registers at each end, three classes hold most of them:
+
+- the window update (``held_blocks`` and ``held_gain`` to ``bypass_cum``,
+  ``bypass_valid`` and ``batch_shift``, 33 endpoints below 42 ps, worst
+  -22.1 ps), whose first part is the held-block reserve check,
+- the egress slice (``return_block`` to ``m_axis_tdata``, 37 endpoints, worst
+  -18.0 ps), and ``m_axis_tready`` to the queue count and the owed-beat
+  count (-9.5 ps), which also reaches the egress clock gates' enables,
+- the lookup's entry read (``active_h0`` and ``active_h1`` to ``live`` and
+  ``mark``, 4 endpoints, worst -10.0 ps).
+
+The splitter's walk and the register block's read data have slack left at
+placement. The 430 endpoints under 167 ps at the frozen level's sign-off
+are therefore mostly paths that repair at 1 GHz left at the first slack
+that passed, not paths that the RTL must shorten.
+
+13.4 RTL changes
+----------------
+
+The window update, the lookup's learn loop, the counters, the splitter's
+walk and the five-cycle register answer are loops or fixed cycle counts, and
+take no pipeline stage. The latency of section 6 is a chain of feed-forward
+steps of 20 cycles. Any stage on it would count against the four cycles of
+margin, so the grade adds none and closes by restructuring, Vt and
+placement. The grade's patch makes two changes, each aimed at a class of the
+trial placement:
+
+.. table:: RTL changes of the grade
+
+   =======================  ====================================================  ================================
+   Unit                     Change                                                Class of the trial placement
+   =======================  ====================================================  ================================
+   Reorder manager          The reserve check's sum (held count of the next       ``held_blocks``, ``held_gain`` to
+                            cycle plus the chunk's blocks) is formed in the read  ``bypass_cum`` (-22.1 ps)
+                            cycle and registered. The compute cycle only takes
+                            off the blocks released at the end of the read cycle
+                            and compares with the limit.
+   Egress slice             ``m_axis_tready`` reaches no clock gate. The queue    ``return_block`` to
+                            slots take every incoming beat, the output register's ``m_axis_tdata`` (-18.0 ps),
+                            gate opens when a beat waits and the register holds   ``m_axis_tready`` to the counts
+                            under a select, and both next counts are formed       (-9.5 ps)
+                            ahead of ``m_axis_tready``.
+   =======================  ====================================================  ================================
+
+The reserve check keeps its outcome exactly: the held count of the compute
+cycle is the read cycle's count plus the blocks kept, less the blocks
+released, by the last operation, and neither sum leaves 8 bits (the limit is
+56 blocks and a chunk has at most 15). An assertion compares the registered
+check with the original expression in every compute cycle, and the
+testbench runs it. The lookup's entry read stays as it is, because its
+256-entry read and forwarding are the learn loop, and it is left to Vt and
+placement.
+
+The grade's synthesis at RTL freeze gave 49,122 cells, 14,274 of them
+registers (eight more for the registered sum). Placed on the fixed outline
+with the spare cells (run F2), 44 endpoints stay under 42 ps and 4 under 0,
+the worst at -31.8 ps (3.8% of the period) on the lookup's entry read. The
+window update's worst is -0.2 ps, and no egress path or ``m_axis_tready``
+path is among the 44.
+
+13.5 Size and outline
+---------------------
+
+The outline is derived as in section 8.1 from the synthesis at the grade's
+RTL freeze: 2:1 with the long edge south, a 2.16 um margin, and a core of
+whole row pairs sized for 52% starting utilization of the standard cells and
+macros. The macro row, pin order, sides and layers are those of sections 8.2
+and 8.3, placed by the same scripts on this outline.
+
+.. table:: Outline of the grade
+
+   ==========================  =====================
+   Quantity                    Value
+   ==========================  =====================
+   Standard cells              7,678 um2
+   Macros (nine)               10,183 um2
+   Core needed at 52%          34,348 um2
+   Core (whole row pairs)      264.60 x 130.14 um
+   Die (2.16 um margin)        268.92 x 134.46 um
+   Starting utilization        51.9%
+   ==========================  =====================
+
+The die covers 36,159 um2, 0.8% more than the frozen level's. The level's
+sign-off configuration holds the die area as a goal.
+
+13.6 Spare cells
+----------------
+
+The spare cells are those of section 12.2, placed by the same script: the
+frozen level's pitch of 18.8 x 21.6 um gives 48 clusters on this outline
+too, 672 cells, about 1% of the routed cells. Their 96 flip-flops join the
+24 scan chains.
+
+13.7 SRAM hold margin
+---------------------
+
+The SRAMs' one timing view gives a flat 50 ps hold at every corner, while
+the standard cells' delays are 25% shorter at FF than at TT (23.5 against
+31.5 ps for a BUFx2 at its middle load and slew) and 42% longer at SS. At
+SS the paths into an SRAM slow down with the cells, which covers a hold that
+grows with them. At FF nothing says how the SRAM's own hold moves, so the
+layout flow repairs hold into the SRAM inputs against 15 ps more than the
+view, rounded up from a quarter of 50 ps. The margin is a clock uncertainty
+on the SRAM clock pins in the flow's constraints alone, and sign-off times
+the view as it is. Figures on SRAM paths rest on that view and stay
+estimates.
+
+13.8 Supply, IR drop and power
+------------------------------
+
+The grid is that of section 9.1, drawn by the same script on the grade's
+outline. The SRAMs' power for the drop analysis scales with the clock to
+9.6 mW for a 256x128, 6.0 mW for a 256x64 and 3.6 mW for the 256x32, 73.2 mW
+for the nine. The frozen level dropped 4.35 mV on VDD and 4.75 mV on VSS, so
+the grade is expected near 6 mV a rail against the limit of 17.5 mV (2.5%).
+
+Release 1.3's frozen level drew 86.3 mW on the workload at TT: 72.3 mW in
+the macros, 3.1 mW in the clock tree, 6.3 mW in the flip-flops, 4.7 mW in
+logic, 1.2 mW of it leakage. The workload runs the same cycles at 1.2 GHz,
+so all but the leakage scale with the clock, to 103.3 mW. A third more
+dynamic power in the standard cells (15.4 mW at 1.2 GHz) for the repair at
+the shorter period, and three times the leakage for a larger LVT and SLVT
+share, add 7.5 mW, which gives 110.9 mW. The grade's power goal is 112.0 mW,
+a goal of its sign-off configuration.
