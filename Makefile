@@ -25,13 +25,20 @@ LEVEL_KIT_sctp_demux_w4    := updated
 LEVEL_BUILD_sctp_demux_a1  := build/a1
 LEVEL_DESIGN_sctp_demux_a1 := design_a1.json
 LEVEL_KIT_sctp_demux_a1    := updated
+LEVEL_BUILD_sctp_demux_f12  := build/f12
+LEVEL_DESIGN_sctp_demux_f12 := design_f12.json
+LEVEL_KIT_sctp_demux_f12    := updated
 
 BUILD       := $(LEVEL_BUILD_$(LEVEL))
 DESIGN_JSON := $(LEVEL_DESIGN_$(LEVEL))
 LEVEL_KIT   := $(LEVEL_KIT_$(LEVEL))
 ifeq ($(BUILD),)
-$(error unknown LEVEL '$(LEVEL)', expected sctp_demux, sctp_demux_w4 or sctp_demux_a1)
+$(error unknown LEVEL '$(LEVEL)', expected sctp_demux, sctp_demux_w4, sctp_demux_a1 or sctp_demux_f12)
 endif
+
+# The functional constraints that the level's design description names. The
+# 1.2 GHz grade has its own, which set its periods and read the common ones.
+LEVEL_SDC   := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["flow"]["sdc"][0])')
 
 .PHONY: all
 all: place
@@ -63,6 +70,9 @@ $(STAMP_DIR)/%.sha256: FORCE
 
 # ---------------------------------------------------------------- revision 2, metal-only ECO
 -include eco/a1.mk
+
+# ---------------------------------------------------------------- 1.2 GHz grade
+-include grade/f12.mk
 
 # ---------------------------------------------------------------- testbench
 -include tb/tb.mk

@@ -3,13 +3,24 @@
 # ============================================================================
 # Times in ps, capacitance in fF.
 
+# ---------------------------------------------------------------- periods
+# The core clock runs at 1 GHz and the register clock at half of it. The
+# 1.2 GHz grade's constraints set both periods before they read this file, and
+# the budgets below that are one or half a core or bus period follow them.
+set sctp_clk_ps  1000
+set sctp_axil_ps 2000
+if {[info exists ::sctp_demux_grade_clk_ps]} {
+  set sctp_clk_ps  $::sctp_demux_grade_clk_ps
+  set sctp_axil_ps $::sctp_demux_grade_axil_ps
+}
+
 # ---------------------------------------------------------------- core clock
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $sctp_clk_ps [get_ports clk]
 
 # ---------------------------------------------------------------- register clock
 # axil_clk is divided from the core clock's source outside the block, so the
 # rising edges line up and bus-to-core transfers are timed as ordinary paths.
-create_clock -name axil_clk -period 2000 [get_ports axil_clk]
+create_clock -name axil_clk -period $sctp_axil_ps [get_ports axil_clk]
 
 # Both clocks
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -71,36 +82,36 @@ set_output_delay {*}$bus_edge -min 0    $bus_outputs
 # ---------------------------------------------------------------- resets
 # rst_n is asynchronous and enters a three-stage synchronizer. Its wire to the
 # first stage is held to one core period, and hold does not apply to it.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $sctp_clk_ps -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous, so no hold relation to clk exists.
 set_false_path -hold -from [get_ports rst_n]
 
 # axil_rst_n is asynchronous and enters its own synchronizer on axil_clk. Its
 # wire to the first stage is held to one bus period.
-set_max_delay 2000 -ignore_clock_latency -from [get_ports axil_rst_n]
+set_max_delay $sctp_axil_ps -ignore_clock_latency -from [get_ports axil_rst_n]
 # axil_rst_n is asynchronous, so no hold relation to axil_clk exists.
 set_false_path -hold -from [get_ports axil_rst_n]
 
 # ---------------------------------------------------------------- scan
 # The test inputs carry no data in operation. They are timed at half a core
 # period all the same, which bounds scan_en where the layout flow leaves it free.
-set_input_delay {*}$core_edge -max 500 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core_edge -max [expr {$sctp_clk_ps / 2}] [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_edge -min 0   [get_ports {scan_en scan_mode}]
 
 # No budget applies to the chain ports in operation, where scan_in is not read
 # and scan_out only copies the last flip-flop of its chain. The layout flow
 # times scan_in like the test inputs, so that hold repair covers it for shift.
 if {[info exists ::env(SCAN_PINS_FREE)]} {
-  set_input_delay {*}$core_edge -max 500 [get_ports {scan_in[*]}]
+  set_input_delay {*}$core_edge -max [expr {$sctp_clk_ps / 2}] [get_ports {scan_in[*]}]
   set_input_delay {*}$core_edge -min 0   [get_ports {scan_in[*]}]
 } else {
   # scan_in is read only in shift, so in operation it is held to one core period.
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  set_max_delay $sctp_clk_ps -ignore_clock_latency -from [get_ports {scan_in[*]}]
   # scan_in is read only in shift, so no hold relation exists in operation.
   set_false_path -hold -from [get_ports {scan_in[*]}]
 }
 
 # scan_out is strobed only in shift, so in operation it is held to one core period.
-set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $sctp_clk_ps -ignore_clock_latency -to [get_ports {scan_out[*]}]
 # scan_out is strobed only in shift, so no hold relation exists in operation.
 set_false_path -hold -to [get_ports {scan_out[*]}]

@@ -69,7 +69,7 @@ $(FLOW_WORK)/inputs.stamp: $(STAMP_DIR)/flow.sha256
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/*.odb $(FLOW_RESULTS)/*.def $(FLOW_RESULTS)/*.v
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
-	echo "source $(ROOT)/constraints/func.sdc" > $(FLOW_RESULTS)/1_2_yosys.sdc
+	echo "source $(ROOT)/$(LEVEL_SDC)" > $(FLOW_RESULTS)/1_2_yosys.sdc
 	touch $@
 
 # ---------------------------------------------------------------- stages
@@ -198,13 +198,13 @@ CLOCK_CHECK_LIMITS := CLOCK_SPREAD_LIMIT_PS=60 CLOCK_GAP_LIMIT_PS=30 SRAM_GAP_LI
 check-clocks: flow-tool $(FLOW_RESULTS)/6_final.odb
 	$(FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=6_check_clocks \
 	  CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	  CHECK_SDC=$(ROOT)/constraints/func.sdc $(CLOCK_CHECK_LIMITS)
+	  CHECK_SDC=$(ROOT)/$(LEVEL_SDC) $(CLOCK_CHECK_LIMITS)
 
 # The placed design before the tree, with its clocks propagated, must fail.
 check-clocks-bad: flow-tool
 	test -f $(FLOW_RESULTS)/3_3_place_gp.odb
 	if $(FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=check_clocks_bad \
-	     CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(ROOT)/constraints/func.sdc \
+	     CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(ROOT)/$(LEVEL_SDC) \
 	     $(CLOCK_CHECK_LIMITS) > $(FLOW_LOGS)/check_clocks_bad.out 2>&1; then \
 	  echo "check-clocks-bad: the check passed a design with no clock tree"; exit 1; fi
 	grep -q "^FAIL  axil_clk against clk insertion delay" $(FLOW_LOGS)/check_clocks_bad.out

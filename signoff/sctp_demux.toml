@@ -6,6 +6,9 @@ include = ["signoff/sctp_demux.limits.toml", "signoff/sctp_demux_design.toml"]
 
 design = "design.json"
 
+[vars]
+func_sdc = "constraints/func.sdc"
+
 # ---------------------------------------------------------------- views
 [files]
 synth = "build/synth/sctp_demux.v"

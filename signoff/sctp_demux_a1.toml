@@ -7,6 +7,7 @@ include = ["signoff/sctp_demux.limits.toml", "signoff/sctp_demux_design.toml"]
 design = "design_a1.json"
 
 [vars]
+func_sdc = "constraints/func.sdc"
 kit = "build/kit/lib"
 
 # ---------------------------------------------------------------- views

@@ -5,9 +5,11 @@
 related_clocks = [["clk", "axil_clk"]]
 
 # ---------------------------------------------------------------- modes
+# Each level names its functional constraints in func_sdc: constraints/func.sdc
+# at 1 GHz, or the 1.2 GHz grade's, which set its periods and read that file.
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["$func_sdc"]
 
 [[mode]]
 name = "shift"

@@ -7,6 +7,7 @@ include = ["signoff/sctp_demux_w4.limits.toml", "signoff/sctp_demux_design.toml"
 design = "design_w4.json"
 
 [vars]
+func_sdc = "constraints/func.sdc"
 kit = "build/w4/kit/lib"
 
 # ---------------------------------------------------------------- views
