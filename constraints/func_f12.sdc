@@ -16,3 +16,11 @@ source [file join [file dirname [info script]] func.sdc]
 
 unset ::sctp_demux_grade_clk_ps ::sctp_demux_grade_axil_ps
 
+# ---------------------------------------------------------------- SRAM hold margin
+# The SRAMs' one view gives a flat 50 ps hold at every corner, while the
+# standard cells are a quarter faster at FF than at TT. The layout flow
+# therefore repairs hold into the SRAMs against 15 ps more than the view.
+# Sign-off times the view as it is.
+if {[info exists ::env(SCAN_PINS_FREE)]} {
+  set_clock_uncertainty -hold 23 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+}
