@@ -11,9 +11,13 @@ THREADS     ?= 8
 # Every level has the top sctp_demux and the same RTL. The four-slot level
 # sets its slot count in a design description of its own, is built on the
 # updated kit from synthesis on, and keeps its files in its own folder.
-# The four-slot level's hand-off views are made in its own folder.
+# The four-slot level's and the 1.2 GHz grade's hand-off views are made in
+# their own folders.
 ifeq ($(VIEWS_LEVEL),w4)
 LEVEL       := sctp_demux_w4
+endif
+ifeq ($(VIEWS_LEVEL),f12)
+LEVEL       := sctp_demux_f12
 endif
 LEVEL       ?= sctp_demux
 
@@ -220,6 +224,9 @@ OWN_CHECKS_w4     := $(OWN_CHECKS_frozen)
 OWN_CHECKS_frozen += "check-spares SPARES_DEF=$(FINAL_STAGE).def"
 OWN_CHECKS_eco    += "check-spares SPARES_DEF=$(ECO_STAGE).def"
 
+# The 1.2 GHz grade's run with LEVEL=sctp_demux_f12, with its spare cells
+OWN_CHECKS_f12    := $(OWN_CHECKS_frozen)
+
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory synth
@@ -237,8 +244,9 @@ signoff:
 	$(MAKE) --no-print-directory signoff-own-eco || failed="$$failed own-checks(eco)"; \
 	$(MAKE) --no-print-directory signoff-own-a1 || failed="$$failed own-checks(a1)"; \
 	$(MAKE) --no-print-directory signoff-w4 || failed="$$failed sctp_demux_w4"; \
+	$(MAKE) --no-print-directory signoff-f12 || failed="$$failed sctp_demux_f12"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "make signoff: verdicts in $(BUILD)/signoff/full, $(BUILD)/signoff/eco, build/a1/signoff/full and build/w4/signoff/full, own checks pass or stand listed"
+	echo "make signoff: verdicts in $(BUILD)/signoff/full, $(BUILD)/signoff/eco, build/a1/signoff/full, build/w4/signoff/full and build/f12/signoff/full, own checks pass or stand listed"
 
 # Revision 2 alone, from the kit-update ECO to its verdict and own checks
 .PHONY: signoff-a1
@@ -262,6 +270,17 @@ signoff-w4:
 	$(MAKE) --no-print-directory LEVEL=sctp_demux_w4 signoff-own-w4 || failed="$$failed own-checks(w4)"; \
 	if [ -n "$$failed" ]; then echo "make signoff-w4: FAIL in$$failed"; exit 1; fi; \
 	echo "make signoff-w4: verdict in build/w4/signoff/full, own checks pass or stand listed"
+
+# The 1.2 GHz grade alone, from its sources to its verdict and own checks
+.PHONY: signoff-f12
+signoff-f12:
+	$(MAKE) --no-print-directory f12
+	@failed=""; \
+	signoff run signoff/sctp_demux_f12.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/f12/signoff/full \
+	  || failed="$$failed sign-off(f12)"; \
+	$(MAKE) --no-print-directory LEVEL=sctp_demux_f12 signoff-own-f12 || failed="$$failed own-checks(f12)"; \
+	if [ -n "$$failed" ]; then echo "make signoff-f12: FAIL in$$failed"; exit 1; fi; \
+	echo "make signoff-f12: verdict in build/f12/signoff/full, own checks pass or stand listed"
 
 signoff-own-%:
 	@$(if $(OWN_CHECKS_$*),,echo "own checks: no level $*"; exit 1)

@@ -97,13 +97,29 @@ VIEWS_LIBS_FF  = $(KIT_LIBS_FF)
 VIEWS_RULES    = $(KIT_RULES)
 endif
 
+# The 1.2 GHz grade reads its own final layout with the updated kit, in its
+# own build folder (make views VIEWS_LEVEL=f12).
+ifeq ($(VIEWS_LEVEL),f12)
+VIEWS_ODB     := $(ROOT)/$(BUILD)/flow/results/asap7/$(DESIGN)/base/6_final.odb
+VIEWS_DEF     := $(BUILD)/final/$(DESIGN).def
+VIEWS_GDS     := $(BUILD)/final/$(DESIGN).gds
+VIEWS_LIBS_SS  = $(KIT_LIBS_SS)
+VIEWS_LIBS_TT  = $(KIT_LIBS_TT)
+VIEWS_LIBS_FF  = $(KIT_LIBS_FF)
+VIEWS_RULES    = $(KIT_RULES)
+endif
+
+# A mode's constraints: the level's own functional ones, and the common
+# shift constraints
+views_mode_sdc = $(if $(filter func,$(1)),$(LEVEL_SDC),constraints/$(1).sdc)
+
 # ---------------------------------------------------------------- inputs
 .PHONY: views-inputs
 views-inputs: $(VIEWS_ODB) $(VIEWS_DEF) $(VIEWS_GDS)
-	@case "$(VIEWS_LEVEL)" in eco|frozen|w4|a1) ;; \
-	  *) echo "views: VIEWS_LEVEL is '$(VIEWS_LEVEL)', not eco, frozen, w4 or a1"; exit 1;; esac
+	@case "$(VIEWS_LEVEL)" in eco|frozen|w4|a1|f12) ;; \
+	  *) echo "views: VIEWS_LEVEL is '$(VIEWS_LEVEL)', not eco, frozen, w4, a1 or f12"; exit 1;; esac
 	@$(foreach corner,SS TT FF,test -n "$(strip $(VIEWS_LIBS_$(corner)))" \
-	  || { echo "views: no $(corner) cell libraries for the $(VIEWS_LEVEL) level$(if $(filter eco w4 a1,$(VIEWS_LEVEL)), (make kit))"; exit 1; };)
+	  || { echo "views: no $(corner) cell libraries for the $(VIEWS_LEVEL) level$(if $(filter eco w4 a1 f12,$(VIEWS_LEVEL)), (make kit))"; exit 1; };)
 	@test -n "$(strip $(VIEWS_RULES))" || { echo "views: no extraction rules for the $(VIEWS_LEVEL) level"; exit 1; }
 	@for file in $(STAMP_INPUTS_views-$(VIEWS_LEVEL)); do \
 	  test -f $$file || { echo "views: $$file is missing"; exit 1; }; \
@@ -133,9 +149,11 @@ $(VIEWS_STEM).v $(VIEWS_STEM).lef $(VIEWS_SPEFS) &: $(VIEWS_STAMP) scripts/views
 # Timing models come from the functional constraints without a driving cell
 # on the clock ports. A model writer that counts that cell into every arc
 # makes hold at the top read about 23 ps too good.
-$(VIEWS_WORK)/func_model.sdc: constraints/func.sdc
+# The 1.2 GHz grade's periods are set ahead of the common constraints.
+$(VIEWS_WORK)/func_model.sdc: constraints/func.sdc $(LEVEL_SDC)
 	@mkdir -p $(@D)
-	sed -E 's/^(set_driving_cell .*)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' $< > $@.new
+	{ grep -h '^set ::sctp_demux_grade_' $(filter-out constraints/func.sdc,$(LEVEL_SDC)) /dev/null; \
+	  sed -E 's/^(set_driving_cell .*)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' $<; } > $@.new
 	@if grep -E '^\s*set_driving_cell' $@.new | grep -v -- '-no_clocks'; then \
 	  echo "views: the driving cell above may reach a clock port"; rm -f $@.new; exit 1; fi
 	@grep -q -- '-no_clocks' $@.new || { echo "views: no set_driving_cell on all inputs in $<"; rm -f $@.new; exit 1; }
@@ -149,7 +167,8 @@ $(VIEWS_STEM)_%.lib: $(VIEWS_STEM)_%.spef $(VIEWS_WORK)/func_model.sdc scripts/v
 	  $(PNR_EXE) -no_init -exit scripts/views_timing.tcl $(call views_run,$(VIEWS_WORK)/timing_$*.log,$@)
 
 # Each mode's constraints as read on the layout, with every corner loaded
-$(VIEWS_STEM)_%.sdc: constraints/%.sdc $(VIEWS_SPEFS) scripts/views_sdc.tcl $(VIEWS_STAMP)
+.SECONDEXPANSION:
+$(VIEWS_STEM)_%.sdc: $$(call views_mode_sdc,$$*) $(VIEWS_SPEFS) scripts/views_sdc.tcl $(VIEWS_STAMP)
 	@echo "views: $* constraints"
 	@VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNERS='$(VIEWS_CORNERS)' VIEWS_SPEF_STEM=$(VIEWS_STEM) \
 	VIEWS_LIBS_SS='$(call views_libs,ss)' VIEWS_LIBS_TT='$(call views_libs,tt)' VIEWS_LIBS_FF='$(call views_libs,ff)' \
@@ -223,9 +242,9 @@ $(VIEWS_WORK)/read_gds.pass: $(VIEWS_STEM).gds scripts/views_read_gds.py
 # is read in the open timer, as a top would read the views.
 VIEWS_HOLDS := $(VIEWS_DIR)/port_holds.txt
 
-$(VIEWS_HOLDS): $(VIEWS_STEM).v $(VIEWS_STEM)_ff.spef constraints/func.sdc scripts/views_port_holds.tcl
+$(VIEWS_HOLDS): $(VIEWS_STEM).v $(VIEWS_STEM)_ff.spef $(LEVEL_SDC) scripts/views_port_holds.tcl
 	@HOLDS_LIBS='$(call views_libs,ff)' HOLDS_NETLIST=$(VIEWS_STEM).v HOLDS_SPEF=$(VIEWS_STEM)_ff.spef \
-	HOLDS_SDC=$(ROOT)/constraints/func.sdc HOLDS_TOP=$(DESIGN) HOLDS_OUT=$@ \
+	HOLDS_SDC=$(ROOT)/$(LEVEL_SDC) HOLDS_TOP=$(DESIGN) HOLDS_OUT=$@ \
 	  sta -no_init -exit scripts/views_port_holds.tcl $(call views_run,$(VIEWS_WORK)/port_holds.log,$@)
 	@cat $@
 
