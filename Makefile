@@ -12,7 +12,8 @@ THREADS     ?= 8
 # sets its slot count in a design description of its own, is built on the
 # updated kit from synthesis on, and keeps its files in its own folder.
 # The four-slot level's and the 1.2 GHz grade's hand-off views are made in
-# their own folders.
+# their own folders. Revision 2 lists the spare flip-flops that hold its new
+# registers, so that equivalence can pair them in the routed netlist.
 ifeq ($(VIEWS_LEVEL),w4)
 LEVEL       := sctp_demux_w4
 endif
@@ -29,6 +30,7 @@ LEVEL_KIT_sctp_demux_w4    := updated
 LEVEL_BUILD_sctp_demux_a1  := build/a1
 LEVEL_DESIGN_sctp_demux_a1 := design_a1.json
 LEVEL_KIT_sctp_demux_a1    := updated
+LEVEL_SPARES_sctp_demux_a1 := eco/revision2_registers.txt
 LEVEL_BUILD_sctp_demux_f12  := build/f12
 LEVEL_DESIGN_sctp_demux_f12 := design_f12.json
 LEVEL_KIT_sctp_demux_f12    := updated
@@ -36,6 +38,7 @@ LEVEL_KIT_sctp_demux_f12    := updated
 BUILD       := $(LEVEL_BUILD_$(LEVEL))
 DESIGN_JSON := $(LEVEL_DESIGN_$(LEVEL))
 LEVEL_KIT   := $(LEVEL_KIT_$(LEVEL))
+SPARE_MAP   ?= $(LEVEL_SPARES_$(LEVEL))
 ifeq ($(BUILD),)
 $(error unknown LEVEL '$(LEVEL)', expected sctp_demux, sctp_demux_w4, sctp_demux_a1 or sctp_demux_f12)
 endif
