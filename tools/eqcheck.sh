@@ -73,6 +73,54 @@ if [ -d "$stages" ]; then
   hints="hints: ['inputs/stages']"
 fi
 
+# ---------------------------------------------------------------- spare registers
+# A metal-only ECO puts an RTL register on a spare flip-flop, whose instance
+# name pairs with nothing in gatesyn's ladder, and without that one pair the
+# ladder gives no relation at all. Each row of EQUIV_MAP (register, instance,
+# output pin) whose instance the netlist holds replaces the register's line in
+# the copy of ladder.txt. A row whose instance is absent is left out, because
+# a synthesized netlist keeps the register under its own name. eqcheck takes
+# hints as guidance only, so a wrong row fails the proof.
+if [ -n "${EQUIV_MAP:-}" ]; then
+  if [ ! -f "$work/inputs/stages/ladder.txt" ]; then
+    echo "eqcheck.sh: EQUIV_MAP needs the ladder of the synthesis stages, and $stages has none" >&2
+    exit 1
+  fi
+  python3 - "$EQUIV_MAP" "$work/inputs/netlist.v" "$work/inputs/stages/ladder.txt" <<'EOF_MAP'
+import re
+import sys
+
+map_file, netlist_file, ladder_file = sys.argv[1:]
+rows = []
+for line in open(map_file):
+    fields = line.split("#", 1)[0].split()
+    if not fields:
+        continue
+    if len(fields) != 3 or fields[2] not in ("Q", "QN"):
+        sys.exit(f"eqcheck.sh: {map_file}: a row is register, instance and Q or QN: {line.strip()}")
+    rows.append(fields)
+if not rows:
+    sys.exit(f"eqcheck.sh: {map_file} holds no register")
+
+netlist = open(netlist_file).read()
+instances = set(re.findall(r"^\s*\w+\s+\\?(\S+)\s*\(", netlist, re.M))
+
+ladder = open(ladder_file).read().split("\n")
+for register, instance, pin in rows:
+    if instance not in instances:
+        print(f"eqcheck.sh: {register} stays on its own register, the netlist holds no {instance}")
+        continue
+    polarity = "inverted" if pin == "QN" else "same"
+    found = [index for index, text in enumerate(ladder)
+             if not text.startswith("#") and text.split("\t")[0] == register]
+    if len(found) != 1:
+        sys.exit(f"eqcheck.sh: the ladder has {len(found)} lines for {register}, expected 1")
+    ladder[found[0]] = "\t".join([register, "kept", instance, pin, polarity, "-"])
+    print(f"eqcheck.sh: {register} is paired with {instance} ({pin}, {polarity})")
+open(ladder_file, "w").write("\n".join(ladder))
+EOF_MAP
+fi
+
 # Where the reference holds an x or an undriven net, the netlist may give any value.
 golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/inputs/ref.found"; then

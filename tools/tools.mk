@@ -47,7 +47,7 @@ EQUIV_DIR     := $(BUILD)/equivalence
 .PHONY: equivalence
 equivalence: $(EQUIV_NETLIST)
 	@test -n "$(RTL_FILES)" || { echo "equivalence: $(DESIGN_JSON) lists no RTL files"; exit 1; }
-	SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) EQUIV_DEFINES='$(RTL_DEFINES)' \
+	SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) EQUIV_DEFINES='$(RTL_DEFINES)' EQUIV_MAP='$(SPARE_MAP)' \
 	  bash tools/eqcheck.sh $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) $(RTL_FILES)
 
 # ---------------------------------------------------------------- four-state simulation
