@@ -47,6 +47,7 @@ on the placed design. Area is the die.
    E5    54b1277     ECO sign-off  spares      +47.3    0         +5.6      --        0    35,869
    A3    54b1277     metal ECO     revision 2  +46.5    0         +5.6      --        0    35,869
    W5    54b1277     sign-off      4 slots     +66.1    0         +6.4      --        0    32,758
+   A4    d432ce3     equivalence   revision 2  --       --        --        --        --   35,869
    ====  ==========  ============  ==========  =======  ========  ========  ========  ===  ===========
 
 P1 ran on an uncommitted tree, with the byte rotators and several units still
@@ -105,3 +106,8 @@ SIGNOFF PASS.
 S8, E5, A3 and W5 are release 1.3, all four levels built by one ``make
 signoff`` in a clean checkout of commit 54b1277. Their figures and final
 DEFs equal those of S7, E4, A2 and W3.
+
+A4 is no layout run: it proved the routed revision 2 netlist equal to its
+RTL with the project's own equivalence flow, once the flow was given the
+spare flip-flop that holds DROP_UNMATCHED. It ran on the netlist of ``make
+a1`` in the working build folder, which was not timed again.
