@@ -114,12 +114,25 @@ passes.
 ====================
 
 The level ``sctp_demux_f12`` was checked with copies of its patched RTL,
-synthesis and layout netlists from the working build folder. Its placement
-netlist after detailed placement (``3_place.v``, scan stitched) was proved
-in 13 s and its final netlist in 12 s, each with ``make
-LEVEL=sctp_demux_f12 equivalence EQUIV_NETLIST=...``. The grade is
-synthesized from revision 2's RTL, so DROP_UNMATCHED is an ordinary
-register there and the level needs no map. The placement netlist after
+synthesis and layout netlists, from two successive builds of the level in
+the working build folder whose synthesis netlists differ. Each time the
+netlist after detailed placement (``3_place.v``, scan stitched) and the
+final netlist were checked with ``make LEVEL=sctp_demux_f12 equivalence
+EQUIV_NETLIST=...`` against the synthesis of the same build.
+
+.. table:: The 1.2 GHz grade
+
+   ==============  =====================  ========  ========
+   Build           Netlist                Result    Time
+   ==============  =====================  ========  ========
+   First           after placement        proved    13 s
+   First           final                  proved    12 s
+   Second          after placement        proved    14 s
+   Second          final                  proved    13 s
+   ==============  =====================  ========  ========
+
+The grade is synthesized from revision 2's RTL, so DROP_UNMATCHED is an
+ordinary register there and the level needs no map. The netlist after
 global placement, which CI checks, was not in that build folder and was not
 checked.
 
