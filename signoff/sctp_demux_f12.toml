@@ -54,3 +54,20 @@ max    = 112.0
 [[goal]]
 figure = "die_area_um2"
 max    = 36159
+
+# ---------------------------------------------------------------- faults
+# The grade's two RTL changes, each broken where the bench must see it
+[[fault]]
+name  = "reserve_without_kept"
+build = "make f12-source && python3 tests/faults/grade_fault.py reserve_without_kept"
+fails = "bench"
+
+[[fault]]
+name  = "reserve_without_released"
+build = "make f12-source && python3 tests/faults/grade_fault.py reserve_without_released"
+fails = "bench"
+
+[[fault]]
+name  = "egress_hold_lost"
+build = "make f12-source && python3 tests/faults/grade_fault.py egress_hold_lost"
+fails = "bench"

@@ -1,0 +1,53 @@
+#!/usr/bin/env python3
+# ============================================================================
+# grade_fault.py : deliberate test bug in the 1.2 GHz grade's RTL copy
+# ============================================================================
+
+import sys
+from pathlib import Path
+
+REORDER = Path("build/f12/src/rtl/reorder_manager.sv")
+EGRESS  = Path("build/f12/src/rtl/rewriter_egress.sv")
+
+RESERVE_SUM   = "assign issue_reserve_total = 8'(held_now) + (process_valid ? 8'(kept_blocks) : 8'd0) + 8'(block_count(wr_beats));"
+RESERVE_CHECK = "assign over_reserve        = (op_reserve_total - (held_change ? 8'(held_loss) : 8'd0)) > 8'(HELD_LIMIT);"
+
+# ---------------------------------------------------------------- faults
+# Each fault names a file and a list of (text, replacement) pairs, every
+# text found once.
+FAULTS = {
+    # the registered sum leaves out the blocks that the last operation keeps
+    "reserve_without_kept": (REORDER, [
+        (RESERVE_SUM,
+         "assign issue_reserve_total = 8'(held_now) + 8'(block_count(wr_beats));"),
+    ]),
+
+    # the compute cycle leaves out the blocks released at the end of the read cycle
+    "reserve_without_released": (REORDER, [
+        (RESERVE_CHECK,
+         "assign over_reserve        = op_reserve_total > 8'(HELD_LIMIT);"),
+    ]),
+
+    # the output register takes the next beat under back-pressure too
+    "egress_hold_lost": (EGRESS, [
+        ("    if (main_open) begin\n      m_axis_tdata <= main_next.data;\n    end\n",
+         "    m_axis_tdata <= main_next.data;\n"),
+    ]),
+}
+
+
+def main():
+    if len(sys.argv) != 2 or sys.argv[1] not in FAULTS:
+        sys.exit("usage: grade_fault.py " + "|".join(FAULTS))
+    target, edits = FAULTS[sys.argv[1]]
+    text = target.read_text()
+    for old, new in edits:
+        if text.count(old) != 1:
+            sys.exit(f"grade_fault.py: {target} holds {text.count(old)} copies of {old.strip()!r}")
+        text = text.replace(old, new)
+    target.write_text(text)
+    print(f"planted {sys.argv[1]} in {target}")
+
+
+if __name__ == "__main__":
+    main()
