@@ -104,7 +104,7 @@ CI_DIR      := $(BUILD)/ci
 CI_STAGE    := $(BUILD)/flow/results/asap7/$(DESIGN)/base/3_3_place_gp
 SIGNOFF_CFG := signoff/$(DESIGN).toml
 
-.PHONY: ci ci-function ci-flow ci-early ci-own-checks ci-w4 ci-a1
+.PHONY: ci ci-function ci-flow ci-early ci-own-checks ci-w4 ci-a1 ci-f12
 
 # Function checks on the RTL: lock, design, bench, coverage and mutants.
 ci-function:
@@ -162,7 +162,20 @@ ci-a1:
 	$(MAKE) --no-print-directory LEVEL=sctp_demux_a1 synth
 	$(MAKE) --no-print-directory LEVEL=sctp_demux_a1 equivalence
 
-ci: ci-function ci-flow ci-early ci-own-checks ci-w4 ci-a1
+# The 1.2 GHz grade: its bench and design check on the patched copy, its
+# synthesis and the flow through global placement, the early run on the
+# placed DEF, and equivalence of the stitched netlist with its RTL
+F12_CI_STAGE := build/f12/flow/results/asap7/$(DESIGN)/base/3_3_place_gp
+
+ci-f12:
+	$(MAKE) --no-print-directory f12-synth
+	mkdir -p build/f12/ci
+	signoff run signoff/sctp_demux_f12.toml --only lock,design,bench --out build/f12/ci/function
+	$(MAKE) --no-print-directory LEVEL=sctp_demux_f12 flow-ci
+	signoff run signoff/sctp_demux_f12.toml --early $(F12_CI_STAGE).def --out build/f12/ci/early
+	$(MAKE) --no-print-directory LEVEL=sctp_demux_f12 equivalence EQUIV_NETLIST=$(F12_CI_STAGE).v
+
+ci: ci-function ci-flow ci-early ci-own-checks ci-w4 ci-a1 ci-f12
 
 # ---------------------------------------------------------------- reset check on a netlist, bad input
 # The four-state reset check through a routed netlist, with the resets never
