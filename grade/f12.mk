@@ -45,3 +45,12 @@ flow-classes: flow-tool
 	$(FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/scripts/endpoint_classes.tcl RUN_LOG_NAME_STEM=$(CLASS_STAGE)_classes \
 	  CLASS_STAGE=$(CLASS_STAGE) CLASS_SLACK_PS=$(CLASS_SLACK_PS) \
 	  CLASS_REPORT=$(FLOW_REPORTS)/$(CLASS_STAGE)_classes.txt
+
+# The worst placed path from the pins PATH_FROM to the pins PATH_TO
+PATH_STAGE ?= 3_place
+
+.PHONY: flow-path
+flow-path: flow-tool
+	$(FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/scripts/report_path.tcl RUN_LOG_NAME_STEM=$(PATH_STAGE)_path \
+	  PATH_STAGE=$(PATH_STAGE) PATH_FROM='$(PATH_FROM)' PATH_TO='$(PATH_TO)' \
+	  PATH_REPORT=$(FLOW_REPORTS)/$(PATH_STAGE)_path.txt
