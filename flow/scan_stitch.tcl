@@ -111,6 +111,32 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # the chain runs south along its western half and back north along its
 # eastern half, so both ends lie near the ports on the north edge.
 set by_x [lsort -integer -index 1 [lmap inst $core_flops { list $inst [lindex [centre $inst] 0] [lindex [centre $inst] 1] }]]
+
+# With SCAN_ORDER_BY_GATE set, each half of a slice visits the flip-flops of
+# one clock gate in a run, the runs ordered by their mean height. A hop
+# between two gates' branches needs hold buffers in shift wherever the tree
+# puts one branch later than the other.
+proc gate_runs {entries order} {
+  set runs [dict create]
+  foreach entry $entries {
+    dict lappend runs [[[lindex $entry 0] findITerm CLK] getNet] $entry
+  }
+  set keyed {}
+  dict for {net members} $runs {
+    set sum 0
+    foreach entry $members {
+      incr sum [lindex $entry 2]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $members]
+  }
+  set result {}
+  foreach run [lsort -integer -$order -index 0 $keyed] {
+    lappend result {*}[lindex $run 1]
+  }
+  return $result
+}
+
+set by_gate [expr {[info exists ::env(SCAN_ORDER_BY_GATE)] && $::env(SCAN_ORDER_BY_GATE)}]
 set orders {}
 set start 0
 foreach count $core_counts {
@@ -119,6 +145,10 @@ foreach count $core_counts {
   set half [expr {($count + 1) / 2}]
   set west_half [lsort -integer -decreasing -index 2 [lrange $slice 0 [expr {$half - 1}]]]
   set east_half [lsort -integer -increasing -index 2 [lrange $slice $half end]]
+  if {$by_gate} {
+    set west_half [gate_runs $west_half decreasing]
+    set east_half [gate_runs $east_half increasing]
+  }
   lappend orders [lmap entry [concat $west_half $east_half] { lindex $entry 0 }]
 }
 
