@@ -93,16 +93,18 @@ set_max_delay $sctp_axil_ps -ignore_clock_latency -from [get_ports axil_rst_n]
 set_false_path -hold -from [get_ports axil_rst_n]
 
 # ---------------------------------------------------------------- scan
-# The test inputs carry no data in operation. They are timed at half a core
-# period all the same, which bounds scan_en where the layout flow leaves it free.
-set_input_delay {*}$core_edge -max [expr {$sctp_clk_ps / 2}] [get_ports {scan_en scan_mode}]
+# The test inputs carry no data in operation. They are timed all the same,
+# which bounds scan_en where the layout flow leaves it free, and their input
+# delay leaves the scan enable tree 500 ps of the core period at every clock.
+set scan_input_ps [expr {$sctp_clk_ps - 500}]
+set_input_delay {*}$core_edge -max $scan_input_ps [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_edge -min 0   [get_ports {scan_en scan_mode}]
 
 # No budget applies to the chain ports in operation, where scan_in is not read
 # and scan_out only copies the last flip-flop of its chain. The layout flow
 # times scan_in like the test inputs, so that hold repair covers it for shift.
 if {[info exists ::env(SCAN_PINS_FREE)]} {
-  set_input_delay {*}$core_edge -max [expr {$sctp_clk_ps / 2}] [get_ports {scan_in[*]}]
+  set_input_delay {*}$core_edge -max $scan_input_ps [get_ports {scan_in[*]}]
   set_input_delay {*}$core_edge -min 0   [get_ports {scan_in[*]}]
 } else {
   # scan_in is read only in shift, so in operation it is held to one core period.
