@@ -240,8 +240,17 @@ OWN_CHECKS_w4     := $(OWN_CHECKS_frozen)
 OWN_CHECKS_frozen += "check-spares SPARES_DEF=$(FINAL_STAGE).def"
 OWN_CHECKS_eco    += "check-spares SPARES_DEF=$(ECO_STAGE).def"
 
-# The 1.2 GHz grade's run with LEVEL=sctp_demux_f12, with its spare cells
-OWN_CHECKS_f12    := $(OWN_CHECKS_frozen)
+# The 1.2 GHz grade's run with LEVEL=sctp_demux_f12 on its closing ECO's
+# layout, with its spare cells
+F12_FINAL_STAGE   := build/f12/flow/results/asap7/$(DESIGN)/closing/6_final
+OWN_CHECKS_f12    := "scan-shift SCAN_NETLIST=$(F12_FINAL_STAGE).v SCAN_DIR=$(BUILD)/scan/f12" \
+                     "xcheck-netlist XCHECK_NETLIST=$(F12_FINAL_STAGE).v XCHECK_MODELS_DIR=$(BUILD)/scan/f12/shift" \
+                     "xcheck-netlist-fault XCHECK_NETLIST=$(F12_FINAL_STAGE).v XCHECK_MODELS_DIR=$(BUILD)/scan/f12/shift" \
+                     "cell-report CELL_REPORT_INPUT=$(F12_FINAL_STAGE).def" \
+                     "check-floorplan FLOORPLAN_DEF=$(F12_FINAL_STAGE).def" \
+                     "closing-check-clocks" \
+                     "check-gate-enables GATE_ENABLE_NETLIST=$(F12_FINAL_STAGE).v GATE_ENABLE_LOG=6_check_gate_enables_closing" \
+                     "check-spares SPARES_DEF=$(F12_FINAL_STAGE).def"
 
 .PHONY: signoff
 signoff:

@@ -97,12 +97,12 @@ VIEWS_LIBS_FF  = $(KIT_LIBS_FF)
 VIEWS_RULES    = $(KIT_RULES)
 endif
 
-# The 1.2 GHz grade reads its own final layout with the updated kit, in its
-# own build folder (make views VIEWS_LEVEL=f12).
+# The 1.2 GHz grade reads its closing ECO's layout with the updated kit, in
+# its own build folder (make views VIEWS_LEVEL=f12).
 ifeq ($(VIEWS_LEVEL),f12)
-VIEWS_ODB     := $(ROOT)/$(BUILD)/flow/results/asap7/$(DESIGN)/base/6_final.odb
-VIEWS_DEF     := $(BUILD)/final/$(DESIGN).def
-VIEWS_GDS     := $(BUILD)/final/$(DESIGN).gds
+VIEWS_ODB     := $(BUILD)/closing/$(DESIGN).odb
+VIEWS_DEF     := $(BUILD)/closing/$(DESIGN).def
+VIEWS_GDS     := $(BUILD)/closing/$(DESIGN).gds
 VIEWS_LIBS_SS  = $(KIT_LIBS_SS)
 VIEWS_LIBS_TT  = $(KIT_LIBS_TT)
 VIEWS_LIBS_FF  = $(KIT_LIBS_FF)

@@ -13,8 +13,8 @@ kit = "build/f12/kit/lib"
 # ---------------------------------------------------------------- views
 [files]
 synth = "build/f12/synth/sctp_demux.v"
-def   = "build/f12/final/sctp_demux.def"
-gds   = "build/f12/final/sctp_demux.gds"
+def   = "build/f12/closing/sctp_demux.def"
+gds   = "build/f12/closing/sctp_demux.gds"
 
 # ---------------------------------------------------------------- updated kit
 # Liberty without the banned cells and extraction rules with 12% more wire
