@@ -33,9 +33,14 @@ f12: f12-synth
 
 # ---------------------------------------------------------------- path classes
 # Endpoints below CLASS_SLACK_PS at a placed or later stage, by unit and by
-# pair of registers, in the functional mode at the slow corner
+# pair of registers, in the functional mode at the slow corner. A routed
+# stage of another variant is read with CLASS_VARIANT and CLASS_SPEF, and
+# CLASS_FROM keeps the paths from some pins alone.
 CLASS_STAGE    ?= 3_place
 CLASS_SLACK_PS ?= 0
+CLASS_VARIANT  ?=
+CLASS_SPEF     ?=
+CLASS_FROM     ?=
 
 .PHONY: f12-classes
 f12-classes:
@@ -43,9 +48,10 @@ f12-classes:
 
 .PHONY: flow-classes
 flow-classes: flow-tool
-	$(FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/scripts/endpoint_classes.tcl RUN_LOG_NAME_STEM=$(CLASS_STAGE)_classes \
-	  CLASS_STAGE=$(CLASS_STAGE) CLASS_SLACK_PS=$(CLASS_SLACK_PS) \
-	  CLASS_REPORT=$(FLOW_REPORTS)/$(CLASS_STAGE)_classes.txt
+	$(FLOW_MAKE) $(if $(CLASS_VARIANT),FLOW_VARIANT=$(CLASS_VARIANT)) run RUN_SCRIPT=$(ROOT)/scripts/endpoint_classes.tcl \
+	  RUN_LOG_NAME_STEM=$(CLASS_STAGE)_classes CLASS_STAGE=$(CLASS_STAGE) CLASS_SLACK_PS=$(CLASS_SLACK_PS) \
+	  CLASS_SPEF=$(CLASS_SPEF) CLASS_FROM='$(CLASS_FROM)' \
+	  CLASS_REPORT=$(FLOW_WORK)/reports/asap7/$(DESIGN)/$(or $(CLASS_VARIANT),base)/$(CLASS_STAGE)_classes.txt
 
 # The worst placed path from the pins PATH_FROM to the pins PATH_TO
 PATH_STAGE ?= 3_place

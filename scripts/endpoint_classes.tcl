@@ -4,7 +4,14 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(CLASS_STAGE).odb $::env(CLASS_STAGE).sdc
-estimate_parasitics -placement
+
+# A routed stage is read with its extracted parasitics and propagated clocks.
+if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
+  read_spef $::env(CLASS_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 
 # Functional mode, as sign-off times it
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
@@ -27,8 +34,13 @@ proc unit_of {name} {
   return "(top)"
 }
 
+# CLASS_FROM narrows the paths to those from matching pins.
+set from {}
+if {[info exists ::env(CLASS_FROM)] && $::env(CLASS_FROM) ne ""} {
+  set from [list -from [get_pins -hierarchical $::env(CLASS_FROM)]]
+}
 set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-             -slack_max $limit -sort_by_slack]
+             {*}$from -slack_max $limit -sort_by_slack]
 
 array set unit_count {}
 array set unit_worst {}
