@@ -40,6 +40,7 @@ CLASS_STAGE    ?= 3_place
 CLASS_SLACK_PS ?= 0
 CLASS_VARIANT  ?=
 CLASS_SPEF     ?=
+CLASS_SDC      ?=
 CLASS_FROM     ?=
 
 .PHONY: f12-classes
@@ -50,7 +51,7 @@ f12-classes:
 flow-classes: flow-tool
 	$(FLOW_MAKE) $(if $(CLASS_VARIANT),FLOW_VARIANT=$(CLASS_VARIANT)) run RUN_SCRIPT=$(ROOT)/scripts/endpoint_classes.tcl \
 	  RUN_LOG_NAME_STEM=$(CLASS_STAGE)_classes CLASS_STAGE=$(CLASS_STAGE) CLASS_SLACK_PS=$(CLASS_SLACK_PS) \
-	  CLASS_SPEF=$(CLASS_SPEF) CLASS_FROM='$(CLASS_FROM)' \
+	  CLASS_SPEF=$(CLASS_SPEF) CLASS_SDC=$(CLASS_SDC) CLASS_FROM='$(CLASS_FROM)' \
 	  CLASS_REPORT=$(FLOW_WORK)/reports/asap7/$(DESIGN)/$(or $(CLASS_VARIANT),base)/$(CLASS_STAGE)_classes.txt
 
 # The worst placed path from the pins PATH_FROM to the pins PATH_TO

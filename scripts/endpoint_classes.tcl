@@ -3,7 +3,11 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(CLASS_STAGE).odb $::env(CLASS_STAGE).sdc
+set sdc $::env(CLASS_STAGE).sdc
+if {[info exists ::env(CLASS_SDC)] && $::env(CLASS_SDC) ne ""} {
+  set sdc $::env(CLASS_SDC)
+}
+load_design $::env(CLASS_STAGE).odb $sdc
 
 # A routed stage is read with its extracted parasitics and propagated clocks.
 if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
