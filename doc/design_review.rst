@@ -334,3 +334,88 @@ releases 1.0 and 1.1 were found correct.
                   patch could not be built on the spare flip-   reset, decoded into its data input            bench; equiv and rtl of sign-off (run A2)
                   flop, which has no reset pin
    =====  ======  ============================================  ============================================  ==========================================
+
+9. Findings on the 1.2 GHz grade
+================================
+
+The plan of the grade was reviewed before the work started. Its five
+findings are DR-R14-1 to DR-R14-5.
+
+.. table:: Findings DR-R14-1 to DR-R14-5
+
+   ========  ======  ============================================  ============================================  ==========================================
+   ID        Sev.    Failing case                                  Fix                                           Covered by
+   ========  ======  ============================================  ============================================  ==========================================
+   DR-R14-1  high    430 endpoints of the frozen level fail at     The plan starts from the full endpoint list   Run F1, endpoints by unit and class;
+                     0.833 ns, not three paths, and five failing   of the trial placement, by unit and class     bench latency figure on the grade (20
+                     groups lie on the latency path                (specification section 13.3), and no stage    cycles, runs F2 and F3)
+                                                                   is added on the latency path
+   DR-R14-2  high    Defines in rtl/ would collide with revision   The grade is a patch of its own, applied      Lock check; synthesis of the frozen and
+                     2's hunks in ``core_regs.sv`` and             after revision 2's to a copy; rtl/, tb/ and   four-slot levels and revision 2's final
+                     ``rewriter.sv``                               revision 2's patches stay as released         DEF keep their hashes (run S9);
+                                                                                                                 equivalence against the patched copy
+   DR-R14-3  high    A stage in the lookup's learn loop lets a     Loops and fixed cycle counts take no stage;   Bench runs ``associations`` and
+                     second chunk of a new association overwrite   the lookup's entry read stays and is closed   ``registers`` on the grade and the empty-
+                     the first's window and lose its blocks        in layout                                     window assertion (runs F2, F3)
+   DR-R14-4  high    The window loop's head is the reserve check   The reserve check's sum is formed in the      Run F2: the placed window path before
+                     (about 420 of 780 ps), which ``cum_tsn``      read cycle and registered; the compute        (-22.1 ps, check ends at 422 ps) and after
+                     restructuring does not touch                  cycle subtracts the released blocks and       (+12.6 ps, check ends at 322 ps); faults
+                                                                   compares                                      ``reserve_without_kept`` and
+                                                                                                                 ``reserve_without_released``
+   DR-R14-5  high    59.7% routed against a 60% ceiling leaves no  The 52% start stands; hold buffers are        Run F3: hold buffers by load before and
+                     room for the repair of 430 endpoints          counted by their load, and the scan hops      after, global route and final
+                                                                   between two clock gates' branches, half of    utilization; the floorplan check
+                                                                   them, are taken off by the chain order; the
+                                                                   ceiling is read from the global route
+                                                                   (specification section 13.9)
+   ========  ======  ============================================  ============================================  ==========================================
+
+Specification section 13 was then reviewed from the statement of work and
+the grade's constraints, flow settings, sign-off configuration and RTL
+patch, by recomputing its budgets, outline, spare count and power, and by
+running the revision 2 bench on a copy with the grade patch and with two
+deliberate faults in the reserve check. Both RTL changes were found to keep
+the behaviour, through reset, back-pressure and a full queue, and the
+arithmetic of the budgets, outline, SRAM power and spare count was found
+correct. The findings are DR-57 to DR-68.
+
+.. table:: Findings DR-57 to DR-68
+
+   =====  ======  ============================================  ============================================  ==========================================
+   ID     Sev.    Failing case                                  Fix                                           Covered by
+   =====  ======  ============================================  ============================================  ==========================================
+   DR-57  high    A fault that drops the kept or the released   Three planted faults in the grade's sign-off  ``faults`` of ``sctp_demux_f12`` (3 of 3
+                  blocks from the reserve sum passes every      configuration: both reserve terms, and the    caught); the RTL assertion in every
+                  bench check but the RTL's own assertion, and  egress register taking a beat under back-     compute cycle
+                  gate-level runs have no assertion             pressure; the bench of the grade stays the
+                                                                locked one, so the assertion is the check
+   DR-58  high    The lookup's entry read is left to Vt and     Taken through the tree, routing and the       Runs F3 and F4: setup at SS after routing
+                  placement, and ideal-clock slack does not     closing ECO; the grade's first layout and     and sign-off's slack
+                  predict the routed one                        the closed one both meet setup at SS
+   DR-59  high    The routed utilization target is not          Section 13.9 gives the global route's and     Run F4, ``check-floorplan`` and the cell
+                  addressed, with 1.9% more cell area on a      the final utilization                         report on the final DEF
+                  core only 0.8% larger
+   DR-60  high    Runs F1 and F2 have no record, and the        Records F1 to F4 and their rows in the run    ``runs/`` and the run table; ``make
+                  source copy in the build folder could lag     table; ``make signoff-f12`` regenerates the   signoff-f12`` from a clean checkout (run
+                  the synthesis                                 copy before synthesis                         S9)
+   DR-61  medium  The power goal starts from the frozen level   Section 13.8 starts from revision 2 on the    ``power`` and the power goal of the grade's
+                  (revision 1, installed kit) and leaves out    updated kit (86.6 mW) and counts 0.4 mW for   sign-off
+                  the egress slots' clock                       the slots
+   DR-62  medium  The SRAM margin is reasoned for hold alone,   Section 13.7 gives the setup side, and the    Run F4: SRAM-launched endpoints within
+                  while setup at SS is the side exposed at      closing record counts SRAM-launched paths     74 ps at SS
+                  833 ps                                        against 74 ps
+   DR-63  medium  The egress change puts a hold select in       The class was placed with and without the     Run F2 table: ``m_axis_tdata`` from -18.0
+                  front of every output flip-flop              changes on the same kind of outline           to +25.4 ps
+   DR-64  low     The 42 ps threshold has no stated basis, and  Section 13.3 gives the basis (5% of the       Run F2 class report; run F4
+                  the splitter's walk is called slack left      period, the freeze margin) and keeps the
+                                                                splitter as a watched class
+   DR-65  low     Clock-tree targets and the SLVT share are     Section 13.9 gives both                       ``check-clocks`` and ``cell-report`` of the
+                  not addressed at 833 ps                                                                     grade's own checks
+   DR-66  low     The interface gives ``clk`` as 1.0 GHz, and   Interface section 4.2: clocks of the grade    Interface specification, section 4.2;
+                  HOLD_TICK's time moves with the clock         and HOLD_TICK in time; integration notes      integration notes, section 12
+                                                                section 12
+   DR-67  low     Small wrong figures: 15 blocks a chunk, 433   Corrected: 8 blocks, 570 ps, the middle of    Specification sections 13.2, 13.4, 13.7
+                  ps at 1 GHz, the BUFx2 table point            the table
+   DR-68  low     The die area is held only as a goal of the    The goal stays until the locked limits take   ``goals`` of the grade's sign-off
+                  grade's configuration                         the die area
+   =====  ======  ============================================  ============================================  ==========================================

@@ -20,10 +20,11 @@ data until the transfer.
    ==================  ====  =====  ===========================================
    Port                Dir   Width  Function
    ==================  ====  =====  ===========================================
-   ``clk``             in    1      Core clock, 1.0 GHz
+   ``clk``             in    1      Core clock, 1.0 GHz (1.2 GHz on the
+                                    grade ``sctp_demux_f12``)
    ``rst_n``           in    1      Core reset, asynchronous, active low
-   ``axil_clk``        in    1      Register clock, 500 MHz, edges aligned
-                                    with ``clk``
+   ``axil_clk``        in    1      Register clock, half of ``clk``, edges
+                                    aligned with ``clk``
    ``axil_rst_n``      in    1      Register reset, asynchronous, active low
    ``scan_en``         in    1      Scan shift enable; 0 in operation
    ``scan_mode``       in    1      Scan mode; 0 in operation
@@ -262,3 +263,14 @@ arrives after the write response follows the new one. Either way a record
 is sent whole or not at all, and UNMATCHED counts every unmatched chunk. A
 write answered SLVERR during the table clear leaves the bit unchanged, and a
 core reset clears it.
+
+4.2 The 1.2 GHz grade
+---------------------
+
+The grade ``sctp_demux_f12`` has revision 2's ports, registers and
+identifier (0x53437002), with ``clk`` at 1.2 GHz and ``axil_clk`` at
+600 MHz. Its rates and latency are counted in ``clk`` cycles as on every
+other level. The registers that count cycles, HOLD_TICK and AGE_STEP, keep
+their meaning, so a given time takes 1.2 times the count: the reset value
+of HOLD_TICK (1,024 cycles) is 0.853 us on the grade against 1.024 us at
+1.0 GHz. Software that sets the hold sweep by time scales the value.

@@ -1519,14 +1519,17 @@ source and timed as synchronous.
    AXI4-Lite, each way                  1000 ps         1000 ps
    ``rst_n`` to its synchronizer        1000 ps         833 ps
    ``axil_rst_n`` to its synchronizer   2000 ps         1666 ps
-   Test inputs, input delay             500 ps          416 ps
+   Test inputs, input delay             500 ps          333 ps
    ===================================  ==============  ==============
 
 Inside the block, a register-to-register path loses 167 ps, 17% of its
-time. A path from an ingress input keeps 403 ps to its first flip-flop
-(433 ps at 1 GHz less the period's difference, after the uncertainty), and
-``m_axis_tready`` keeps 353 ps. The AXI4-Lite ports keep 636 ps inside the
-block.
+time. A path from an ingress input keeps 403 ps to its first flip-flop after
+the uncertainty (570 ps at 1 GHz), and ``m_axis_tready`` keeps 353 ps. The AXI4-Lite ports keep 636 ps inside the
+block. The test inputs carry no data in operation and are timed only to bound
+the scan enable tree where the layout flow leaves ``scan_en`` free. Their
+input delay leaves that tree the same 500 ps at both clocks. At half the
+grade's period it had 417 ps, too little for a tree of 14,400 loads, and the
+flow spent its repair on those paths instead of the functional ones.
 
 13.3 Trial placement
 --------------------
@@ -1536,6 +1539,8 @@ The grade's first synthesis, of the revision 2 copy on the updated kit at
 outline sized as in section 8.1 (run F1). The placed design, timed at SS in
 the functional mode with the scan flip-flops, clock gates, OCV derates and
 uncertainty of sign-off and ideal clocks, had the endpoints below by unit.
+The column at 42 ps, 5% of the period, is the margin within which the RTL
+was to be frozen, leaving the rest to the repair after the tree.
 
 .. table:: Endpoints of the trial placement at SS
 
@@ -1564,8 +1569,9 @@ Grouped by the registers at each end, three classes hold most of them:
 - the lookup's entry read (``active_h0`` and ``active_h1`` to ``live`` and
   ``mark``, 4 endpoints, worst -10.0 ps).
 
-The splitter's walk and the register block's read data have slack left at
-placement. The 430 endpoints under 167 ps at the frozen level's sign-off
+The register block's read data has slack left at placement. The splitter's
+walk (+2.9 ps, 26 endpoints under 42 ps) is a loop that takes no stage, so
+it stays a watched class in the later runs. The 430 endpoints under 167 ps at the frozen level's sign-off
 are therefore mostly paths that repair at 1 GHz left at the first slack
 that passed, not paths that the RTL must shorten.
 
@@ -1600,9 +1606,12 @@ trial placement:
 The reserve check keeps its outcome exactly: the held count of the compute
 cycle is the read cycle's count plus the blocks kept, less the blocks
 released, by the last operation, and neither sum leaves 8 bits (the limit is
-56 blocks and a chunk has at most 15). An assertion compares the registered
+56 blocks and a chunk of 64 beats has 8). An assertion compares the registered
 check with the original expression in every compute cycle, and the
-testbench runs it. The lookup's entry read stays as it is, because its
+testbench runs it. Planted faults that leave out either term fail the bench
+through it, and a third that lets the output register take a beat under
+back-pressure fails the bench's stream checks (faults of the level's
+sign-off configuration). The lookup's entry read stays as it is, because its
 256-entry read and forwarding are the learn loop, and it is left to Vt and
 placement.
 
@@ -1649,16 +1658,23 @@ too, 672 cells, about 1% of the routed cells. Their 96 flip-flops join the
 13.7 SRAM hold margin
 ---------------------
 
-The SRAMs' one timing view gives a flat 50 ps hold at every corner, while
-the standard cells' delays are 25% shorter at FF than at TT (23.5 against
-31.5 ps for a BUFx2 at its middle load and slew) and 42% longer at SS. At
-SS the paths into an SRAM slow down with the cells, which covers a hold that
-grows with them. At FF nothing says how the SRAM's own hold moves, so the
-layout flow repairs hold into the SRAM inputs against 15 ps more than the
-view, rounded up from a quarter of 50 ps. The margin is a clock uncertainty
-on the SRAM clock pins in the flow's constraints alone, and sign-off times
-the view as it is. Figures on SRAM paths rest on that view and stay
-estimates.
+The SRAMs' one timing view gives a flat 50 ps hold and a flat 218 ps read
+delay at every corner, while the standard cells' delays are 28% shorter at
+FF than at TT and 44% longer at SS (35.1, 48.7 and 70.3 ps for a BUFx2 at
+the middle of its table, 40 ps slew and 11.5 fF). At SS the paths into an
+SRAM slow down with the cells, which covers a hold that grows with them. At
+FF nothing says how the SRAM's own hold moves, so the layout flow repairs
+hold into the SRAM inputs against 15 ps more than the view, 28% of 50 ps
+rounded up. The margin is a clock uncertainty on the SRAM clock pins in the
+flow's constraints alone. The flow times both corners in one session, so it
+also applies at SS, where it costs little since hold there has 30 ps or
+more. Sign-off times the view as it is. The 1.0 GHz levels carry no such
+margin and are not rebuilt for it.
+
+On the setup side, the constraints already take 10% on the SRAMs' read
+delay at SS (240 ps). An SRAM that slowed like the cells would take 314 ps,
+so paths launched by the SRAMs are counted in the closure record against
+that 74 ps. Figures on SRAM paths rest on the view and stay estimates.
 
 13.8 Supply, IR drop and power
 ------------------------------
@@ -1671,9 +1687,61 @@ the grade is expected near 6 mV a rail against the limit of 17.5 mV (2.5%).
 
 Release 1.3's frozen level drew 86.3 mW on the workload at TT: 72.3 mW in
 the macros, 3.1 mW in the clock tree, 6.3 mW in the flip-flops, 4.7 mW in
-logic, 1.2 mW of it leakage. The workload runs the same cycles at 1.2 GHz,
-so all but the leakage scale with the clock, to 103.3 mW. A third more
-dynamic power in the standard cells (15.4 mW at 1.2 GHz) for the repair at
-the shorter period, and three times the leakage for a larger LVT and SLVT
-share, add 7.5 mW, which gives 110.9 mW. The grade's power goal is 112.0 mW,
-a goal of its sign-off configuration.
+logic, 1.2 mW of it leakage. Revision 2 on the updated kit, the grade's
+function and kit, drew 86.6 mW. The workload runs the same cycles at
+1.2 GHz, so all but the leakage scale with the clock, to 103.7 mW. A third
+more dynamic power in the standard cells (15.4 mW at 1.2 GHz) for the repair
+at the shorter period, three times the leakage for a larger LVT and SLVT
+share, and 0.4 mW for the egress queue slots, whose gates now open on every
+incoming beat, add 8.0 mW, which gives 111.7 mW. The grade's power goal is
+112.0 mW, a goal of its sign-off configuration.
+
+13.9 Closure: tree, utilization and hold buffers
+------------------------------------------------
+
+The clock-tree targets of section 9.2 carry over unchanged: a spread of at
+most 60 ps at the registers of each domain (7.2% of the grade's period),
+the two domains and the SRAM clock pins within 30 ps and 40 ps of one
+insertion delay. Every one binds the skew, not the period, and the grade's
+own clock check applies them. The SLVT share stays well under the 25% of
+the statement of work: the closed layout holds 55,402 RVT, 4,004 LVT and
+4,084 SLVT cells (6.43%), two thirds of the SLVT ones buffers.
+
+The grade's first layout (run F3) closed at SS and FF and reached 59.3%
+utilization, with 8,296 hold buffers. Counted by the load at the end of
+each chain of buffers, 4,579 served scan inputs, 1,539 flip-flop data
+inputs and 1,405 SRAM inputs. Of the 14,319 scan hops, the 4,394 that had
+buffers ran between the branches of two clock gates in all but 15 cases,
+while their skew in the routed tree was a few ps: the tree's spread before
+routing had made those hops fail hold. The grade's chains therefore visit
+one clock gate's flip-flops at a time, the runs of each gate in the order
+of their mean height, so that a chain crosses from one gate's branch to
+another's only between runs. The rest of the hold buffers sit at the SRAM
+inputs, by the margin of section 13.7, and at data inputs behind the
+clock's spread.
+
+.. table:: Hold buffers of the grade by load
+
+   ========================  ==============  ==============
+   Load                      First layout    Closed layout
+                             (run F3)        (run F4)
+   ========================  ==============  ==============
+   Scan inputs               4,579           1,025
+   Flip-flop data inputs     1,539           2,529
+   SRAM inputs               1,405           1,673
+   Other cell inputs         773             1,305
+   Total                     8,296           6,532
+   ========================  ==============  ==============
+
+The closed layout's tree came out 100 ps deeper at SS than the first one's
+(349 against 247 ps of mean insertion), built of RVT buffers where the
+first had SLVT ones, and its wider early and late spread moved about 1,000
+hold buffers to data inputs. The total still fell by a fifth.
+
+The routed ceiling is read from the global route. After the tree the closed
+layout stood at 58.9%, the global route found 5 gcell edges over the
+router's derated capacity, all with free tracks and no overflow, and
+neither it nor detailed routing added cells: the final utilization is
+59.1%, under the project's 60%. The 1.0 GHz level routed at 59.4% with one
+overflowing edge, so the grade's ceiling stays at 60%, the utilization at
+which a global route of this block still leaves free tracks on every edge.

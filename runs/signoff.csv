@@ -54,6 +54,24 @@ sctp_demux_eco,setup_slack_ns,0.047273
 sctp_demux_eco,synth_cells,47847
 sctp_demux_eco,timed_endpoints,60096
 sctp_demux_eco,wire_length_um,505929
+sctp_demux_f12,bench_chunks_per_kcycle,500
+sctp_demux_f12,bench_cycles,19151
+sctp_demux_f12,bench_egress_beats_per_kcycle,1000
+sctp_demux_f12,bench_ingress_beats_per_kcycle,1000
+sctp_demux_f12,bench_latency_max_cycles,20
+sctp_demux_f12,cell_area_um2,10030.1
+sctp_demux_f12,core_area_um2,34435
+sctp_demux_f12,die_area_um2,36159
+sctp_demux_f12,excepted_endpoints,7726
+sctp_demux_f12,exceptions,20
+sctp_demux_f12,hold_slack_ns,0.007908
+sctp_demux_f12,max_delays_ns,12.499
+sctp_demux_f12,period_ns,0.833
+sctp_demux_f12,power_mw,104.22
+sctp_demux_f12,setup_slack_ns,0.0416
+sctp_demux_f12,synth_cells,49113
+sctp_demux_f12,timed_endpoints,60131
+sctp_demux_f12,wire_length_um,547839
 sctp_demux_w4,bench_chunks_per_kcycle,500
 sctp_demux_w4,bench_cycles,18915
 sctp_demux_w4,bench_egress_beats_per_kcycle,1000
