@@ -13,7 +13,7 @@ Run A2 left the project's own equivalence flow without a verdict on the
 routed revision 2 netlist, while it proved the revision 2 synthesis and the
 kit-update ECO's routed netlist. This run found the cause, gave the flow a
 map of the spare flip-flops that revision 2 takes into use, and proved the
-routed netlist equal to the patched RTL. The flow ran at commit d432ce3
+routed netlist equal to the patched RTL. The flow ran at commit fefa8b7
 on eight threads, on the netlist, synthesis and patched RTL copy that
 ``make a1`` had written in the working build folder.
 

@@ -47,7 +47,11 @@ on the placed design. Area is the die.
    E5    54b1277     ECO sign-off  spares      +47.3    0         +5.6      --        0    35,869
    A3    54b1277     metal ECO     revision 2  +46.5    0         +5.6      --        0    35,869
    W5    54b1277     sign-off      4 slots     +66.1    0         +6.4      --        0    32,758
-   A4    d432ce3     equivalence   revision 2  --       --        --        --        --   35,869
+   A4    fefa8b7     equivalence   revision 2  --       --        --        --        --   35,869
+   F1    e022b74     placement     1.2 GHz     -22.1    -256      --        --        --   36,159
+   F2    64d70f2     placement     grade RTL   -31.8    -41       --        --        --   36,159
+   F3    074d620     sign-off      grade RTL   +22.0    0         +7.8      --        0    36,159
+   F4    3f9ad12     sign-off      grade RTL   +41.6    0         +7.9      --        0    36,159
    ====  ==========  ============  ==========  =======  ========  ========  ========  ===  ===========
 
 P1 ran on an uncommitted tree, with the byte rotators and several units still
@@ -111,3 +115,11 @@ A4 is no layout run: it proved the routed revision 2 netlist equal to its
 RTL with the project's own equivalence flow, once the flow was given the
 spare flip-flop that holds DROP_UNMATCHED. It ran on the netlist of ``make
 a1`` in the working build folder, which was not timed again.
+
+F1 to F4 are the 1.2 GHz grade ``sctp_demux_f12``, timed against its 833 ps
+clock. F1 is the trial placement of revision 2's copy with no grade patch
+and F2 the placement at the grade's RTL freeze, both on ideal clocks with
+their endpoints by class (``make f12-classes``). F3 is the grade's first
+routed layout and F4 the closed one, with the chains ordered by clock gate,
+the scan enable's budget at 500 ps and the closing ECO stage; both ran in
+the working build folder and ended in SIGNOFF PASS.
