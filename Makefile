@@ -120,10 +120,26 @@ ci-flow:
 	$(MAKE) --no-print-directory cell-report CELL_REPORT_INPUT=$(CI_STAGE).def
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(CI_STAGE).v
 
-# Constraints and taps of the placed design, before any routing.
+# Constraints and taps of the placed designs, before any routing: the frozen
+# level, the four-slot level and the 1.2 GHz grade side by side, each with a
+# log of its own, since each run takes minutes on one thread.
+CI_EARLY_RUNS := sctp_demux:$(CI_STAGE).def:$(CI_DIR)/early \
+                 sctp_demux_w4:build/w4/flow/results/asap7/$(DESIGN)/base/3_3_place_gp.def:build/w4/ci/early \
+                 sctp_demux_f12:build/f12/flow/results/asap7/$(DESIGN)/base/3_3_place_gp.def:build/f12/ci/early
+
 ci-early:
-	mkdir -p $(CI_DIR)
-	signoff run $(SIGNOFF_CFG) --early $(CI_STAGE).def --out $(CI_DIR)/early
+	@failed=""; pids=""; \
+	for run in $(CI_EARLY_RUNS); do \
+	  IFS=: read -r level def out <<< "$$run"; \
+	  mkdir -p $$out; \
+	  signoff run signoff/$$level.toml --early $$def --out $$out > $$out.log 2>&1 & pids="$$pids $$!:$$level:$$out"; \
+	done; \
+	for entry in $$pids; do \
+	  IFS=: read -r pid level out <<< "$$entry"; \
+	  wait $$pid || failed="$$failed $$level"; \
+	  cat $$out.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci-early: FAIL in$$failed"; exit 1; fi
 
 # The project's own checks, each seen to fail on its bad input.
 ci-own-checks:
@@ -144,13 +160,10 @@ ci-own-checks:
 	$(MAKE) --no-print-directory eco-nets-test
 
 # The four-slot level: synthesis on the updated kit, the flow through global
-# placement with its checks and the floorplan check, and the early run
+# placement with its checks and the floorplan check
 ci-w4:
 	$(MAKE) --no-print-directory LEVEL=sctp_demux_w4 synth
 	$(MAKE) --no-print-directory LEVEL=sctp_demux_w4 flow-ci
-	mkdir -p build/w4/ci
-	signoff run signoff/sctp_demux_w4.toml --early build/w4/flow/results/asap7/$(DESIGN)/base/3_3_place_gp.def \
-	  --out build/w4/ci/early
 
 # Revision 2: the bench of the patched copy, all twelve runs, and the
 # copy's synthesis proved equal to its RTL
@@ -163,8 +176,8 @@ ci-a1:
 	$(MAKE) --no-print-directory LEVEL=sctp_demux_a1 equivalence
 
 # The 1.2 GHz grade: its bench and design check on the patched copy, its
-# synthesis and the flow through global placement, the early run on the
-# placed DEF, and equivalence of the stitched netlist with its RTL
+# synthesis and the flow through global placement, and equivalence of the
+# stitched netlist with its RTL
 F12_CI_STAGE := build/f12/flow/results/asap7/$(DESIGN)/base/3_3_place_gp
 
 ci-f12:
@@ -172,10 +185,9 @@ ci-f12:
 	mkdir -p build/f12/ci
 	signoff run signoff/sctp_demux_f12.toml --only lock,design,bench --out build/f12/ci/function
 	$(MAKE) --no-print-directory LEVEL=sctp_demux_f12 flow-ci
-	signoff run signoff/sctp_demux_f12.toml --early $(F12_CI_STAGE).def --out build/f12/ci/early
 	$(MAKE) --no-print-directory LEVEL=sctp_demux_f12 equivalence EQUIV_NETLIST=$(F12_CI_STAGE).v
 
-ci: ci-function ci-flow ci-early ci-own-checks ci-w4 ci-a1 ci-f12
+ci: ci-function ci-flow ci-own-checks ci-w4 ci-a1 ci-f12 ci-early
 
 # ---------------------------------------------------------------- reset check on a netlist, bad input
 # The four-state reset check through a routed netlist, with the resets never
