@@ -266,7 +266,63 @@ A top that mixes revisions tells them apart by the identifier. Revision 2's
 ports, pin places, abstract and timing arcs are those of revision 1, so the
 same floorplan and constraints serve both.
 
-12. Known limits
+12. The 1.2 GHz grade
+=====================
+
+``sctp_demux_f12`` is the eight-slot block with revision 2's function for a
+board whose tap ports run faster (specification, section 13). ``clk`` runs
+at 1.2 GHz and ``axil_clk`` at 600 MHz, still divided by two from the core
+clock's source with aligned edges, so bus-to-core transfers stay ordinary
+synchronous paths. The ports, register map and identifier are revision 2's
+(interface, sections 4.1 and 4.2), and the rates per cycle, the latency in
+cycles and the port budgets are those of the sections above: the budgets are
+absolute, so the top keeps 400 ps into the ingress stream, 450 ps on the
+egress stream and ``m_axis_tready``, and 1.0 ns each way on AXI4-Lite, while
+the block keeps 167 ps less of each period inside. The chains shift at
+100 MHz as on every level.
+
+The block is 268.92 x 134.46 um, 0.4% wider and taller than the eight-slot
+block at 1.0 GHz, with the same macro row, pin order, sides and layers and
+the supply straps of section 4 on its outline. The views' pin table gives
+each pin's place. Its figures come from run F4.
+
+.. table:: 1.2 GHz grade against the base level's ECO (runs F4 and E2)
+
+   ====================================  ==============  ==============
+   Figure                                Base (E2)       1.2 GHz grade
+                                                         (F4)
+   ====================================  ==============  ==============
+   Outline                               267.84 x        268.92 x
+                                         133.92 um       134.46 um
+   Power, workload at TT                 86.2 mW         104.2 mW
+   Power in the SRAM macros              72.3 mW         86.5 mW
+   IR drop, VDD                          4.35 mV         5.28 mV
+                                         (0.62%)         (0.75%)
+   IR drop, VSS                          4.75 mV         5.07 mV
+                                         (0.68%)         (0.72%)
+   ``clk`` insertion, SS/TT/FF           334/234/179 ps  350/245/186 ps
+   ``axil_clk`` insertion, SS/TT/FF      338/239/183 ps  362/252/189 ps
+   Hold margin, ``s_axil_*`` inputs, FF  10.4 ps         7.9 ps
+   Hold margin, ``s_axis_*`` inputs, FF  13.5 ps         19.8 ps
+   Hold margin, every output, FF         59.2 ps         51.8 ps
+   ====================================  ==============  ==============
+
+The hold margins come from ``make views VIEWS_LEVEL=f12``, which reads the
+grade's hand-off netlist and FF parasitics with the updated kit's FF
+Liberty and ``constraints/func_f12.sdc`` in the open timer and writes
+``build/f12/views/f12/port_holds.txt``. The views are built from the
+grade's closing ECO and read back as in section 9:
+
+.. code-block:: text
+
+    make f12 views VIEWS_LEVEL=f12           # 1.2 GHz grade, build/f12/views/f12
+
+The SRAMs' power for the drop analysis is scaled with the clock (9.6, 6.0
+and 3.6 mW a macro). A top that carries both clocks of the block reads the
+grade's views with its own 833 ps and 1666 ps clocks, and HOLD_TICK and
+AGE_STEP count in cycles of the faster clock.
+
+13. Known limits
 ================
 
 * The timing models leave out the constraints on ``scan_out`` that end at an
