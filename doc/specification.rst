@@ -1603,6 +1603,12 @@ trial placement:
                             ahead of ``m_axis_tready``.
    =======================  ====================================================  ================================
 
+``m_axis_tready`` is not registered: an AXI4-Stream source must load its
+next beat in the cycle in which ready is seen with valid, so a registered
+ready would leave the slice a cycle late. Taken off the clock gate enables,
+whose setup falls before the clock tree's last stages, it only selects
+between beats at flip-flop data pins.
+
 The reserve check keeps its outcome exactly: the held count of the compute
 cycle is the read cycle's count plus the blocks kept, less the blocks
 released, by the last operation, and neither sum leaves 8 bits (the limit is
@@ -1646,6 +1652,15 @@ and 8.3, placed by the same scripts on this outline.
 
 The die covers 36,159 um2, 0.8% more than the frozen level's. The level's
 sign-off configuration holds the die area as a goal.
+
+The 52% start stands. The frozen level grew from 51.8% at its start to
+59.4% to 59.7% routed, 7.6 to 7.9 points for the tree, hold buffers and
+repair, 3.1 of them after placement (56.3%). The same growth takes the grade
+from 51.9% to 59.8%, under the 60% at which the block still routed with free
+tracks on every edge. The grade placed at 56.7% (run F2), which leaves 3.3
+points for the tree and the repair at the shorter period. The hold buffers,
+a sixth of the routed cells at 1 GHz, are the part that can be cut without
+touching timing, and section 13.9 gives where they sit.
 
 13.6 Spare cells
 ----------------
