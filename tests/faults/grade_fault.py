@@ -3,8 +3,9 @@
 # grade_fault.py : deliberate test bug in the 1.2 GHz grade's RTL copy
 # ============================================================================
 
-import sys
 from pathlib import Path
+
+from revision2_fault import plant
 
 REORDER = Path("build/f12/src/rtl/reorder_manager.sv")
 EGRESS  = Path("build/f12/src/rtl/rewriter_egress.sv")
@@ -36,18 +37,5 @@ FAULTS = {
 }
 
 
-def main():
-    if len(sys.argv) != 2 or sys.argv[1] not in FAULTS:
-        sys.exit("usage: grade_fault.py " + "|".join(FAULTS))
-    target, edits = FAULTS[sys.argv[1]]
-    text = target.read_text()
-    for old, new in edits:
-        if text.count(old) != 1:
-            sys.exit(f"grade_fault.py: {target} holds {text.count(old)} copies of {old.strip()!r}")
-        text = text.replace(old, new)
-    target.write_text(text)
-    print(f"planted {sys.argv[1]} in {target}")
-
-
 if __name__ == "__main__":
-    main()
+    plant(FAULTS, "grade_fault.py")

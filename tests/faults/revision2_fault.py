@@ -60,18 +60,19 @@ FAULTS = {
 }
 
 
-def main():
-    if len(sys.argv) != 2 or sys.argv[1] not in FAULTS:
-        sys.exit("usage: revision2_fault.py " + "|".join(FAULTS))
-    target, edits = FAULTS[sys.argv[1]]
+def plant(faults, script):
+    """Plants the fault named on the command line, each text found once."""
+    if len(sys.argv) != 2 or sys.argv[1] not in faults:
+        sys.exit(f"usage: {script} " + "|".join(faults))
+    target, edits = faults[sys.argv[1]]
     text = target.read_text()
     for old, new in edits:
         if text.count(old) != 1:
-            sys.exit(f"revision2_fault.py: {target} holds {text.count(old)} copies of {old.strip()!r}")
+            sys.exit(f"{script}: {target} holds {text.count(old)} copies of {old.strip()!r}")
         text = text.replace(old, new)
     target.write_text(text)
     print(f"planted {sys.argv[1]} in {target}")
 
 
 if __name__ == "__main__":
-    main()
+    plant(FAULTS, "revision2_fault.py")
