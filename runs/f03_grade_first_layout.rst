@@ -18,18 +18,18 @@ whole. It ran in the working build folder.
 
 .. table:: First layout of the grade, the flow's figures
 
-   ==============================  ===========  ===========  ===========
-   Figure                          Tree         Global       Extracted
-                                                route
-   ==============================  ===========  ===========  ===========
-   ``clk`` latency, mean, SS       273.7 ps     273.3 ps     247.2 ps
-   ``clk`` latency, spread, FF     30.0 ps      28.6 ps      21.0 ps
-   Setup WNS, SS, functional       --           +10.9 ps     +18.3 ps
-   Setup WNS, SS, ``scan_en`` free -7.7 ps      +1.1 ps      +18.3 ps
-   Hold WNS, FF                    +10.1 ps     +10.1 ps     +7.8 ps
-   Utilization                     59.0 %       59.3 %       59.3 %
-   SLVT share                      7.35 %       7.06 %       7.06 %
-   ==============================  ===========  ===========  ===========
+   =================================  ===========  ===========  ===========
+   Figure                             Tree         Global       Extracted
+                                                   route
+   =================================  ===========  ===========  ===========
+   ``clk`` latency, mean, SS          273.7 ps     273.3 ps     247.2 ps
+   ``clk`` latency, spread, FF        30.0 ps      28.6 ps      21.0 ps
+   Setup WNS, SS, functional          --           +10.9 ps     +18.3 ps
+   Setup WNS, SS, ``scan_en`` free    -7.7 ps      +1.1 ps      +18.3 ps
+   Hold WNS, FF                       +10.1 ps     +10.1 ps     +7.8 ps
+   Utilization                        59.0 %       59.3 %       59.3 %
+   SLVT share                         7.35 %       7.06 %       7.06 %
+   =================================  ===========  ===========  ===========
 
 The global route left 4 gcell edges over the derated capacity, all with free
 tracks, and detailed routing ended with no violation and no antenna fault.

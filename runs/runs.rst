@@ -52,6 +52,11 @@ on the placed design. Area is the die.
    F2    64d70f2     placement     grade RTL   -31.8    -41       --        --        --   36,159
    F3    074d620     sign-off      grade RTL   +22.0    0         +7.8      --        0    36,159
    F4    3f9ad12     sign-off      grade RTL   +41.6    0         +7.9      --        0    36,159
+   S9    370b013     sign-off      spares      +54.5    0         +4.3      --        0    35,869
+   E6    370b013     ECO sign-off  spares      +47.3    0         +5.6      --        0    35,869
+   A5    370b013     metal ECO     revision 2  +46.5    0         +5.6      --        0    35,869
+   W6    370b013     sign-off      4 slots     +66.1    0         +6.4      --        0    32,758
+   F5    370b013     sign-off      grade RTL   +41.6    0         +7.9      --        0    36,159
    ====  ==========  ============  ==========  =======  ========  ========  ========  ===  ===========
 
 P1 ran on an uncommitted tree, with the byte rotators and several units still
@@ -123,3 +128,7 @@ their endpoints by class (``make f12-classes``). F3 is the grade's first
 routed layout and F4 the closed one, with the chains ordered by clock gate,
 the scan enable's budget at 500 ps and the closing ECO stage; both ran in
 the working build folder and ended in SIGNOFF PASS.
+
+S9, E6, A5, W6 and F5 are release 1.4, all five levels built by one ``make
+signoff`` in a clean checkout of commit 370b013. The first four equal S8,
+E5, A3 and W5 with the same final DEFs, and F5 equals F4.
