@@ -405,7 +405,7 @@ correct. The findings are DR-57 to DR-68.
                   while setup at SS is the side exposed at      closing record counts SRAM-launched paths     74 ps at SS
                   833 ps                                        against 74 ps
    DR-63  medium  The egress change puts a hold select in       The class was placed with and without the     Run F2 table: ``m_axis_tdata`` from -18.0
-                  front of every output flip-flop              changes on the same kind of outline           to +25.4 ps
+                  front of every output flip-flop               changes on the same kind of outline           to +25.4 ps
    DR-64  low     The 42 ps threshold has no stated basis, and  Section 13.3 gives the basis (5% of the       Run F2 class report; run F4
                   the splitter's walk is called slack left      period, the freeze margin) and keeps the
                                                                 splitter as a watched class

@@ -1597,10 +1597,10 @@ trial placement:
                             off the blocks released at the end of the read cycle
                             and compares with the limit.
    Egress slice             ``m_axis_tready`` reaches no clock gate. The queue    ``return_block`` to
-                            slots take every incoming beat, the output register's ``m_axis_tdata`` (-18.0 ps),
-                            gate opens when a beat waits and the register holds   ``m_axis_tready`` to the counts
-                            under a select, and both next counts are formed       (-9.5 ps)
-                            ahead of ``m_axis_tready``.
+                            slots take every incoming beat, the output            ``m_axis_tdata`` (-18.0 ps),
+                            register's gate opens when a beat waits and the       ``m_axis_tready`` to the counts
+                            register holds under a select, and both next counts   (-9.5 ps)
+                            are formed ahead of ``m_axis_tready``.
    =======================  ====================================================  ================================
 
 ``m_axis_tready`` is not registered: an AXI4-Stream source must load its
