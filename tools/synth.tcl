@@ -71,6 +71,16 @@ if {[info exists ::env(SYNTH_DEFINES)]} {
 }
 read_rtl -top sctp_demux {*}$rtl_options {*}$rtl_files
 
+# A level may have its units built apart, each within its own borders, and
+# the netlist is then written flat with the same names.
+set kept_units {}
+if {[info exists ::env(SYNTH_KEEP_UNITS)]} {
+  set kept_units $::env(SYNTH_KEEP_UNITS)
+}
+if {[llength $kept_units]} {
+  set_keep_hierarchy $kept_units
+}
+
 # Registers pair by name with the RTL for the sign-off checks, even where they
 # are constant or equal from reset on, and never hold their complement.
 set_register_policy keep
@@ -101,7 +111,11 @@ set_clock_latency 0 [get_clocks {clk axil_clk}]
 # Paths between registers are built 5% longer than the constraints ask, as
 # margin for layout and for the 12% more wire capacitance of the kit update.
 set_layout_estimate -figures {derate 0.05}
-synthesize -effort high -stages $out_dir/stages
+set effort high
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort $::env(SYNTH_EFFORT)
+}
+synthesize -effort $effort -stages $out_dir/stages
 
 # ---------------------------------------------------------------- results
 report_results                      > $out_dir/results.txt
@@ -110,4 +124,9 @@ report_checks -path_count 10        > $out_dir/paths.txt
 report_cell_usage                   > $out_dir/cells.txt
 report_check_types -violators       > $out_dir/electrical.txt
 write_register_record               $out_dir/registers.tsv
-write_netlist                       $out_dir/sctp_demux.v
+if {[llength $kept_units]} {
+  write_netlist                     $out_dir/units.v
+  write_netlist -flat -paths        $out_dir/sctp_demux.v
+} else {
+  write_netlist                     $out_dir/sctp_demux.v
+}

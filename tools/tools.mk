@@ -27,14 +27,27 @@ synth: $(SYNTH_NETLIST)
 SYNTH_LIB_DIR := $(if $(filter updated,$(LEVEL_KIT)),$(KIT_DIR)/lib)
 SYNTH_KIT     := $(if $(filter updated,$(LEVEL_KIT)),$(KIT_REPORT))
 
-STAMP_INPUTS_synth := tools/synth.tcl constraints/func.sdc $(LEVEL_SDC) $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_KIT)
-$(STAMP_DIR)/synth.sha256: $(SYNTH_KIT)
+# A level may name units that synthesis builds apart, and its effort. Both
+# go into a settings file, so that a change redoes synthesis.
+SYNTH_UNITS    := $(LEVEL_SYNTH_UNITS_$(LEVEL))
+SYNTH_EFFORT   := $(LEVEL_SYNTH_EFFORT_$(LEVEL))
+SYNTH_SETTINGS := $(if $(SYNTH_UNITS)$(SYNTH_EFFORT),$(STAMP_DIR)/synth_settings.txt)
+
+$(STAMP_DIR)/synth_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "units: $(SYNTH_UNITS)" > $@.new
+	@echo "effort: $(SYNTH_EFFORT)" >> $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+STAMP_INPUTS_synth := tools/synth.tcl constraints/func.sdc $(LEVEL_SDC) $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_KIT) $(SYNTH_SETTINGS)
+$(STAMP_DIR)/synth.sha256: $(SYNTH_KIT) $(SYNTH_SETTINGS)
 
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha256
 	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) lists no RTL files"; exit 1; }
 	rm -rf $@ $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) SYNTH_DEFINES='$(RTL_DEFINES)' SYNTH_SDC=$(LEVEL_SDC) \
+	SYNTH_KEEP_UNITS='$(SYNTH_UNITS)' SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  $(SYNTH_EXE) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log; \
 	  exit $${PIPESTATUS[0]}
 	grep -E 'FLOW-04[0-9]' $(SYNTH_DIR)/synth.log
