@@ -248,6 +248,26 @@ $(VIEWS_HOLDS): $(VIEWS_STEM).v $(VIEWS_STEM)_ff.spef $(LEVEL_SDC) scripts/views
 	  sta -no_init -exit scripts/views_port_holds.tcl $(call views_run,$(VIEWS_WORK)/port_holds.log,$@)
 	@cat $@
 
+# ---------------------------------------------------------------- clock arrivals
+# Mean, earliest and latest clock arrival at the registers and the SRAMs, one
+# session a corner with that corner alone loaded, for the drop-in check of a
+# later layout against this one.
+VIEWS_ARRIVALS := $(VIEWS_DIR)/clock_arrivals.txt
+
+$(VIEWS_DIR)/clock_arrivals_%.txt: $(VIEWS_STEM).v $(VIEWS_STEM)_%.spef $(LEVEL_SDC) constraints/func.sdc \
+                                   scripts/views_clock_arrivals.tcl
+	@echo "views: clock arrivals at $*"
+	@ARRIVALS_LIBS='$(call views_libs,$*)' ARRIVALS_NETLIST=$(VIEWS_STEM).v ARRIVALS_SPEF=$(VIEWS_STEM)_$*.spef \
+	ARRIVALS_SDC=$(ROOT)/$(LEVEL_SDC) ARRIVALS_TOP=$(DESIGN) ARRIVALS_CORNER=$* ARRIVALS_OUT=$@ \
+	  sta -no_init -exit scripts/views_clock_arrivals.tcl $(call views_run,$(VIEWS_WORK)/clock_arrivals_$*.log,$@)
+
+$(VIEWS_ARRIVALS): $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/clock_arrivals_$(corner).txt)
+	{ head -n 1 $<; for file in $^; do tail -n +2 $$file; done; } > $@.new
+	mv $@.new $@
+	@cat $@
+
+$(VIEWS_DIR)/manifest.txt: $(VIEWS_ARRIVALS)
+
 # ---------------------------------------------------------------- targets
 VIEWS_FILES := $(VIEWS_STEM).gds $(VIEWS_STEM).lef $(VIEWS_STEM).v \
                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).lib) $(VIEWS_SPEFS) \
