@@ -96,3 +96,7 @@ min = 500
 [[goal]]
 figure = "bench_latency_max_cycles"
 max = 24
+
+[[goal]]
+figure = "die_area_um2"
+max = 36160

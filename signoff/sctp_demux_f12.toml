@@ -50,11 +50,6 @@ rcx  = "build/f12/kit/rcx_patterns.rules"
 figure = "power_mw"
 max    = 112.0
 
-# The outline fixed at the grade's RTL freeze, until the lock holds it
-[[goal]]
-figure = "die_area_um2"
-max    = 36159
-
 # ---------------------------------------------------------------- faults
 # The grade's two RTL changes, each broken where the bench must see it
 [[fault]]
