@@ -12,11 +12,16 @@ sctp_demux Integration Notes
 ``sctp_demux`` is a flat hardened block of 267.84 x 133.92 um on ASAP7. The
 switch carries eight copies, one per pair of 100GbE tap ports, each placed
 beside its port pipeline block with the stream pins facing it. The block
-released for integration is the ECO level: the frozen level after the kit
-update, built by ``make eco`` and signed off against the updated kit. In
-release 1.1 the update needed no change, so the ECO level's layout is the
-frozen level's. Its figures below come from run E2 (commit c4f6522) unless
-another run is named.
+that went to masks is A0, the frozen level of releases 1.3 and 1.4 with its
+spare cells (section 11). Runs S7, S8 and S9 built the same final layout
+(DEF SHA-256 f7539132fa836eeb), and the kit-update ECO changed no cell on it
+(runs E5 and E6), so the ECO level's layout is the same file.
+
+The figures below are A0's as released unless another run is named. Its
+insertion delays and hold margins are read from its hand-off views, built
+from that final layout with the installed kit. Its power and IR drop come
+from its sign-off in run S8 (commit 54b1277), which run S9 repeated with the
+same figures.
 
 Every copy is instantiated as ``sctp_demux`` with no parameter. Ports are
 described in the interface specification, section 1.
@@ -32,20 +37,36 @@ has no synchronizer between them, so the top must deliver both at the block's
 pins with the same phase. The skew between the two pins is part of the top's
 clock budget and must stay within the hold margins of section 6.
 
-The block's trees are built to one insertion delay for both domains, and the
-nine SRAM clock pins are balanced with the register tree. The top's tree
-should reach the block's clock pins that much earlier than the registers that
-exchange data with the block, because the port budgets of section 5 count
-from the mean arrival at the block's own registers.
+Both trees are aimed at one insertion delay, and the nine SRAM clock pins
+are balanced with the register tree. On A0 ``axil_clk`` arrives 20.6 ps
+after ``clk`` at SS, within the specification's 30 ps, because routing
+shortens the core tree's leaves more than the bus tree's delay chain. The
+top's tree should reach each clock pin of the block earlier than the top's
+registers that exchange data with that domain, by the domain's insertion
+delay, because the port budgets of section 5 count from the mean arrival at
+the block's own registers.
 
-.. table:: Insertion delay from the clock pin to the registers (run E2, extracted)
+The insertion delay below is the mean clock arrival over the sinks of each
+row, read from A0's views with extracted parasitics.
 
-   ============  ==========  ==========  ==========
-   Clock         SS          TT          FF
-   ============  ==========  ==========  ==========
-   ``clk``       334 ps      234 ps      179 ps
-   ``axil_clk``  338 ps      239 ps      183 ps
-   ============  ==========  ==========  ==========
+.. table:: Insertion delay from the clock pin (A0 as released, views)
+
+   ==========================  ==========  ==========  ==========
+   Clock, sinks                SS          TT          FF
+   ==========================  ==========  ==========  ==========
+   ``clk``, registers          323.0 ps    226.9 ps    173.0 ps
+   ``axil_clk``, registers     343.6 ps    243.6 ps    186.9 ps
+   ``clk``, SRAM clock pins    323.9 ps    230.0 ps    176.8 ps
+   ==========================  ==========  ==========  ==========
+
+``make views VIEWS_LEVEL=frozen`` builds these views from the frozen level's
+final layout with the installed kit and reads them in the open timer with
+``constraints/func.sdc`` and propagated clocks, each corner in a session of
+its own. It writes the arrivals to ``clock_arrivals.txt`` and the hold
+margins of section 6 to ``port_holds.txt`` in ``build/views/frozen``. The
+ECO level's views are timed with the updated kit, whose wire capacitance
+adds about 11 ps to the same ``clk`` tree at SS (specification, section
+14.2).
 
 3. Resets
 =========
@@ -75,21 +96,23 @@ them and carry the supply down to the rows and to the SRAMs' M4 pins.
 
 The static IR drop limit of 2.5% per rail is shared between the levels,
 since their drops add. The block's own drop, with every M9 strap fed, is
-given below; the top keeps the remainder for its grid and bumps.
+given below from A0's sign-off in run S8 (runs S7 and S9 give the same
+figure). These records give the worst rail only, so the top should budget
+both rails with it and keep the remainder for its grid and bumps.
 
-.. table:: Block IR drop at the workload's power (run E2)
+.. table:: Block IR drop at the workload's power (A0, run S8)
 
-   ======  ==========  ==========  ======================
-   Rail    Drop        Share       Left to the top
-   ======  ==========  ==========  ======================
-   VDD     4.35 mV     0.62%       1.88%
-   VSS     4.75 mV     0.68%       1.82%
-   ======  ==========  ==========  ======================
+   ============  ==========  ======================
+   Rail          Drop        Left to the top
+   ============  ==========  ======================
+   Worst rail    0.68%       1.82%
+   ============  ==========  ======================
 
-The workload draws 86.2 mW at TT, 72.3 mW of it in the SRAM macros. Each
-SRAM's clock is gated by its chip enable, so the block's power follows its
-traffic: release 1.0, with ungated SRAM clocks, drew 104.5 mW on the same
-workload.
+A0 draws 86.3 mW on the workload at TT (86.293 mW in run S8's sign-off
+record), 72.3 mW of it in the SRAM macros (specification, section 13.8).
+Each SRAM's clock is gated by its chip enable, so the block's power follows
+its traffic. Release 1.0, with ungated SRAM clocks, drew 104.5 mW on the
+same workload.
 
 5. Port budgets
 ===============
@@ -118,23 +141,20 @@ the mean clock arrival at the block's registers.
 The block's hold checks assume a minimum input delay of 0 and a minimum
 output delay of 0 against the mean register clock. The margins below are
 what the top may take away with clock skew between its registers and the
-block's, at FF where hold is worst.
+block's, at FF where hold is worst. Each is the worst hold slack over its
+group of ports, read from A0's hand-off netlist and FF SPEF with the
+installed kit's FF Liberty (``port_holds.txt``, section 2).
 
-.. table:: Hold margin at the ports, FF, functional mode (ECO views)
+.. table:: Hold margin at the ports, FF, functional mode (A0 as released, views)
 
-   ==============================  ==========
-   Ports                           Margin
-   ==============================  ==========
-   ``s_axil_*`` inputs             10.4 ps
-   ``s_axis_*`` inputs             13.5 ps
-   Every output                    59.2 ps
-   ==============================  ==========
+   ==========================================  ==========
+   Ports                                       Margin
+   ==========================================  ==========
+   ``s_axil_*`` inputs                         10.9 ps
+   ``s_axis_*`` inputs and ``m_axis_tready``   15.6 ps
+   Every output                                57.3 ps
+   ==========================================  ==========
 
-The margins were read with the open timer on the ECO level's hand-off
-netlist and FF SPEF of run E2, the updated kit's FF Liberty and
-``constraints/func.sdc``. ``make views`` now writes the same report for each
-level (``port_holds.txt`` in the views folder), which gave the same three
-figures on run E2's views.
 The Liberty views of section 9 hold the same relations against the clock
 pin, so their hold constraints include the insertion delay.
 
@@ -170,8 +190,8 @@ The views are built, not kept in the repository:
 
 .. code-block:: text
 
+    make views VIEWS_LEVEL=frozen            # A0 as released, build/views/frozen
     make kit eco views                       # ECO level, build/views/eco
-    make views VIEWS_LEVEL=frozen            # frozen level, build/views/frozen
 
 .. table:: Hand-off views
 
@@ -192,8 +212,9 @@ The views are built, not kept in the repository:
    ================================  =============================================
 
 Each view is read back once by the tool that reads it at the top, and a
-view that does not read fails the target. The ECO level's Liberty models and
-SPEF use the updated kit's libraries and extraction rules.
+view that does not read fails the target. A0's views use the installed
+kit's libraries and extraction rules, and the ECO level's views use the
+updated kit's.
 
 10. Four-slot level
 ===================
@@ -210,28 +231,32 @@ of the base level on the shorter edges, and the views' pin table
 (``sctp_demux_pins.csv``) gives each pin's place. The supply straps are those
 of section 4 on the smaller outline.
 
-.. table:: Four-slot level against the base level's ECO (runs W2 and E2)
+The table compares the level with A0 as released, whose figures are those
+of sections 2, 4 and 6. The hold margins are at FF.
 
-   ====================================  ==============  ==============
-   Figure                                Base (E2)       Four slots (W2)
-   ====================================  ==============  ==============
-   Outline                               267.84 x        255.96 x
-                                         133.92 um       127.98 um
-   Power, workload at TT                 86.2 mW         76.9 mW
-   Power in the SRAM macros              72.3 mW         63.2 mW
-   IR drop, VDD                          4.35 mV         4.36 mV
-                                         (0.62%)         (0.62%)
-   IR drop, VSS                          4.75 mV         4.10 mV
-                                         (0.68%)         (0.59%)
-   ``clk`` insertion, SS/TT/FF           334/234/179 ps  345/244/187 ps
-   ``axil_clk`` insertion, SS/TT/FF      338/239/183 ps  346/244/186 ps
-   Hold margin, ``s_axil_*`` inputs, FF  10.4 ps         10.3 ps
-   Hold margin, ``s_axis_*`` inputs, FF  13.5 ps         13.2 ps
-   Hold margin, every output, FF         59.2 ps         56.0 ps
-   ====================================  ==============  ==============
+.. table:: Four-slot level against A0 as released (run W2)
 
-The IR drop leaves 1.88% of VDD and 1.91% of VSS to the top. The hold
-margins come from ``make views VIEWS_LEVEL=w4``, which reads the level's
+   ============================================  ====================  ===============
+   Figure                                        A0                    Four slots (W2)
+   ============================================  ====================  ===============
+   Outline                                       267.84 x              255.96 x
+                                                 133.92 um             127.98 um
+   Power, workload at TT                         86.3 mW               76.9 mW
+   Power in the SRAM macros                      72.3 mW               63.2 mW
+   IR drop, worst rail                           0.68%                 0.62% (VDD)
+   ``clk`` insertion, SS/TT/FF                   323.0/226.9/173.0 ps  345/244/187 ps
+   ``axil_clk`` insertion, SS/TT/FF              343.6/243.6/186.9 ps  346/244/186 ps
+   Hold margin, ``s_axil_*`` inputs              10.9 ps               10.3 ps
+   Hold margin, ``s_axis_*``, ``m_axis_tready``  15.6 ps               13.2 ps
+   Hold margin, every output                     57.3 ps               56.0 ps
+   ============================================  ====================  ===============
+
+The four-slot level is timed with the updated kit and A0 with the installed
+kit. The updated kit's wire capacitance alone adds about 11 ps to A0's
+``clk`` tree at SS (section 2), so part of the difference in insertion delay
+is the kit's. The four-slot level drops 4.36 mV (0.62%) on VDD and 4.10 mV
+(0.59%) on VSS, which leaves 1.88% of VDD and 1.91% of VSS to the top. Its
+hold margins come from ``make views VIEWS_LEVEL=w4``, which reads the level's
 hand-off netlist and FF parasitics with the updated kit's FF Liberty and
 ``constraints/func.sdc`` in the open timer and writes
 ``build/w4/views/w4/port_holds.txt``. The views are built as in section 9
@@ -286,28 +311,29 @@ block at 1.0 GHz, with the same macro row, pin order, sides and layers and
 the supply straps of section 4 on its outline. The views' pin table gives
 each pin's place. Its figures come from run F4.
 
-.. table:: 1.2 GHz grade against the base level's ECO (runs F4 and E2)
+The table compares the grade with A0 as released, as in section 10, and
+the grade is likewise timed with the updated kit. The hold margins are at FF.
 
-   ====================================  ==============  ==============
-   Figure                                Base (E2)       1.2 GHz grade
-                                                         (F4)
-   ====================================  ==============  ==============
-   Outline                               267.84 x        268.92 x
-                                         133.92 um       134.46 um
-   Power, workload at TT                 86.2 mW         104.2 mW
-   Power in the SRAM macros              72.3 mW         86.5 mW
-   IR drop, VDD                          4.35 mV         5.28 mV
-                                         (0.62%)         (0.75%)
-   IR drop, VSS                          4.75 mV         5.07 mV
-                                         (0.68%)         (0.72%)
-   ``clk`` insertion, SS/TT/FF           334/234/179 ps  350/245/186 ps
-   ``axil_clk`` insertion, SS/TT/FF      338/239/183 ps  362/252/189 ps
-   Hold margin, ``s_axil_*`` inputs, FF  10.4 ps         7.9 ps
-   Hold margin, ``s_axis_*`` inputs, FF  13.5 ps         19.8 ps
-   Hold margin, every output, FF         59.2 ps         51.8 ps
-   ====================================  ==============  ==============
+.. table:: 1.2 GHz grade against A0 as released (run F4)
 
-The hold margins come from ``make views VIEWS_LEVEL=f12``, which reads the
+   ============================================  ====================  ===============
+   Figure                                        A0                    1.2 GHz grade
+                                                                       (F4)
+   ============================================  ====================  ===============
+   Outline                                       267.84 x              268.92 x
+                                                 133.92 um             134.46 um
+   Power, workload at TT                         86.3 mW               104.2 mW
+   Power in the SRAM macros                      72.3 mW               86.5 mW
+   IR drop, worst rail                           0.68%                 0.75% (VDD)
+   ``clk`` insertion, SS/TT/FF                   323.0/226.9/173.0 ps  350/245/186 ps
+   ``axil_clk`` insertion, SS/TT/FF              343.6/243.6/186.9 ps  362/252/189 ps
+   Hold margin, ``s_axil_*`` inputs              10.9 ps               7.9 ps
+   Hold margin, ``s_axis_*``, ``m_axis_tready``  15.6 ps               19.8 ps
+   Hold margin, every output                     57.3 ps               51.8 ps
+   ============================================  ====================  ===============
+
+The grade drops 5.28 mV (0.75%) on VDD and 5.07 mV (0.72%) on VSS. Its hold
+margins come from ``make views VIEWS_LEVEL=f12``, which reads the
 grade's hand-off netlist and FF parasitics with the updated kit's FF
 Liberty and ``constraints/func_f12.sdc`` in the open timer and writes
 ``build/f12/views/f12/port_holds.txt``. The views are built from the
