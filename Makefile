@@ -20,6 +20,9 @@ endif
 ifeq ($(VIEWS_LEVEL),f12)
 LEVEL       := sctp_demux_f12
 endif
+ifneq ($(filter b0 b0_f12,$(VIEWS_LEVEL)),)
+LEVEL       := sctp_demux_b0
+endif
 LEVEL       ?= sctp_demux
 
 LEVEL_BUILD_sctp_demux     := build
@@ -35,12 +38,22 @@ LEVEL_BUILD_sctp_demux_f12  := build/f12
 LEVEL_DESIGN_sctp_demux_f12 := design_f12.json
 LEVEL_KIT_sctp_demux_f12    := updated
 
+# The B0 stepping is one layout for two speed bins. It is built from the
+# 1.2 GHz bin's description, whose periods bound the 1.0 GHz bin's, and
+# synthesis builds its nine units apart at the highest effort.
+LEVEL_BUILD_sctp_demux_b0        := build/b0
+LEVEL_DESIGN_sctp_demux_b0       := design_b0_f12.json
+LEVEL_KIT_sctp_demux_b0          := updated
+LEVEL_SYNTH_UNITS_sctp_demux_b0  := assoc_lookup axil_bridge chunk_buffer chunk_splitter core_regs \
+                                    ingress_slice reorder_manager rewriter session_stage
+LEVEL_SYNTH_EFFORT_sctp_demux_b0 := max
+
 BUILD       := $(LEVEL_BUILD_$(LEVEL))
 DESIGN_JSON := $(LEVEL_DESIGN_$(LEVEL))
 LEVEL_KIT   := $(LEVEL_KIT_$(LEVEL))
 SPARE_MAP   ?= $(LEVEL_SPARES_$(LEVEL))
 ifeq ($(BUILD),)
-$(error unknown LEVEL '$(LEVEL)', expected sctp_demux, sctp_demux_w4, sctp_demux_a1 or sctp_demux_f12)
+$(error unknown LEVEL '$(LEVEL)', expected sctp_demux, sctp_demux_w4, sctp_demux_a1, sctp_demux_f12 or sctp_demux_b0)
 endif
 
 # The functional constraints that the level's design description names. The
@@ -81,6 +94,12 @@ $(STAMP_DIR)/%.sha256: FORCE
 # ---------------------------------------------------------------- 1.2 GHz grade
 -include grade/f12.mk
 
+# ---------------------------------------------------------------- B0 stepping
+-include b0/b0.mk
+
+# ---------------------------------------------------------------- drop-in check
+-include scripts/dropin.mk
+
 # ---------------------------------------------------------------- testbench
 -include tb/tb.mk
 
@@ -104,7 +123,7 @@ CI_DIR      := $(BUILD)/ci
 CI_STAGE    := $(BUILD)/flow/results/asap7/$(DESIGN)/base/3_3_place_gp
 SIGNOFF_CFG := signoff/$(DESIGN).toml
 
-.PHONY: ci ci-function ci-flow ci-early ci-own-checks ci-w4 ci-a1 ci-f12
+.PHONY: ci ci-function ci-flow ci-early ci-own-checks ci-w4 ci-a1 ci-f12 ci-b0 ci-grades
 
 # Function checks on the RTL: lock, design, bench, coverage and mutants.
 ci-function:
@@ -121,11 +140,15 @@ ci-flow:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(CI_STAGE).v
 
 # Constraints and taps of the placed designs, before any routing: the frozen
-# level, the four-slot level and the 1.2 GHz grade side by side, each with a
-# log of its own, since each run takes minutes on one thread.
+# level, the four-slot level, the 1.2 GHz grade and both bins of B0 on its
+# one placed DEF, side by side, each with a log of its own, since each run
+# takes minutes on one thread.
+B0_CI_STAGE   := build/b0/flow/results/asap7/$(DESIGN)/base/3_3_place_gp
 CI_EARLY_RUNS := sctp_demux:$(CI_STAGE).def:$(CI_DIR)/early \
                  sctp_demux_w4:build/w4/flow/results/asap7/$(DESIGN)/base/3_3_place_gp.def:build/w4/ci/early \
-                 sctp_demux_f12:build/f12/flow/results/asap7/$(DESIGN)/base/3_3_place_gp.def:build/f12/ci/early
+                 sctp_demux_f12:build/f12/flow/results/asap7/$(DESIGN)/base/3_3_place_gp.def:build/f12/ci/early \
+                 sctp_demux_b0:$(B0_CI_STAGE).def:build/b0/ci/early \
+                 sctp_demux_b0_f12:$(B0_CI_STAGE).def:build/b0/ci/early_f12
 
 ci-early:
 	@failed=""; pids=""; \
@@ -187,7 +210,27 @@ ci-f12:
 	$(MAKE) --no-print-directory LEVEL=sctp_demux_f12 flow-ci
 	$(MAKE) --no-print-directory LEVEL=sctp_demux_f12 equivalence EQUIV_NETLIST=$(F12_CI_STAGE).v
 
-ci: ci-function ci-flow ci-own-checks ci-w4 ci-a1 ci-f12 ci-early
+# B0: its design check in both bins, its synthesis and the flow through
+# global placement, and equivalence of the stitched netlist with its RTL.
+# Its copy of the RTL and testbench is built from the grade's patches
+# alone, so the grade's bench run covers it, and it runs here only if B0
+# ever gets a patch of its own.
+
+ci-b0:
+	$(MAKE) --no-print-directory b0-synth
+	mkdir -p build/b0/ci
+	$(if $(filter-out $(F12_PATCHES),$(B0_PATCHES)), \
+	  signoff run signoff/sctp_demux_b0_f12.toml --only lock,design,bench --out build/b0/ci/function_f12, \
+	  signoff run signoff/sctp_demux_b0_f12.toml --only lock,design --out build/b0/ci/function_f12)
+	signoff run signoff/sctp_demux_b0.toml --only lock,design --out build/b0/ci/function
+	$(MAKE) --no-print-directory LEVEL=sctp_demux_b0 flow-ci
+	$(MAKE) --no-print-directory LEVEL=sctp_demux_b0 equivalence EQUIV_NETLIST=$(B0_CI_STAGE).v
+
+# The grade and B0 are built side by side, each log kept whole.
+ci-grades:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-f12 ci-b0
+
+ci: ci-function ci-flow ci-own-checks ci-w4 ci-a1 ci-grades ci-early
 
 # ---------------------------------------------------------------- reset check on a netlist, bad input
 # The four-state reset check through a routed netlist, with the resets never
@@ -264,6 +307,23 @@ OWN_CHECKS_f12    := "scan-shift SCAN_NETLIST=$(F12_FINAL_STAGE).v SCAN_DIR=$(BU
                      "check-gate-enables GATE_ENABLE_NETLIST=$(F12_FINAL_STAGE).v GATE_ENABLE_LOG=6_check_gate_enables_closing" \
                      "check-spares SPARES_DEF=$(F12_FINAL_STAGE).def"
 
+# B0's run with LEVEL=sctp_demux_b0 on its closing ECO's layout, with its
+# spare cells. The drop-in check reads both bins' views against A0's, whose
+# views the frozen level's run builds.
+B0_FINAL_STAGE    := build/b0/flow/results/asap7/$(DESIGN)/closing/6_final
+OWN_CHECKS_b0     := "scan-shift SCAN_NETLIST=$(B0_FINAL_STAGE).v SCAN_DIR=$(BUILD)/scan/b0" \
+                     "xcheck-netlist XCHECK_NETLIST=$(B0_FINAL_STAGE).v XCHECK_MODELS_DIR=$(BUILD)/scan/b0/shift" \
+                     "xcheck-netlist-fault XCHECK_NETLIST=$(B0_FINAL_STAGE).v XCHECK_MODELS_DIR=$(BUILD)/scan/b0/shift" \
+                     "cell-report CELL_REPORT_INPUT=$(B0_FINAL_STAGE).def" \
+                     "check-floorplan FLOORPLAN_DEF=$(B0_FINAL_STAGE).def" \
+                     "closing-check-clocks" \
+                     "check-gate-enables GATE_ENABLE_NETLIST=$(B0_FINAL_STAGE).v GATE_ENABLE_LOG=6_check_gate_enables_closing" \
+                     "check-spares SPARES_DEF=$(B0_FINAL_STAGE).def" \
+                     "equivalence EQUIV_NETLIST=build/b0/closing/$(DESIGN).v" \
+                     "check-dropin DROPIN_DEF=build/b0/closing/$(DESIGN).def DROPIN_VIEWS=build/b0/views/b0" \
+                     "check-dropin DROPIN_DEF=build/b0/closing/$(DESIGN).def DROPIN_VIEWS=build/b0/views/b0_f12" \
+                     "check-dropin-bad"
+
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory synth
@@ -282,8 +342,10 @@ signoff:
 	$(MAKE) --no-print-directory signoff-own-a1 || failed="$$failed own-checks(a1)"; \
 	$(MAKE) --no-print-directory signoff-w4 || failed="$$failed sctp_demux_w4"; \
 	$(MAKE) --no-print-directory signoff-f12 || failed="$$failed sctp_demux_f12"; \
+	$(MAKE) --no-print-directory views VIEWS_LEVEL=frozen || failed="$$failed views(frozen)"; \
+	$(MAKE) --no-print-directory signoff-b0 || failed="$$failed sctp_demux_b0"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "make signoff: verdicts in $(BUILD)/signoff/full, $(BUILD)/signoff/eco, build/a1/signoff/full, build/w4/signoff/full and build/f12/signoff/full, own checks pass or stand listed"
+	echo "make signoff: verdicts in $(BUILD)/signoff/full, $(BUILD)/signoff/eco, build/a1/signoff/full, build/w4/signoff/full, build/f12/signoff/full, build/b0/signoff/full and build/b0/signoff/full_f12, own checks pass or stand listed"
 
 # Revision 2 alone, from the kit-update ECO to its verdict and own checks
 .PHONY: signoff-a1
@@ -318,6 +380,23 @@ signoff-f12:
 	$(MAKE) --no-print-directory LEVEL=sctp_demux_f12 signoff-own-f12 || failed="$$failed own-checks(f12)"; \
 	if [ -n "$$failed" ]; then echo "make signoff-f12: FAIL in$$failed"; exit 1; fi; \
 	echo "make signoff-f12: verdict in build/f12/signoff/full, own checks pass or stand listed"
+
+# B0 alone, both bins, from its sources to its verdicts, its views and its
+# own checks. The drop-in check needs A0's views (make views
+# VIEWS_LEVEL=frozen), which make signoff builds before it.
+.PHONY: signoff-b0
+signoff-b0:
+	$(MAKE) --no-print-directory b0
+	@failed=""; \
+	signoff run signoff/sctp_demux_b0.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/b0/signoff/full \
+	  || failed="$$failed sign-off(b0)"; \
+	signoff run signoff/sctp_demux_b0_f12.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/b0/signoff/full_f12 \
+	  || failed="$$failed sign-off(b0_f12)"; \
+	$(MAKE) --no-print-directory views VIEWS_LEVEL=b0 || failed="$$failed views(b0)"; \
+	$(MAKE) --no-print-directory views VIEWS_LEVEL=b0_f12 || failed="$$failed views(b0_f12)"; \
+	$(MAKE) --no-print-directory LEVEL=sctp_demux_b0 signoff-own-b0 || failed="$$failed own-checks(b0)"; \
+	if [ -n "$$failed" ]; then echo "make signoff-b0: FAIL in$$failed"; exit 1; fi; \
+	echo "make signoff-b0: verdicts in build/b0/signoff/full and build/b0/signoff/full_f12, own checks pass or stand listed"
 
 signoff-own-%:
 	@$(if $(OWN_CHECKS_$*),,echo "own checks: no level $*"; exit 1)

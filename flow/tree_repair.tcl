@@ -216,7 +216,14 @@ set clk_mean [mean_of [clock_latencies clk slow [register_clock_pins clk]]]
 set bus_pins [register_clock_pins axil_clk]
 set bus_mean [mean_of [clock_latencies axil_clk slow $bus_pins]]
 puts [format "tree_repair: mean latency at SS, clk %.1f ps, axil_clk %.1f ps" $clk_mean $bus_mean]
-if {$bus_mean > $clk_mean} {
+
+# A level may aim the bus tree some ps after the core tree, as a block that
+# drops into another's place must keep both of its insertion delays.
+set bus_target $clk_mean
+if {[info exists ::env(TREE_AXIL_OFFSET_PS)]} {
+  set bus_target [expr {$clk_mean + $::env(TREE_AXIL_OFFSET_PS)}]
+}
+if {$bus_mean > $bus_target} {
   error "tree_repair: axil_clk tree is later than the clk tree, and only axil_clk is delayed"
 }
 
@@ -228,7 +235,7 @@ if {$root eq ""} {
 lassign [centre_of $root] root_x root_y
 set stage 0
 set step 0.0
-while {$clk_mean - $bus_mean > $step / 2.0} {
+while {$bus_target - $bus_mean > $step / 2.0} {
   routed_edit {
     set loads [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : ""} }]
     set net [odb::dbNet_create $block "axil_clk_delay_$stage"]
@@ -247,6 +254,41 @@ while {$clk_mean - $bus_mean > $step / 2.0} {
   if {$step <= 0.0 || $stage > 40} {
     error "tree_repair: the delay chain on axil_clk stopped gaining ($stage stages)"
   }
+}
+
+# With an aim, the last buffer of the chain takes the size of its family
+# that lands the bus tree nearest to it.
+if {[info exists ::env(TREE_AXIL_OFFSET_PS)] && $stage > 0} {
+  set last [$block findInst "axil_clk_delay_buffer_[expr {$stage - 1}]"]
+  set family [regsub {x[0-9]+f?_} [[$last getMaster] getName] {x*_}]
+  set best_master [$last getMaster]
+  set best_gap [expr {abs($bus_mean - $bus_target)}]
+  set names [lsort -unique [lmap master [get_lib_cells $family] { get_name $master }]]
+  foreach name $names {
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    set candidate [[ord::get_db] findMaster $name]
+    if {$barred || $candidate eq "NULL"} continue
+    routed_edit {
+      $last swapMaster $candidate
+      detailed_placement
+    }
+    set mean [mean_of [clock_latencies axil_clk slow $bus_pins]]
+    if {abs($mean - $bus_target) < $best_gap} {
+      set best_gap [expr {abs($mean - $bus_target)}]
+      set best_master $candidate
+    }
+  }
+  routed_edit {
+    $last swapMaster $best_master
+    detailed_placement
+  }
+  set bus_mean [mean_of [clock_latencies axil_clk slow $bus_pins]]
+  puts [format "tree_repair: last delay buffer %s, aim %.1f ps" [$best_master getName] $bus_target]
 }
 puts [format "tree_repair: %d buffers ahead of axil_clk, mean latency now %.1f ps at SS" $stage $bus_mean]
 

@@ -109,17 +109,33 @@ VIEWS_LIBS_FF  = $(KIT_LIBS_FF)
 VIEWS_RULES    = $(KIT_RULES)
 endif
 
+# The B0 stepping's two bins read its closing ECO's layout with the updated
+# kit, each with its own functional constraints, in its own folder (make
+# views VIEWS_LEVEL=b0 for 1.0 GHz, VIEWS_LEVEL=b0_f12 for 1.2 GHz).
+ifneq ($(filter b0 b0_f12,$(VIEWS_LEVEL)),)
+VIEWS_ODB     := $(BUILD)/closing/$(DESIGN).odb
+VIEWS_DEF     := $(BUILD)/closing/$(DESIGN).def
+VIEWS_GDS     := $(BUILD)/closing/$(DESIGN).gds
+VIEWS_LIBS_SS  = $(KIT_LIBS_SS)
+VIEWS_LIBS_TT  = $(KIT_LIBS_TT)
+VIEWS_LIBS_FF  = $(KIT_LIBS_FF)
+VIEWS_RULES    = $(KIT_RULES)
+endif
+VIEWS_FUNC_SDC_b0     := constraints/func.sdc
+VIEWS_FUNC_SDC_b0_f12 := constraints/func_f12.sdc
+VIEWS_FUNC_SDC        := $(or $(VIEWS_FUNC_SDC_$(VIEWS_LEVEL)),$(LEVEL_SDC))
+
 # A mode's constraints: the level's own functional ones, and the common
 # shift constraints
-views_mode_sdc = $(if $(filter func,$(1)),$(LEVEL_SDC),constraints/$(1).sdc)
+views_mode_sdc = $(if $(filter func,$(1)),$(VIEWS_FUNC_SDC),constraints/$(1).sdc)
 
 # ---------------------------------------------------------------- inputs
 .PHONY: views-inputs
 views-inputs: $(VIEWS_ODB) $(VIEWS_DEF) $(VIEWS_GDS)
-	@case "$(VIEWS_LEVEL)" in eco|frozen|w4|a1|f12) ;; \
-	  *) echo "views: VIEWS_LEVEL is '$(VIEWS_LEVEL)', not eco, frozen, w4, a1 or f12"; exit 1;; esac
+	@case "$(VIEWS_LEVEL)" in eco|frozen|w4|a1|f12|b0|b0_f12) ;; \
+	  *) echo "views: VIEWS_LEVEL is '$(VIEWS_LEVEL)', not eco, frozen, w4, a1, f12, b0 or b0_f12"; exit 1;; esac
 	@$(foreach corner,SS TT FF,test -n "$(strip $(VIEWS_LIBS_$(corner)))" \
-	  || { echo "views: no $(corner) cell libraries for the $(VIEWS_LEVEL) level$(if $(filter eco w4 a1 f12,$(VIEWS_LEVEL)), (make kit))"; exit 1; };)
+	  || { echo "views: no $(corner) cell libraries for the $(VIEWS_LEVEL) level$(if $(filter eco w4 a1 f12 b0 b0_f12,$(VIEWS_LEVEL)), (make kit))"; exit 1; };)
 	@test -n "$(strip $(VIEWS_RULES))" || { echo "views: no extraction rules for the $(VIEWS_LEVEL) level"; exit 1; }
 	@for file in $(STAMP_INPUTS_views-$(VIEWS_LEVEL)); do \
 	  test -f $$file || { echo "views: $$file is missing"; exit 1; }; \
@@ -150,9 +166,9 @@ $(VIEWS_STEM).v $(VIEWS_STEM).lef $(VIEWS_SPEFS) &: $(VIEWS_STAMP) scripts/views
 # on the clock ports. A model writer that counts that cell into every arc
 # makes hold at the top read about 23 ps too good.
 # The 1.2 GHz grade's periods are set ahead of the common constraints.
-$(VIEWS_WORK)/func_model.sdc: constraints/func.sdc $(LEVEL_SDC)
+$(VIEWS_WORK)/func_model.sdc: constraints/func.sdc $(VIEWS_FUNC_SDC)
 	@mkdir -p $(@D)
-	{ grep -h '^set ::sctp_demux_grade_' $(filter-out constraints/func.sdc,$(LEVEL_SDC)) /dev/null; \
+	{ grep -h '^set ::sctp_demux_grade_' $(filter-out constraints/func.sdc,$(VIEWS_FUNC_SDC)) /dev/null; \
 	  sed -E 's/^(set_driving_cell .*)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' $<; } > $@.new
 	@if grep -E '^\s*set_driving_cell' $@.new | grep -v -- '-no_clocks'; then \
 	  echo "views: the driving cell above may reach a clock port"; rm -f $@.new; exit 1; fi
@@ -242,9 +258,9 @@ $(VIEWS_WORK)/read_gds.pass: $(VIEWS_STEM).gds scripts/views_read_gds.py
 # is read in the open timer, as a top would read the views.
 VIEWS_HOLDS := $(VIEWS_DIR)/port_holds.txt
 
-$(VIEWS_HOLDS): $(VIEWS_STEM).v $(VIEWS_STEM)_ff.spef $(LEVEL_SDC) scripts/views_port_holds.tcl
+$(VIEWS_HOLDS): $(VIEWS_STEM).v $(VIEWS_STEM)_ff.spef $(VIEWS_FUNC_SDC) scripts/views_port_holds.tcl
 	@HOLDS_LIBS='$(call views_libs,ff)' HOLDS_NETLIST=$(VIEWS_STEM).v HOLDS_SPEF=$(VIEWS_STEM)_ff.spef \
-	HOLDS_SDC=$(ROOT)/$(LEVEL_SDC) HOLDS_TOP=$(DESIGN) HOLDS_OUT=$@ \
+	HOLDS_SDC=$(ROOT)/$(VIEWS_FUNC_SDC) HOLDS_TOP=$(DESIGN) HOLDS_OUT=$@ \
 	  sta -no_init -exit scripts/views_port_holds.tcl $(call views_run,$(VIEWS_WORK)/port_holds.log,$@)
 	@cat $@
 
@@ -254,11 +270,11 @@ $(VIEWS_HOLDS): $(VIEWS_STEM).v $(VIEWS_STEM)_ff.spef $(LEVEL_SDC) scripts/views
 # later layout against this one.
 VIEWS_ARRIVALS := $(VIEWS_DIR)/clock_arrivals.txt
 
-$(VIEWS_DIR)/clock_arrivals_%.txt: $(VIEWS_STEM).v $(VIEWS_STEM)_%.spef $(LEVEL_SDC) constraints/func.sdc \
+$(VIEWS_DIR)/clock_arrivals_%.txt: $(VIEWS_STEM).v $(VIEWS_STEM)_%.spef $(VIEWS_FUNC_SDC) constraints/func.sdc \
                                    scripts/views_clock_arrivals.tcl
 	@echo "views: clock arrivals at $*"
 	@ARRIVALS_LIBS='$(call views_libs,$*)' ARRIVALS_NETLIST=$(VIEWS_STEM).v ARRIVALS_SPEF=$(VIEWS_STEM)_$*.spef \
-	ARRIVALS_SDC=$(ROOT)/$(LEVEL_SDC) ARRIVALS_TOP=$(DESIGN) ARRIVALS_CORNER=$* ARRIVALS_OUT=$@ \
+	ARRIVALS_SDC=$(ROOT)/$(VIEWS_FUNC_SDC) ARRIVALS_TOP=$(DESIGN) ARRIVALS_CORNER=$* ARRIVALS_OUT=$@ \
 	  sta -no_init -exit scripts/views_clock_arrivals.tcl $(call views_run,$(VIEWS_WORK)/clock_arrivals_$*.log,$@)
 
 $(VIEWS_ARRIVALS): $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/clock_arrivals_$(corner).txt)

@@ -8,18 +8,24 @@
 F12_SOURCE  := build/f12/src
 F12_PATCHES := eco/revision2_rtl.patch eco/revision2_tb.patch grade/f12_rtl.patch
 
+# $(call patched_copy,FOLDER,PATCHES): rtl/ and tb/ copied into FOLDER with
+# the patches applied in their order
+define patched_copy
+	rm -rf $(1).new
+	mkdir -p $(1).new
+	cp -r rtl tb $(1).new/
+	for patch_file in $(2); do \
+	  test -f $$patch_file || { echo "patched copy: no $$patch_file"; exit 1; }; \
+	  if [ -s $$patch_file ]; then patch -p1 -s -d $(1).new < $$patch_file || exit 1; fi; \
+	done
+	find $(1).new -name '*.orig' -delete
+	rm -rf $(1)
+	mv $(1).new $(1)
+endef
+
 .PHONY: f12-source
 f12-source:
-	rm -rf $(F12_SOURCE).new
-	mkdir -p $(F12_SOURCE).new
-	cp -r rtl tb $(F12_SOURCE).new/
-	for patch_file in $(F12_PATCHES); do \
-	  test -f $$patch_file || { echo "f12-source: no $$patch_file"; exit 1; }; \
-	  if [ -s $$patch_file ]; then patch -p1 -s -d $(F12_SOURCE).new < $$patch_file || exit 1; fi; \
-	done
-	find $(F12_SOURCE).new -name '*.orig' -delete
-	rm -rf $(F12_SOURCE)
-	mv $(F12_SOURCE).new $(F12_SOURCE)
+	$(call patched_copy,$(F12_SOURCE),$(F12_PATCHES))
 
 # ---------------------------------------------------------------- build
 .PHONY: f12 f12-synth

@@ -3,12 +3,15 @@
 # grade_fault.py : deliberate test bug in the 1.2 GHz grade's RTL copy
 # ============================================================================
 
+import os
 from pathlib import Path
 
 from revision2_fault import plant
 
-REORDER = Path("build/f12/src/rtl/reorder_manager.sv")
-EGRESS  = Path("build/f12/src/rtl/rewriter_egress.sv")
+# A later level that carries the grade's changes names its own copy in FAULT_SOURCE.
+SOURCE  = Path(os.environ.get("FAULT_SOURCE", "build/f12/src"))
+REORDER = SOURCE / "rtl/reorder_manager.sv"
+EGRESS  = SOURCE / "rtl/rewriter_egress.sv"
 
 RESERVE_SUM   = "assign issue_reserve_total = 8'(held_now) + (process_valid ? 8'(kept_blocks) : 8'd0) + 8'(block_count(wr_beats));"
 RESERVE_CHECK = "assign over_reserve        = (op_reserve_total - (held_change ? 8'(held_loss) : 8'd0)) > 8'(HELD_LIMIT);"

@@ -3,11 +3,14 @@
 # revision2_fault.py : deliberate test bug in the revision 2 RTL copy
 # ============================================================================
 
+import os
 import sys
 from pathlib import Path
 
-REWRITER  = Path("build/a1/src/rtl/rewriter.sv")
-CORE_REGS = Path("build/a1/src/rtl/core_regs.sv")
+# A later level that carries revision 2 names its own copy in FAULT_SOURCE.
+SOURCE    = Path(os.environ.get("FAULT_SOURCE", "build/a1/src"))
+REWRITER  = SOURCE / "rtl/rewriter.sv"
+CORE_REGS = SOURCE / "rtl/core_regs.sv"
 
 DROP_TERM = "starting.discard = starting.discard | (starting.flags[5] & drop_unmatched);"
 

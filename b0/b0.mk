@@ -1,0 +1,52 @@
+# ============================================================================
+# b0.mk : the B0 stepping, one layout for the 1.0 and 1.2 GHz bins
+# ============================================================================
+
+# ---------------------------------------------------------------- patched copy
+# B0 carries revision 2 and the 1.2 GHz grade's timing changes in its base
+# layers: the grade's patches applied to a copy, in the same order.
+B0_SOURCE  := build/b0/src
+B0_PATCHES := $(F12_PATCHES)
+
+.PHONY: b0-source
+b0-source:
+	$(call patched_copy,$(B0_SOURCE),$(B0_PATCHES))
+
+# ---------------------------------------------------------------- build
+# One synthesis, one layout and one closing ECO serve both bins.
+.PHONY: b0 b0-synth b0-place
+b0-synth: b0-source
+	$(MAKE) --no-print-directory LEVEL=sctp_demux_b0 kit
+	$(MAKE) --no-print-directory LEVEL=sctp_demux_b0 synth
+
+b0-place: b0-synth
+	$(MAKE) --no-print-directory LEVEL=sctp_demux_b0 place
+
+b0: b0-synth
+	$(MAKE) --no-print-directory LEVEL=sctp_demux_b0 final
+	$(MAKE) --no-print-directory LEVEL=sctp_demux_b0 flow-closing
+
+# ---------------------------------------------------------------- unit areas
+# Standard-cell area of each unit in the netlist that synthesis writes with
+# the units apart, before it is flattened
+.PHONY: b0-unit-area
+b0-unit-area: b0-synth
+	python3 scripts/unit_area.py build/b0/synth/units.v --top $(DESIGN) \
+	  --lef '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef' \
+	        '$(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef' | tee build/b0/synth/unit_area.txt
+
+# ---------------------------------------------------------------- tree trials
+# The tree built on the placed design in a variant of its own, from the
+# buffers in TREE_BUFFERS (none: the tree builder's choice), so that the
+# insertion delays of several choices can be read side by side.
+TREE_VARIANT ?= tree
+TREE_BUFFERS ?=
+TREE_THREADS ?= 4
+
+.PHONY: b0-tree-trial
+b0-tree-trial: flow-tool
+	test -f $(FLOW_RESULTS)/3_place.odb
+	rm -rf $(FLOW_WORK)/results/asap7/$(DESIGN)/$(TREE_VARIANT)
+	mkdir -p $(FLOW_WORK)/results/asap7/$(DESIGN)/$(TREE_VARIANT)
+	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_WORK)/results/asap7/$(DESIGN)/$(TREE_VARIANT)/
+	$(FLOW_MAKE) FLOW_VARIANT=$(TREE_VARIANT) NUM_CORES=$(TREE_THREADS) CTS_BUF_LIST='$(TREE_BUFFERS)' do-cts
