@@ -33,6 +33,7 @@ source $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
 source [file join [file dirname [info script]] .. flow stage_summary.tcl]
+source [file join [file dirname [info script]] .. flow clock_gate_of.tcl]
 
 # ---------------------------------------------------------------- measurement
 set failures 0
@@ -80,6 +81,37 @@ foreach scene [sta::scenes] {
             [mean_of $times] $low $high [expr {$high - $low}]]
     if {$group ne "SRAMs"} {
       dict set spreads $group [expr {$high - $low}]
+    }
+  }
+
+  # Branches of the clock gates against the ungated registers. A scan hop or
+  # data path between two branches sees the gap between their means.
+  set clk_pins [register_clock_pins clk]
+  if {![info exists branch_of]} {
+    set branch_of {}
+    foreach pin $clk_pins {
+      set gate [clock_gate_of [sta::sta_to_db_pin $pin] {^BUF}]
+      lappend branch_of [expr {$gate eq "" ? "" : [$gate getName]}]
+    }
+  }
+  set branch_times {}
+  foreach branch $branch_of time [clock_latencies clk $corner $clk_pins] {
+    dict lappend branch_times $branch $time
+  }
+  if {[dict exists $branch_times ""]} {
+    set free_mean [mean_of [dict get $branch_times ""]]
+    set branch_means {}
+    dict for {branch times} $branch_times {
+      if {$branch ne ""} {
+        lappend branch_means [mean_of $times]
+      }
+    }
+    if {[llength $branch_means]} {
+      set low  [tcl::mathfunc::min {*}$branch_means]
+      set high [tcl::mathfunc::max {*}$branch_means]
+      set gap  [expr {max(abs($high - $free_mean), abs($low - $free_mean))}]
+      verdict "clk gate branches against ungated mean, $corner" $gap $spread_limit \
+        [format "(%d branches, means %.1f to %.1f ps, ungated %.1f ps)" [llength $branch_means] $low $high $free_mean]
     }
   }
 

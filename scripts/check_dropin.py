@@ -486,6 +486,42 @@ class Check:
         self.report(item, candidate[name] >= reference[name],
                     f"{candidate[name]:.1f} ps against {reference[name]:.1f} ps")
 
+    # The top was closed to A0's insertion delay, so a later tree takes its
+    # shift off an input's hold margin and adds it to an output's.
+    def top_holds(self, item, name):
+        reference, candidate = self.inputs(read_holds, self.arguments.reference_views,
+                                           self.arguments.candidate_views)
+        reference_means, candidate_means = self.inputs(read_arrivals, self.arguments.reference_views,
+                                                       self.arguments.candidate_views)
+        if name not in TOP_CLOCKS:
+            raise Unreadable(f"no clock is known for the ports '{name}'")
+        direction, clocks = TOP_CLOCKS[name]
+        for margins, views in ((reference, self.arguments.reference_views),
+                               (candidate, self.arguments.candidate_views)):
+            if name not in margins:
+                raise Unreadable(f"{views}/port_holds.txt has no row '{name}'")
+        shifts = []
+        for clock in clocks:
+            key = ("ff", clock, "registers")
+            for means, views in ((reference_means, self.arguments.reference_views),
+                                 (candidate_means, self.arguments.candidate_views)):
+                if key not in means:
+                    raise Unreadable(f"{views}/clock_arrivals.txt has no {clock} register row at ff")
+            shifts.append(candidate_means[key] - reference_means[key])
+        shift = max(shifts) if direction == "in" else min(shifts)
+        seen = candidate[name] - shift if direction == "in" else candidate[name] + shift
+        self.report(item, seen >= reference[name],
+                    f"{seen:.1f} ps against {reference[name]:.1f} ps ({candidate[name]:.1f} ps, "
+                    f"clock {shift:+.1f} ps)")
+
+
+# Port groups of port_holds.txt, with the clocks that capture or launch them
+TOP_CLOCKS = {
+    "s_axil_* inputs": ("in", ("axil_clk",)),
+    "s_axis_* inputs and m_axis_tready": ("in", ("clk",)),
+    "every output": ("out", ("clk", "axil_clk")),
+}
+
 
 def main():
     parser = argparse.ArgumentParser(description="Check that a layout and its views drop into A0's place.")
@@ -518,6 +554,8 @@ def main():
                 break
     for name in names:
         check.run(f"hold at FF, {name}", lambda item, name=name: check.holds(item, name))
+    for name in names:
+        check.run(f"hold at FF from A0's clock, {name}", lambda item, name=name: check.top_holds(item, name))
 
     unreadable = check.results.count("unreadable")
     failed = check.results.count("FAIL")

@@ -26,7 +26,8 @@ check-dropin:
 # A0 against itself must pass. Two copies of A0's files must fail on exactly
 # the items that they break: the DEF and abstract with one ingress pin moved
 # east by one M5 track (48 nm), and the clock arrivals with every clk
-# arrival 15 ps later.
+# arrival 15 ps later, which also takes 15 ps off the stream inputs' hold
+# margin as the top sees it.
 DROPIN_BAD        := build/dropin/bad
 DROPIN_MOVED_PIN  := s_axis_tdata[0]
 DROPIN_TRACK_DEF  := 48
@@ -74,6 +75,7 @@ check-dropin-bad:
 	  'NR > 1 && $$2 == "clk" { for (field = 5; field <= 7; field++) $$field = sprintf("%.1f", $$field + late); shifted++ } \
 	   { print } END { exit shifted != 6 }' $(DROPIN_REFERENCE_VIEWS)/clock_arrivals.txt > $(DROPIN_BAD)/late/clock_arrivals.txt
 	cp $(DROPIN_REFERENCE_VIEWS)/$(DESIGN).lef $(DROPIN_REFERENCE_VIEWS)/port_holds.txt $(DROPIN_BAD)/late
-	@$(call dropin_expect,late,1,3)
+	@$(call dropin_expect,late,1,4)
 	test $$(grep -c '^FAIL  insertion delay clk [a-z]* *[0-9.]* ps against [0-9.]* ps, +15.0 ps' $(DROPIN_BAD)/late.log) -eq 3
+	grep -q "^FAIL  hold at FF from A0's clock, s_axis_\* inputs and m_axis_tready .*clock +15.0 ps" $(DROPIN_BAD)/late.log
 	@echo "check-dropin-bad: A0 passes against itself, and the moved pin and the late clock each fail"
