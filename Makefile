@@ -219,9 +219,9 @@ ci-f12:
 ci-b0:
 	$(MAKE) --no-print-directory b0-synth
 	mkdir -p build/b0/ci
-	$(if $(filter-out $(F12_PATCHES),$(B0_PATCHES)), \
-	  signoff run signoff/sctp_demux_b0_f12.toml --only lock,design,bench --out build/b0/ci/function_f12, \
-	  signoff run signoff/sctp_demux_b0_f12.toml --only lock,design --out build/b0/ci/function_f12)
+	checks=lock,design; \
+	if [ "$(B0_PATCHES)" != "$(F12_PATCHES)" ]; then checks=lock,design,bench; fi; \
+	signoff run signoff/sctp_demux_b0_f12.toml --only $$checks --out build/b0/ci/function_f12
 	signoff run signoff/sctp_demux_b0.toml --only lock,design --out build/b0/ci/function
 	$(MAKE) --no-print-directory LEVEL=sctp_demux_b0 flow-ci
 	$(MAKE) --no-print-directory LEVEL=sctp_demux_b0 equivalence EQUIV_NETLIST=$(B0_CI_STAGE).v
@@ -322,7 +322,8 @@ OWN_CHECKS_b0     := "scan-shift SCAN_NETLIST=$(B0_FINAL_STAGE).v SCAN_DIR=$(BUI
                      "equivalence EQUIV_NETLIST=build/b0/closing/$(DESIGN).v" \
                      "check-dropin DROPIN_DEF=build/b0/closing/$(DESIGN).def DROPIN_VIEWS=build/b0/views/b0" \
                      "check-dropin DROPIN_DEF=build/b0/closing/$(DESIGN).def DROPIN_VIEWS=build/b0/views/b0_f12" \
-                     "check-dropin-bad"
+                     "check-dropin-bad" \
+                     "hold-buffers HOLD_DEF=build/b0/closing/$(DESIGN).def"
 
 .PHONY: signoff
 signoff:

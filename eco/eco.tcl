@@ -155,6 +155,78 @@ foreach pin [register_clock_pins clk macros] {
   incr index
 }
 
+# ---------------------------------------------------------------- insertion aim
+# A layout that drops into another's place keeps that block's insertion
+# delay. ECO_INSERTION_AIM lists each clock with its aim at SS and FF in
+# ps. A clock that arrives early gets up to four delay buffers at its port,
+# of the sizes whose delay, measured on estimated wires and added to the
+# extracted mean, comes nearest to both aims. A late clock is left as it is.
+if {[info exists ::env(ECO_INSERTION_AIM)] && $::env(ECO_INSERTION_AIM) ne ""} {
+  set aim_masters {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+  foreach {clock_name slow_aim fast_aim} $::env(ECO_INSERTION_AIM) {
+    foreach scene [sta::scenes] {
+      read_spef -corner [$scene name] $::env(ECO_SPEF).before
+    }
+    set pins [register_clock_pins $clock_name]
+    set slow_extracted [mean_of [clock_latencies $clock_name slow $pins]]
+    set fast_extracted [mean_of [clock_latencies $clock_name fast $pins]]
+    estimate_parasitics -placement
+    set slow_start [mean_of [clock_latencies $clock_name slow $pins]]
+    set fast_start [mean_of [clock_latencies $clock_name fast $pins]]
+    set best [list [expr {max(abs($slow_extracted - $slow_aim), abs($fast_extracted - $fast_aim))}] {} \
+                $slow_extracted $fast_extracted]
+    set port_net [[$block findBTerm $clock_name] getNet]
+    set root [lindex [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : ""} }] 0]
+    lassign [$root getLocation] root_x root_y
+    set chain {}
+    while {[llength $chain] < 4 && [lindex $best 2] < $slow_aim} {
+      set stage [llength $chain]
+      set net [odb::dbNet_create $block "${clock_name}_aim_$stage"]
+      $net setSigType CLOCK
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $net
+        }
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $aim_masters 0]] "${clock_name}_aim_buffer_$stage"]
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $root_x $root_y
+      $buffer setPlacementStatus PLACED
+      lappend chain $buffer
+      set stage_best {}
+      foreach master_name $aim_masters {
+        $buffer swapMaster [[ord::get_db] findMaster $master_name]
+        estimate_parasitics -placement
+        set slow_now [expr {$slow_extracted + [mean_of [clock_latencies $clock_name slow $pins]] - $slow_start}]
+        set fast_now [expr {$fast_extracted + [mean_of [clock_latencies $clock_name fast $pins]] - $fast_start}]
+        set cost [expr {max(abs($slow_now - $slow_aim), abs($fast_now - $fast_aim))}]
+        if {![llength $stage_best] || $cost < [lindex $stage_best 0]} {
+          set stage_best [list $cost $master_name $slow_now $fast_now]
+        }
+      }
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $stage_best 1]]
+      if {[lindex $stage_best 0] >= [lindex $best 0]} {
+        # No size of this stage comes nearer, so it goes again.
+        foreach iterm [$net getITerms] {
+          if {[$iterm getInst] ne $buffer} {
+            $iterm connect $port_net
+          }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set chain [lrange $chain 0 end-1]
+        break
+      }
+      set best [list [lindex $stage_best 0] [concat [lindex $best 1] [lindex $stage_best 1]] \
+                  [lindex $stage_best 2] [lindex $stage_best 3]]
+    }
+    summary_emit $summary [format "%s insertion %.1f ps at SS and %.1f ps at FF, aim %.1f and %.1f ps: %d delay buffers (%s), %.1f and %.1f ps estimated" \
+                             $clock_name $slow_extracted $fast_extracted $slow_aim $fast_aim [llength $chain] \
+                             [join [lindex $best 1] " "] [lindex $best 2] [lindex $best 3]]
+  }
+}
+
 # Back to the extracted wires; the new clock nets alone are estimated.
 foreach scene [sta::scenes] {
   read_spef -corner [$scene name] $::env(ECO_SPEF).before

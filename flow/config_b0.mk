@@ -23,13 +23,20 @@ export SCAN_ORDER_BY_GATE  = 1
 # ---------------------------------------------------------------- clock tree
 # The tree is built from RVT buffers, as the frozen level's was, so that its
 # insertion delay scales over the corners as that level's does. The tree
-# builder's own choice came 18 ps later at SS, and an SLVT tree would come
-# about 90 ps earlier. The bus tree's delay chain aims 4 ps after the core
-# tree at SS before routing, which the frozen level's routed trees show as
-# about 20 ps after it.
-export CTS_BUF_LIST        = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R \
-                             BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
-export TREE_AXIL_OFFSET_PS = 4
+# builder's own choice came 18 ps later at SS, and an LVT tree would need
+# more padding at SS than FF allows. The root and trunk take the strongest
+# RVT buffers, which puts the routed tree 6 to 10 ps ahead of the frozen
+# level's at SS, and the closing ECO adds delay at each clock port up to
+# that level's insertion delay, read from its views at SS and FF. The bus
+# tree's delay chain aims 12 ps ahead of the core tree, so that routing
+# leaves it early for the same padding.
+export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets \
+                             -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R \
+                                        BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} \
+                             -root_buf BUFx24_ASAP7_75t_R \
+                             -tree_buf {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+export TREE_AXIL_OFFSET_PS = -12
+export ECO_INSERTION_AIM   = clk 323.0 173.0 axil_clk 343.6 186.9
 
 # ---------------------------------------------------------------- timing repair
 # Internal paths are repaired for hold against 5 ps of the flow's own margin,
