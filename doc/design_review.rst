@@ -419,3 +419,88 @@ correct. The findings are DR-57 to DR-68.
    DR-68  low     The die area is held only as a goal of the    The goal stays until the locked limits take   ``goals`` of the grade's sign-off
                   grade's configuration                         the die area
    =====  ======  ============================================  ============================================  ==========================================
+
+10. Findings on the B0 stepping
+===============================
+
+The plan of B0 was reviewed before the work started. Its four findings are
+DR-R15-1 to DR-R15-4.
+
+.. table:: Findings DR-R15-1 to DR-R15-4
+
+   ========  ======  ============================================  ============================================  ==========================================
+   ID        Sev.    Failing case                                  Fix                                           Covered by
+   ========  ======  ============================================  ============================================  ==========================================
+   DR-R15-1  high    Drop-in covered outline and pins only. The    Drop-in also holds each insertion delay       ``check-dropin`` on both bins' views
+                     grade's tree and netlist leave 7.9 ps of      within 10 ps of A0's at every corner and      against A0's, and ``check-dropin-bad``,
+                     hold at the ``s_axil_*`` inputs at FF where   each port group's hold margin at FF at least  which sees a moved pin and a 15 ps late
+                     A0 gives 10.9 ps, and an SLVT tree would      A0's, both read from A0's views as released;  tree fail (own checks of B0); B0's views;
+                     move every register about 90 ps earlier,      B0's tree is built from named RVT buffers     run B2
+                     while both B0 sign-offs pass                  and its ports are repaired against margins
+                                                                   over A0's (specification section 14.2)
+   DR-R15-2  medium  Naming the tree's buffers or the chain order  B0's tree buffers, bus tree aim, chain order  Final DEF hashes of the frozen, ECO,
+                     in the shared flow settings rebuilds an A0    and hold margin are set in                    revision 2, four-slot and grade levels
+                     that no longer matches its masks and breaks   ``flow/config_b0.mk`` alone; the shared tree  in the release run (run S10)
+                     A1's metal-only ECO                           script gains an aim that only a level which
+                                                                   sets it uses
+   DR-R15-3  medium  The 1.3% area recovery had no source, and     The source is named by unit: synthesis        Run B1: trial syntheses, area by unit,
+                     area cut in synthesis tends to return in      builds the nine units apart at the highest    start 52.0%, placed 57.0% against the
+                     repair                                        effort (specification section 14.3); a        grade's freeze (run F2); routed
+                                                                   trial placement in A0's outline precedes the  utilization in run B2
+                                                                   freeze
+   DR-R15-4  medium  B0's synthesis, placement and two more early  B0 is synthesized and placed beside the       CI time from a clean clone on an idle
+                     runs take CI past 20 minutes, and 16.2        grade; its bench runs only if its copy ever   machine, in the README
+                     minutes was measured beside a release build   differs from the grade's; both bins' early
+                                                                   runs use its one placed DEF in the parallel
+                                                                   batch
+   ========  ======  ============================================  ============================================  ==========================================
+
+Specification section 14 was then reviewed from the statement of work and
+B0's flow settings, constraints, tree script, synthesis script, sign-off
+configurations and drop-in check, by recomputing its area, start and
+budgets and by reading the first closed layout of B0 and its 1.0 GHz views
+against A0's. The findings are DR-69 to DR-77.
+
+.. table:: Findings DR-69 to DR-77
+
+   =====  ======  ============================================  ============================================  ==========================================
+   ID     Sev.    Failing case                                  Fix                                           Covered by
+   =====  ======  ============================================  ============================================  ==========================================
+   DR-69  high    The first closed layout missed drop-in: the   The tree is built to arrive early (RVT, with  ``check-dropin`` on both bins' views (own
+                  bus tree came 13.6 ps after A0's at SS,       the strongest root and trunk), and the        checks of B0); run B2, its three layouts
+                  because routing widened the gap between the   closing ECO puts delay buffers at each clock
+                  trees by 16 ps; the core tree's depth also    port on the extracted layout, sized to land
+                  moved 16 ps with placement                    nearest A0's insertion at SS and FF; the
+                                                                check reads both bins' views in B0's own
+                                                                checks
+   DR-70  high    B0's views are on the updated kit and A0's    The reference stays A0's views as released,   Specification section 14.2; integration
+                  on the installed kit, which alone adds about  since the chip was timed to them; on the      notes, B0 section; ``check-dropin``
+                  11 ps to A0's own tree at SS                  updated kit B0 must therefore be faster
+                                                                than A0's layout would be, and the notes
+                                                                give the kit of each figure
+   DR-71  high    B0's first layout routed with 7,318 hold      The causes were counted by load and unit:     Run B2, hold buffers by load against A0's
+                  buffers, over the grade's 6,532               the stream inputs' extra flow margin cost     and the grade's; ``signoff/pending`` if
+                                                                about 900 at the tree and was dropped, the    the count stays over
+                                                                port margins are set from the views' figures
+                                                                and the bound stands in section 14.5
+   DR-72  medium  The top was closed to A0's insertion delay,   The drop-in check also holds each port        ``check-dropin``; ``check-dropin-bad``,
+                  so a later tree takes its shift off the       group's margin as the top sees it: an input   whose 15 ps late tree now also fails the
+                  input hold margins, which the check compared  margin less its clock's shift at FF, an       stream inputs' margin from A0's clock
+                  alone                                         output margin plus the smaller shift; setup
+                                                                at the ports from A0's clock is not checked
+   DR-73  medium  The IR drop is published but not bounded,     Both bins' IR drop is published beside A0's   Sign-off ``drop`` of both bins; integration
+                  and the 1.0 GHz bin's limits use A0's SRAM    in the integration notes, each with its       notes, B0 section
+                  power, not the 1.2 GHz bin's                  SRAM power; the statement of work's 2.5% per
+                                                                rail bounds both
+   DR-74  medium  The skew between clock gate branches, the     The clock check gives the gate branches'      ``closing-check-clocks`` of B0 and every
+                  grade's cause of scan hold buffers, had no    means against the ungated registers' mean at  level's clock check
+                  measure                                       each corner, judged by the spread limit
+   DR-75  low     The closing ECO keeps only the flow-only      The views measure the margins after the       B0's views, ``check-dropin``
+                  margins, not A0's                             closing ECO, and the drop-in check holds
+                                                                them against A0's
+   DR-76  low     Wrong figures: 100 in place of 84 um2         Corrected                                     Specification sections 14.3 to 14.5, run
+                  placed, 90 in place of 76 ps for an SLVT                                                    B1
+                  tree, and the cell that saves the most
+   DR-77  low     The tree trials and the trial placement had   Run B1 records them, with a row in the run    ``runs/``
+                  no record                                     table
+   =====  ======  ============================================  ============================================  ==========================================

@@ -274,3 +274,14 @@ other level. The registers that count cycles, HOLD_TICK and AGE_STEP, keep
 their meaning, so a given time takes 1.2 times the count: the reset value
 of HOLD_TICK (1,024 cycles) is 0.853 us on the grade against 1.024 us at
 1.0 GHz. Software that sets the hold sweep by time scales the value.
+
+4.3 The B0 stepping
+-------------------
+
+B0 (``sctp_demux_b0`` at 1.0 GHz and ``sctp_demux_b0_f12`` at 1.2 GHz) has
+revision 2's ports, registers and identifier (0x53437002) in its base
+layers, and behaves at its ports exactly as the grade does. Software cannot
+tell B0 from A1 or from the grade by a register. The bin is a matter of the
+board's clocks: at 1.2 GHz the cycle counts of HOLD_TICK and AGE_STEP take
+the times given for the grade in section 4.2, at 1.0 GHz those of the
+other levels.

@@ -1760,3 +1760,261 @@ neither it nor detailed routing added cells: the final utilization is
 59.1%, under the project's 60%. The 1.0 GHz level routed at 59.4% with one
 overflowing edge, so the grade's ceiling stays at 60%, the utilization at
 which a global route of this block still leaves free tracks on every edge.
+
+14. B0 stepping
+===============
+
+14.1 Purpose and build
+----------------------
+
+The eight-slot block went to masks as A0, the frozen level of sections 1 to
+9, and took revision 2 in metal as A1 (``sctp_demux_a1``). B0 is the next
+all-layer stepping: one layout that ships on the boards of both line rates
+and drops into A0's place in the chip without a change at the top. It is
+signed off twice, on one synthesis netlist, one DEF and one GDS:
+
+.. table:: Levels of B0
+
+   ======================  ==========  ============  ===================================
+   Level                   ``clk``     ``axil_clk``  Limits
+   ======================  ==========  ============  ===================================
+   ``sctp_demux_b0``       1.0 ns      2.0 ns        the frozen level's
+   ``sctp_demux_b0_f12``   0.833 ns    1.666 ns      the grade's, with A0's die area
+   ======================  ==========  ============  ===================================
+
+B0 carries revision 2 and the grade's two RTL changes in its base layers:
+the released patches of revision 2 and of the grade, applied in that order to
+a copy of the RTL and testbench, exactly as the grade builds its copy. B0
+adds no RTL change of its own, so its copy equals the grade's, and the
+locked testbench with revision 2's patch, revision 2's four planted faults
+and the grade's three apply to it unchanged. It is synthesized once, at the
+1.2 GHz bin's periods, on the updated kit of section 10, and every layout
+step uses the updated kit as the grade does.
+
+The 1.2 GHz bin bounds the 1.0 GHz bin on the one layout. Every budget that
+scales with the period is looser at 1.0 ns, the absolute port budgets and
+the uncertainty are the same, hold does not depend on the period, the scan
+enable keeps 500 ps in both, shift runs at 10 ns in both, and ``axil_clk``
+is half the core clock in both. The layout is therefore built to the
+1.2 GHz bin's constraints, and each bin is signed off with its own.
+
+14.2 Drop-in
+------------
+
+B0 keeps what the chip was built and timed to around A0. Its outline, pins
+and supply straps come from the same scripts on A0's outline, and the tree
+and the port repair are aimed at A0's figures. A0's figures are read from
+its hand-off views as released: the views of the frozen level's final
+layout with its spare cells, on the installed kit.
+
+.. table:: What B0 keeps of A0
+
+   ===================================  ==========================================
+   Item                                 A0, as released
+   ===================================  ==========================================
+   Die, core                            267.84 x 133.92 um, 263.52 x 129.60 um
+   Pins                                 every pin's name, layer, shape and place
+   Abstract pins                        equal to A0's LEF
+   M8 and M9 straps                     5.4 and 10.8 um pitch, 2.7 and 5.4 um
+                                        offset, widths and extents
+   ``clk`` insertion, SS/TT/FF          323.0/226.9/173.0 ps, within 10 ps
+   ``axil_clk`` insertion, SS/TT/FF     343.6/243.6/186.9 ps, within 10 ps
+   Hold margin at FF, ``s_axil_*``      10.9 ps or more
+   Hold margin at FF, ``s_axis_*`` and  15.6 ps or more
+   ``m_axis_tready``
+   Hold margin at FF, every output      57.3 ps or more
+   ===================================  ==========================================
+
+The insertion delay is the mean clock arrival at a domain's registers, and
+a hold margin is the worst hold slack at FF over a group of ports, both read
+in the open timer from a level's views, one corner at a time. The project's
+drop-in check compares B0's final DEF and views with A0's on every item of
+the table and fails on a moved pin or a tree more than 10 ps away. The
+macro row and the spare grid may move inside the core, but B0 keeps both
+as A0 has them, since the same scripts place them on the same outline.
+
+The updated kit's wire capacitance adds about 11 ps to the same tree at SS:
+A0's own layout, which the kit-update ECO leaves unchanged, reads 334.3 ps
+at SS with the updated kit and 322.9 ps with the installed one in the
+flow's final reports. B0's tree, on the updated kit, must therefore be
+faster than A0's settings would build it. The tree's depth also moves by
+16 ps at SS with placement alone (run B1), more than the tolerance, so B0
+does not aim the tree itself. Its tree is built to arrive early, and the
+closing ECO, on the routed and extracted layout, puts delay buffers at each
+clock port, of the sizes that land the mean arrival nearest A0's at SS and
+FF together. Delay at a port moves every register, every SRAM clock pin and
+the ports' reference edge by the same amount, so it changes no path inside
+the block. The bus tree's delay chain aims 12 ps ahead of the core tree
+before routing, so that both trees need some padding.
+
+The IR drop is published at both clocks beside A0's, since it comes out of
+the top's share of the 2.5%.
+
+14.3 Area in A0's outline
+-------------------------
+
+A0's core is 34,152 um2, so the 52% start of the statement of work allows
+17,759 um2 of cells and macros. The macros take 10,183 um2, which leaves
+7,577 um2 of standard cells. The grade's synthesis, with 7,678 um2, would
+start at 52.3%. The same copy, kit, periods and script give the grade's
+netlist again, so the 101 um2 must come from a change of the synthesis.
+
+Synthesis flattens the block and builds it as one design. Built that way,
+the block's nine units share a single optimization of the whole, in which
+a late path anywhere keeps the effort on speed. B0's synthesis builds each
+of the nine units within its own borders, at the highest effort, and then
+writes the netlist flat with the same register names. The grade's netlist
+was attributed to its units by a synthesis that optimizes across the
+borders and then groups the cells into their modules, which gave exactly
+the grade's cells and area. Against that, B0's synthesis holds:
+
+.. table:: Standard-cell area by unit, grade against B0
+
+   ===================  ===========  ===========  ===========
+   Unit                 Grade        B0           Change
+   ===================  ===========  ===========  ===========
+   Chunk buffer and     3,009.3      3,017.1      +7.8
+   rewriter
+   Reorder manager      1,422.3      1,369.7      -52.6
+   Association lookup   986.5        998.8        +12.3
+   Registers            858.6        813.2        -45.4
+   Chunk splitter       751.5        754.3        +2.8
+   Session stage        275.3        278.5        +3.2
+   Ingress slice        273.3        288.9        +15.6
+   AXI4-Lite bridge     38.8         41.9         +3.1
+   Between the units    62.7         5.5          -57.2
+   Total                7,678.3      7,568.0      -110.3
+   ===================  ===========  ===========  ===========
+
+The chunk buffer and the rewriter are counted together, because the
+read-data selection between them falls to one side or the other depending
+on where the borders are. The saving comes from the reorder manager, the
+register block and the logic between the units. It is spread over many
+cell types, the largest being 1,130 fewer INVx1 (49 um2) and 410 fewer
+AO32x1 (48 um2). The registers are the same 14,274. B0 starts at 52.0%
+(7,568 um2 of cells).
+
+Area cut in synthesis can come back in repair, so the trial placement of
+section 14.4 and the routed figures of section 14.6 are the measure.
+
+14.4 Trial placement
+--------------------
+
+B0's synthesis was placed on A0's outline with the spare cells (run B1), at
+833 ps, and timed at SS with ideal clocks as in section 13.3. It placed at
+57.0%, against the grade's 56.7% of a 0.8% larger core at its RTL freeze
+(run F2), and B0's placed cells and macros take 19,425 um2 against the
+grade's 19,509 um2 in its closed layout's placement, 84 um2 less.
+
+.. table:: Placed endpoints at SS, grade's freeze against B0's trial
+
+   =================================  ===============  ===============
+   Figure                             Grade (run F2)   B0 (run B1)
+   =================================  ===============  ===============
+   Endpoints below 0 ps               4                2
+   Endpoints below 42 ps              44               174
+   Worst slack                        -31.8 ps         -19.2 ps
+   Lookup's learn loop, worst         -31.8 ps         -19.2 ps
+   Window update, worst               -0.2 ps          +22.5 ps
+   ``m_axis_tready`` to the egress    above 42 ps      +23.4 ps (55)
+   register
+   ``m_axis_tdata`` from the queue    +24.0 ps         +14.0 ps (12)
+   =================================  ===============  ===============
+
+More endpoints lie between 0 and 42 ps, most of them the egress slice's
+``m_axis_tready`` select (55) and the lookup's slot writes (34), which the
+borders keep from being built together with the paths around them. The
+worst is 12.6 ps better, and no class is new. All of them lie within the
+repair that closed the grade, so B0 changes no RTL, and its RTL freeze is
+the grade's RTL with B0's synthesis settings.
+
+14.5 Clock tree and hold buffers
+--------------------------------
+
+The grade's two trees show how much the tree's buffers move the insertion
+delay: the tree builder took SLVT buffers for run F3's tree (247 ps at SS)
+and RVT buffers for run F4's (349 ps). A0's tree is RVT. B0's tree is built
+from RVT buffers alone (BUFx4 to BUFx24), with BUFx24 at the root and
+BUFx12f to BUFx24 in the trunk, for three reasons. An RVT tree scales over
+the corners as A0's does (FF at 0.54 of SS), so padding that lands at SS
+also lands at FF. An SLVT tree would arrive about 76 ps before A0's at SS
+(run F3's 247 ps against A0's 323.0 ps), and an LVT one, padded to A0 at
+SS, would come 12 ps late at FF. The strong root and trunk put the tree
+18 ps ahead of the plain RVT list at SS before routing (run B1), enough
+for the routed tree to come out ahead of A0's and leave the rest to the
+padding.
+
+The chains visit one clock gate's flip-flops at a time, as in the grade
+(section 13.9). B0 repairs internal hold paths against 5 ps of its own
+margin, where the other levels use 10 ps, and keeps the ports' margins
+through the constraints of its layout flow, which lower the minimum input
+delay of the ports and raise the minimum output delay, so that each group
+of ports is repaired against a margin over A0's. The grade's hold buffers
+sat at flip-flop data inputs behind the ingress ports (about 2,000 of them
+after the tree), at the SRAM inputs and at scan inputs, and the skew between
+gate branches is measured by the project's clock check. B0's routed hold
+buffers are counted by load beside A0's and the grade's in section 14.6.
+
+14.6 Closure
+------------
+
+B0's third layout (run B2) closes both bins. It routes at 59.4% of A0's
+core with 61,772 cells, against the grade's 59.1% of a 0.8% larger core,
+so the area recovered in synthesis (section 14.3) survives routing. The
+core tree came out 0.7 ps after A0's at SS without padding, and the bus
+tree took one delay buffer at its port.
+
+.. table:: B0 against A0 at the drop-in items (run B2)
+
+   ====================================  ====================  ====================
+   Item                                  A0, as released       B0
+   ====================================  ====================  ====================
+   ``clk`` insertion, SS/TT/FF           323.0/226.9/173.0 ps  323.7/231.0/178.6 ps
+   ``axil_clk`` insertion, SS/TT/FF      343.6/243.6/186.9 ps  344.9/244.6/186.8 ps
+   Hold margin at FF, ``s_axil_*``       10.9 ps               12.1 ps
+   Hold margin at FF, ``s_axis_*`` and   15.6 ps               21.4 ps
+   ``m_axis_tready``
+   Hold margin at FF, every output       57.3 ps               72.9 ps
+   Outline, pins, abstract, straps       --                    equal
+   ====================================  ====================  ====================
+
+The hold buffers by load are below. B0 has 763 more than the grade, about
+what the ports' drop-in margins cost: 414 at the outputs, which A0 needs
+at 57.3 ps where the grade kept 51.8 ps, and the AXI4-Lite inputs' 6 ps.
+The SRAM inputs take 397 more, because B0's SRAM clock pins arrive 4.3 ps
+after its register mean at FF. The grade's count is therefore not met, and
+stands open with B0's figure.
+
+.. table:: Routed hold buffers by load
+
+   ========================  ==============  ==============  ==============
+   Load                      A0              Grade (F4)      B0 (B2)
+   ========================  ==============  ==============  ==============
+   Scan inputs               6,428           1,025           954
+   Flip-flop data inputs     2,496           2,529           2,354
+   SRAM inputs               1,445           1,673           2,070
+   Output ports              0               0               414
+   Other cell inputs         620             1,305           1,503
+   Total                     10,989          6,532           7,295
+   ========================  ==============  ==============  ==============
+
+The clock gate branches' means lie within 23.8 ps of the ungated
+registers' mean at SS and 12.6 ps at FF, under the spread limit of section 9.2. SLVT holds
+3.86% of the cells.
+
+14.7 Supply, IR drop and power
+------------------------------
+
+The grid is A0's, drawn by the same script on the same outline. The drop
+analysis uses the 1.2 GHz bin's SRAM power (9.6, 6.0 and 3.6 mW), which
+bounds the 1.0 GHz bin's. Power is reported on the workload at TT at both
+clocks, against 93.6 mW at 1.0 GHz (A0 drew 86.3 mW) and 112.0 mW at
+1.2 GHz (the grade drew 104.2 mW), goals of the two sign-off configurations.
+
+14.8 SRAM paths
+---------------
+
+The SRAMs have a typical view only. As for the grade (section 13.7), the
+paths launched by the SRAMs are counted against a read that slows like the
+cells, 74 ps at SS, in both bins. The figures rest on the typical view and
+are estimates.
