@@ -57,6 +57,8 @@ on the placed design. Area is the die.
    A5    370b013     metal ECO     revision 2  +46.5    0         +5.6      --        0    35,869
    W6    370b013     sign-off      4 slots     +66.1    0         +6.4      --        0    32,758
    F5    370b013     sign-off      grade RTL   +41.6    0         +7.9      --        0    36,159
+   B1    80b1054     placement     B0 units    -19.2    -36       --        --        --   35,869
+   B2    (tree)      slack         B0 units    +31.4    0         +8.6      --        --   35,869
    ====  ==========  ============  ==========  =======  ========  ========  ========  ===  ===========
 
 P1 ran on an uncommitted tree, with the byte rotators and several units still
@@ -132,3 +134,11 @@ the working build folder and ended in SIGNOFF PASS.
 S9, E6, A5, W6 and F5 are release 1.4, all five levels built by one ``make
 signoff`` in a clean checkout of commit 370b013. The first four equal S8,
 E5, A3 and W5 with the same final DEFs, and F5 equals F4.
+
+B1 and B2 are the B0 stepping, one layout in A0's outline for two speed
+bins, timed against the 1.2 GHz bin's 833 ps clock. B1 is the trial
+synthesis and placement with the nine units built apart, on ideal clocks,
+with its tree trials in flow variants of their own. B2 is three routed
+layouts, each through the closing ECO, the third being B0's; its row gives
+the third layout's sign-off slack of the 1.2 GHz bin (``--only
+slack,electrical``), which ran in the working build folder.
