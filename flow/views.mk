@@ -97,9 +97,10 @@ VIEWS_LIBS_FF  = $(KIT_LIBS_FF)
 VIEWS_RULES    = $(KIT_RULES)
 endif
 
-# The 1.2 GHz grade reads its closing ECO's layout with the updated kit, in
-# its own build folder (make views VIEWS_LEVEL=f12).
-ifeq ($(VIEWS_LEVEL),f12)
+# The 1.2 GHz grade and the B0 stepping's two bins read their closing ECO's
+# layout with the updated kit, each in its own folder (make views
+# VIEWS_LEVEL=f12, b0 for B0 at 1.0 GHz or b0_f12 for B0 at 1.2 GHz).
+ifneq ($(filter f12 b0 b0_f12,$(VIEWS_LEVEL)),)
 VIEWS_ODB     := $(BUILD)/closing/$(DESIGN).odb
 VIEWS_DEF     := $(BUILD)/closing/$(DESIGN).def
 VIEWS_GDS     := $(BUILD)/closing/$(DESIGN).gds
@@ -109,18 +110,7 @@ VIEWS_LIBS_FF  = $(KIT_LIBS_FF)
 VIEWS_RULES    = $(KIT_RULES)
 endif
 
-# The B0 stepping's two bins read its closing ECO's layout with the updated
-# kit, each with its own functional constraints, in its own folder (make
-# views VIEWS_LEVEL=b0 for 1.0 GHz, VIEWS_LEVEL=b0_f12 for 1.2 GHz).
-ifneq ($(filter b0 b0_f12,$(VIEWS_LEVEL)),)
-VIEWS_ODB     := $(BUILD)/closing/$(DESIGN).odb
-VIEWS_DEF     := $(BUILD)/closing/$(DESIGN).def
-VIEWS_GDS     := $(BUILD)/closing/$(DESIGN).gds
-VIEWS_LIBS_SS  = $(KIT_LIBS_SS)
-VIEWS_LIBS_TT  = $(KIT_LIBS_TT)
-VIEWS_LIBS_FF  = $(KIT_LIBS_FF)
-VIEWS_RULES    = $(KIT_RULES)
-endif
+# Each of B0's bins has its own functional constraints.
 VIEWS_FUNC_SDC_b0     := constraints/func.sdc
 VIEWS_FUNC_SDC_b0_f12 := constraints/func_f12.sdc
 VIEWS_FUNC_SDC        := $(or $(VIEWS_FUNC_SDC_$(VIEWS_LEVEL)),$(LEVEL_SDC))
