@@ -2016,5 +2016,9 @@ clocks, against 93.6 mW at 1.0 GHz (A0 drew 86.3 mW) and 112.0 mW at
 
 The SRAMs have a typical view only. As for the grade (section 13.7), the
 paths launched by the SRAMs are counted against a read that slows like the
-cells, 74 ps at SS, in both bins. The figures rest on the typical view and
-are estimates.
+cells, 74 ps at SS, in both bins (``make LEVEL=sctp_demux_b0
+b0-sram-paths``). In the 1.2 GHz bin, 38 endpoints lie within it, 31 of
+them the window update's ``bypass_cum`` from the window macros' read data,
+the worst at 27.7 ps, so such an SRAM would fail them by up to 46 ps. The
+1.0 GHz bin has none. The figures rest on the typical view and are
+estimates.
