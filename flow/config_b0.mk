@@ -16,6 +16,11 @@ export SDC_FILE            = $(REPO_DIR)/constraints/func_b0.sdc
 export DIE_AREA            = 0 0 267.840 133.920
 export CORE_AREA           = 2.160 2.160 265.680 131.760
 
+# Synthesis built the core reset's scan bypass with a redundant third term
+# that reads the raw reset in operation, which the reset crossing refuses in
+# both bins. The hook rebuilds it from its two selected terms.
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/reset_bypass.tcl
+
 # ---------------------------------------------------------------- scan
 # Chains visit one clock gate's flip-flops at a time, as in the 1.2 GHz grade.
 export SCAN_ORDER_BY_GATE  = 1
