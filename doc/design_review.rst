@@ -459,9 +459,10 @@ Specification section 14 was then reviewed from the statement of work and
 B0's flow settings, constraints, tree script, synthesis script, sign-off
 configurations and drop-in check, by recomputing its area, start and
 budgets and by reading the first closed layout of B0 and its 1.0 GHz views
-against A0's. The findings are DR-69 to DR-77.
+against A0's. The findings are DR-69 to DR-77, and DR-78 came from B0's
+first clean sign-off.
 
-.. table:: Findings DR-69 to DR-77
+.. table:: Findings DR-69 to DR-78
 
    =====  ======  ============================================  ============================================  ==========================================
    ID     Sev.    Failing case                                  Fix                                           Covered by
@@ -503,4 +504,9 @@ against A0's. The findings are DR-69 to DR-77.
                   tree, and the cell that saves the most
    DR-77  low     The tree trials and the trial placement had   Run B1 records them, with a row in the run    ``runs/``
                   no record                                     table
+   DR-78  high    The first clean sign-off of B0 failed the     B0's flow rebuilds the gate from its two      Sign-off ``crossings`` of both bins (run
+                  reset crossing in both bins: synthesis with   selected terms after the floorplan            B3); equivalence of the final netlist
+                  the units apart built the core reset's scan   (``flow/reset_bypass.tcl``)
+                  bypass as an OA222 whose redundant term
+                  joins the raw reset to the synchronized one
    =====  ======  ============================================  ============================================  ==========================================

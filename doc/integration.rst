@@ -348,7 +348,69 @@ and 3.6 mW a macro). A top that carries both clocks of the block reads the
 grade's views with its own 833 ps and 1666 ps clocks, and HOLD_TICK and
 AGE_STEP count in cycles of the faster clock.
 
-13. Known limits
+13. The B0 stepping
+===================
+
+B0 is the eight-slot block's all-layer stepping after A0 and A1, one layout
+that ships on both boards (specification, section 14). It carries revision
+2 and the grade's timing changes in its base layers, with the ports,
+register map and identifier of revision 2 (interface, section 4.3). The
+same netlist, DEF and GDS are signed off in two bins: ``sctp_demux_b0``
+with ``clk`` at 1.0 GHz and ``axil_clk`` at 500 MHz, and
+``sctp_demux_b0_f12`` at 1.2 GHz and 600 MHz. The port budgets, rates per
+cycle and latency are those of the sections above in both bins.
+
+B0 drops into A0's place without a change at the top. Its outline, every
+pin's name, layer, shape and place, the abstract's pins and the M8 and M9
+straps equal A0's. Its insertion delays lie within 10 ps of A0's at every
+corner and its port hold margins at FF are at least A0's, both read from
+the views in the same way, so a top closed to A0's views (sections 2 and 6)
+closes with B0's. The top's tree stays as it is for A0. The table gives
+B0's figures from its views, which are the same in both bins, beside
+A0's, and one item of the project's drop-in check is open (below). B0 is timed with the updated kit and A0 with the installed kit.
+
+.. table:: B0 against A0 as released, hold margins at FF (run B3)
+
+   ============================================  ====================  ====================
+   Figure                                        A0                    B0
+   ============================================  ====================  ====================
+   ``clk`` insertion, SS/TT/FF                   323.0/226.9/173.0 ps  328.5/234.3/180.9 ps
+   ``axil_clk`` insertion, SS/TT/FF              343.6/243.6/186.9 ps  348.2/246.0/187.3 ps
+   Hold margin, ``s_axil_*`` inputs              10.9 ps               14.3 ps
+   Hold margin, ``s_axis_*``, ``m_axis_tready``  15.6 ps               21.6 ps
+   Hold margin, every output                     57.3 ps               73.8 ps
+   ============================================  ====================  ====================
+
+A top that times the ports from A0's clock arrival rather than B0's own
+loses B0's later arrival at FF on the inputs: the stream inputs then keep
+13.7 ps, 1.9 ps under A0's margin, and the AXI4-Lite inputs 13.9 ps. A top
+that used the stream inputs' whole margin must take that 1.9 ps into its
+own budget, or time the block from B0's views.
+
+Power and IR drop differ by bin, and the IR drop comes out of the top's
+share of the 2.5%.
+
+.. table:: B0's power and IR drop by bin (run B3)
+
+   ==============================  ==============  ==============  ==============
+   Figure                          A0              B0, 1.0 GHz     B0, 1.2 GHz
+   ==============================  ==============  ==============  ==============
+   Power, workload at TT           86.3 mW         87.0 mW         104.2 mW
+   IR drop, worst rail             0.68%           0.68%           0.81%
+   ==============================  ==============  ==============  ==============
+
+The 1.0 GHz bin's drop analysis uses A0's SRAM power (8, 5 and 3 mW a
+macro) and the 1.2 GHz bin's the scaled power of section 12. A board at
+1.2 GHz must therefore leave the top the smaller share. B0's views are built
+in a folder for each bin, with the bin's own functional constraints in the
+timing models and the SDC view:
+
+.. code-block:: text
+
+    make b0 views VIEWS_LEVEL=b0             # B0 at 1.0 GHz, build/b0/views/b0
+    make b0 views VIEWS_LEVEL=b0_f12         # B0 at 1.2 GHz, build/b0/views/b0_f12
+
+14. Known limits
 ================
 
 * The timing models leave out the constraints on ``scan_out`` that end at an

@@ -1894,6 +1894,15 @@ cell types, the largest being 1,130 fewer INVx1 (49 um2) and 410 fewer
 AO32x1 (48 um2). The registers are the same 14,274. B0 starts at 52.0%
 (7,568 um2 of cells).
 
+Built apart, the units no longer share the top's logic, and synthesis
+gave the core reset synchronizer's scan bypass (``scan_mode ? raw : synced``)
+a third, redundant term (an OA222 whose consensus term reads the raw reset
+and the synchronized one). The term changes no value, but in operation it
+joins ``rst_n`` to the reset network past its synchronizer, so the reset
+crossing of sign-off failed in both bins. B0's layout flow rebuilds that
+gate from its two terms that ``scan_mode`` selects, after the floorplan
+and before placement, which the equivalence checks then cover.
+
 Area cut in synthesis can come back in repair, so the trial placement of
 section 14.4 and the routed figures of section 14.6 are the measure.
 
@@ -1946,61 +1955,70 @@ padding.
 
 The chains visit one clock gate's flip-flops at a time, as in the grade
 (section 13.9). B0 repairs internal hold paths against 5 ps of its own
-margin, where the other levels use 10 ps, and keeps the ports' margins
-through the constraints of its layout flow, which lower the minimum input
-delay of the ports and raise the minimum output delay, so that each group
-of ports is repaired against a margin over A0's. The grade's hold buffers
-sat at flip-flop data inputs behind the ingress ports (about 2,000 of them
-after the tree), at the SRAM inputs and at scan inputs, and the skew between
-gate branches is measured by the project's clock check. B0's routed hold
-buffers are counted by load beside A0's and the grade's in section 14.6.
+margin, where the other levels use 10 ps. The ports keep A0's margins
+through the constraints of B0's layout flow alone: the AXI4-Lite inputs are
+repaired against a minimum input delay 6 ps lower and the outputs against
+a minimum output delay 45 ps lower, while the stream inputs, which kept
+19.8 ps on the grade, keep the common constraints. Sign-off and the views
+read each bin's own constraints, in which none of this appears. The
+grade's hold buffers sat at flip-flop data inputs behind the ingress ports
+(about 2,000 of them after the tree), at the SRAM inputs and at scan
+inputs, and the skew between gate branches is measured by the project's
+clock check. B0's routed hold buffers are held to the grade's 6,532 and
+counted by load beside A0's and the grade's in section 14.6.
 
 14.6 Closure
 ------------
 
-B0's third layout (run B2) closes both bins. It routes at 59.4% of A0's
-core with 61,772 cells, against the grade's 59.1% of a 0.8% larger core,
-so the area recovered in synthesis (section 14.3) survives routing. The
-core tree came out 0.7 ps after A0's at SS without padding, and the bus
-tree took one delay buffer at its port.
+B0's released layout (run B3, the third layout of run B2 with the reset
+bypass of section 14.3 rebuilt) closes both bins. It routes at 59.4% of
+A0's core with 63,022 cells, against the grade's 59.1% of a 0.8% larger
+core, so the area recovered in synthesis survives routing. The core tree
+came out 5.5 ps after A0's at SS without padding, and the bus tree took
+one delay buffer at its port.
 
-.. table:: B0 against A0 at the drop-in items (run B2)
+.. table:: B0 against A0 at the drop-in items (run B3)
 
    ====================================  ====================  ====================
    Item                                  A0, as released       B0
    ====================================  ====================  ====================
-   ``clk`` insertion, SS/TT/FF           323.0/226.9/173.0 ps  323.7/231.0/178.6 ps
-   ``axil_clk`` insertion, SS/TT/FF      343.6/243.6/186.9 ps  344.9/244.6/186.8 ps
-   Hold margin at FF, ``s_axil_*``       10.9 ps               12.1 ps
-   Hold margin at FF, ``s_axis_*`` and   15.6 ps               21.4 ps
+   ``clk`` insertion, SS/TT/FF           323.0/226.9/173.0 ps  328.5/234.3/180.9 ps
+   ``axil_clk`` insertion, SS/TT/FF      343.6/243.6/186.9 ps  348.2/246.0/187.3 ps
+   Hold margin at FF, ``s_axil_*``       10.9 ps               14.3 ps
+   Hold margin at FF, ``s_axis_*`` and   15.6 ps               21.6 ps
    ``m_axis_tready``
-   Hold margin at FF, every output       57.3 ps               72.9 ps
+   Hold margin at FF, every output       57.3 ps               73.8 ps
    Outline, pins, abstract, straps       --                    equal
    ====================================  ====================  ====================
 
-The hold buffers by load are below. B0 has 763 more than the grade, about
-what the ports' drop-in margins cost: 414 at the outputs, which A0 needs
-at 57.3 ps where the grade kept 51.8 ps, and the AXI4-Lite inputs' 6 ps.
-The SRAM inputs take 397 more, because B0's SRAM clock pins arrive 4.3 ps
-after its register mean at FF. The grade's count is therefore not met, and
-stands open with B0's figure.
+Every item holds. As a top closed to A0's clock sees them, the stream
+inputs keep 13.7 ps at FF, since B0's ``clk`` tree arrives 7.9 ps after
+A0's there, 1.9 ps under A0's 15.6 ps. That item of the drop-in check is
+open. The third layout of run B2 kept 15.8 ps with its tree 5.6 ps late at
+FF, so the figure moves with the tree by a few ps from layout to layout.
+
+The hold buffers by load are below. B0 has 1,028 more than the grade,
+most of them at the ports: 538 at the outputs, which A0 needs at 57.3 ps
+where the grade kept 51.8 ps, and about 2,300 ahead of other cell inputs,
+most of them the ports' input buffers. The grade's count is therefore not
+met, and stands open with B0's figure.
 
 .. table:: Routed hold buffers by load
 
    ========================  ==============  ==============  ==============
-   Load                      A0              Grade (F4)      B0 (B2)
+   Load                      A0              Grade (F4)      B0 (B3)
    ========================  ==============  ==============  ==============
-   Scan inputs               6,428           1,025           954
-   Flip-flop data inputs     2,496           2,529           2,354
-   SRAM inputs               1,445           1,673           2,070
-   Output ports              0               0               414
-   Other cell inputs         620             1,305           1,503
-   Total                     10,989          6,532           7,295
+   Scan inputs               6,428           1,025           888
+   Flip-flop data inputs     2,496           2,529           1,756
+   SRAM inputs               1,445           1,673           1,694
+   Output ports              0               0               538
+   Other cell inputs         620             1,305           2,684
+   Total                     10,989          6,532           7,560
    ========================  ==============  ==============  ==============
 
 The clock gate branches' means lie within 23.8 ps of the ungated
-registers' mean at SS and 12.6 ps at FF, under the spread limit of section 9.2. SLVT holds
-3.86% of the cells.
+registers' mean at SS and 12.6 ps at FF on the third layout of run B2,
+under the spread limit of section 9.2. SLVT holds 5.05% of the cells.
 
 14.7 Supply, IR drop and power
 ------------------------------
