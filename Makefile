@@ -226,9 +226,17 @@ ci-b0:
 	$(MAKE) --no-print-directory LEVEL=sctp_demux_b0 flow-ci
 	$(MAKE) --no-print-directory LEVEL=sctp_demux_b0 equivalence EQUIV_NETLIST=$(B0_CI_STAGE).v
 
-# The grade and B0 are built side by side, each log kept whole.
+# The grade and B0 are built side by side, each log kept whole. They run as
+# two plain makes in the background, because a shared job server would let
+# the layout flow run its own stages in parallel.
 ci-grades:
-	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-f12 ci-b0
+	@mkdir -p build/f12/ci build/b0/ci
+	@$(MAKE) --no-print-directory ci-f12 > build/f12/ci/ci-f12.log 2>&1 & f12=$$!; \
+	$(MAKE) --no-print-directory ci-b0 > build/b0/ci/ci-b0.log 2>&1 & b0=$$!; \
+	wait $$f12; f12_status=$$?; wait $$b0; b0_status=$$?; \
+	cat build/f12/ci/ci-f12.log build/b0/ci/ci-b0.log; \
+	if [ $$f12_status -ne 0 ] || [ $$b0_status -ne 0 ]; then \
+	  echo "ci-grades: FAIL (grade $$f12_status, B0 $$b0_status)"; exit 1; fi
 
 ci: ci-function ci-flow ci-own-checks ci-w4 ci-a1 ci-grades ci-early
 

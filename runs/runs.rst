@@ -59,6 +59,12 @@ on the placed design. Area is the die.
    F5    370b013     sign-off      grade RTL   +41.6    0         +7.9      --        0    36,159
    B1    80b1054     placement     B0 units    -19.2    -36       --        --        --   35,869
    B2    (tree)      slack         B0 units    +31.4    0         +8.6      --        --   35,869
+   S10   78477f4     sign-off      spares      +54.5    0         +4.3      --        0    35,869
+   E7    78477f4     ECO sign-off  spares      +47.3    0         +5.6      --        0    35,869
+   A6    78477f4     metal ECO     revision 2  +46.5    0         +5.6      --        0    35,869
+   W7    78477f4     sign-off      4 slots     +66.1    0         +6.4      --        0    32,758
+   F6    78477f4     sign-off      grade RTL   +41.6    0         +7.9      --        0    36,159
+   B3    22673a3     sign-off      B0 units    +30.0    0         +7.5      --        0    35,869
    ====  ==========  ============  ==========  =======  ========  ========  ========  ===  ===========
 
 P1 ran on an uncommitted tree, with the byte rotators and several units still
@@ -142,3 +148,10 @@ with its tree trials in flow variants of their own. B2 is three routed
 layouts, each through the closing ECO, the third being B0's; its row gives
 the third layout's sign-off slack of the 1.2 GHz bin (``--only
 slack,electrical``), which ran in the working build folder.
+
+S10, E7, A6, W7 and F6 are release 1.5's five released levels, built by one
+``make signoff`` in a clean checkout of commit 78477f4, each equal to its
+release 1.4 run with the same final DEF. B3 is B0 in both bins (the row
+gives the 1.2 GHz bin), rebuilt by ``make signoff-b0`` in the same clone
+pulled to commit 22673a3, after the first clean run failed the reset
+crossing.
