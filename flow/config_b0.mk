@@ -32,7 +32,9 @@ export SCAN_ORDER_BY_GATE  = 1
 # more padding at SS than FF allows. The root and trunk take the strongest
 # RVT buffers, which puts the routed tree 6 to 10 ps ahead of the frozen
 # level's at SS, and the closing ECO adds delay at each clock port up to
-# that level's insertion delay, read from its views at SS and FF. The bus
+# that level's insertion delay, read from its views at SS and FF. Where
+# routing leaves the tree late, the ECO turns its root and trunk levels to
+# LVT, which gains about twice as much at SS as at FF. The bus
 # tree's delay chain aims 12 ps ahead of the core tree, so that routing
 # leaves it early for the same padding.
 export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets \
@@ -48,3 +50,10 @@ export ECO_INSERTION_AIM   = clk 323.0 173.0 axil_clk 343.6 186.9
 # half that of the other levels. The ports keep theirs through the
 # constraints.
 export HOLD_SLACK_MARGIN   = 5
+
+# Hold is repaired with the RVT delay cells, which the platform bars, in the
+# tree stage and on the global routes. Three layouts padded with BUFx2 alone
+# took 7,295 to 8,000 hold buffers, most of them in chains of three or more
+# ahead of the ports' input buffers and the SRAM inputs.
+export HOLD_CELLS          = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hold_cells.tcl

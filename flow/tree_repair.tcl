@@ -306,6 +306,9 @@ summary_timing $summary "clock tree before repair"
 # ---------------------------------------------------------------- repair
 # On the global routes as well, since the placement estimate would see the
 # SRAMs late and pad their inputs for hold that routing does not need.
+if {[info exists ::env(HOLD_CELLS)]} {
+  source [file join [file dirname [info script]] hold_cells.tcl]
+}
 routed_edit {
   repair_timing_helper
   detailed_placement
