@@ -15,11 +15,15 @@ source [file join [file dirname [info script]] func_f12.sdc]
 # ps at the stream inputs and 57.3 ps at the outputs. B0's flow repairs
 # internal paths to 5 ps of its own margin. The AXI4-Lite inputs are
 # therefore repaired against 6 ps less minimum input delay, and the outputs
-# against 45 ps more minimum output delay. The stream inputs keep the
-# common constraints, because their paths read 21 ps more at FF in the
-# views than in the flow. Sign-off times the ports as the bins' constraints
+# against 45 ps more minimum output delay. The stream inputs read 21 ps more
+# at FF in the views than in the flow, and are repaired against 5 ps less
+# minimum input delay, since the clk tree may arrive up to 10 ps after the
+# frozen level's at FF and a top closed to that level's clock sees their
+# margin less that much. Sign-off times the ports as the bins' constraints
 # give them.
 if {[info exists ::env(SCAN_PINS_FREE)]} {
+  set_input_delay  {*}$core_edge -min -5  $ingress_inputs
+  set_input_delay  {*}$core_edge -min -5  [get_ports m_axis_tready]
   set_input_delay  {*}$bus_edge  -min -6  $bus_inputs
   set_output_delay {*}$core_edge -min -45 [get_ports s_axis_tready]
   set_output_delay {*}$core_edge -min -45 $egress_outputs
