@@ -158,9 +158,32 @@ foreach pin [register_clock_pins clk macros] {
 # ---------------------------------------------------------------- insertion aim
 # A layout that drops into another's place keeps that block's insertion
 # delay. ECO_INSERTION_AIM lists each clock with its aim at SS and FF in
-# ps. A clock that arrives early gets up to four delay buffers at its port,
+# ps. A clock that arrives late has the RVT buffers of its trunk turned to
+# LVT, a level at a time from the port down, while that brings both corners
+# nearer their aims. The twins share footprint and pins, so their wires stay.
+# A clock that arrives early gets up to four delay buffers at its port,
 # of the sizes whose delay, measured on estimated wires and added to the
-# extracted mean, comes nearest to both aims. A late clock is left as it is.
+# extracted mean, comes nearest to both aims.
+set vt_swapped [dict create]
+proc trunk_levels {root} {
+  set levels {}
+  set level [list $root]
+  while {[llength $level]} {
+    lappend levels $level
+    set next {}
+    foreach inst $level {
+      foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[$load getMaster] getName]]} {
+          lappend next $load
+        }
+      }
+    }
+    set level $next
+  }
+  return $levels
+}
+
 if {[info exists ::env(ECO_INSERTION_AIM)] && $::env(ECO_INSERTION_AIM) ne ""} {
   set aim_masters {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
   foreach {clock_name slow_aim fast_aim} $::env(ECO_INSERTION_AIM) {
@@ -170,13 +193,49 @@ if {[info exists ::env(ECO_INSERTION_AIM)] && $::env(ECO_INSERTION_AIM) ne ""} {
     set pins [register_clock_pins $clock_name]
     set slow_extracted [mean_of [clock_latencies $clock_name slow $pins]]
     set fast_extracted [mean_of [clock_latencies $clock_name fast $pins]]
+    set cost [expr {max(abs($slow_extracted - $slow_aim), abs($fast_extracted - $fast_aim))}]
+    set port_net [[$block findBTerm $clock_name] getNet]
+    set root [lindex [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : ""} }] 0]
+
+    set turned 0
+    if {$slow_extracted > $slow_aim || $fast_extracted > $fast_aim} {
+      foreach level [trunk_levels $root] {
+        set rvt {}
+        foreach inst $level {
+          set twin [regsub {_R$} [[$inst getMaster] getName] {_L}]
+          if {[regexp {_ASAP7_75t_R$} [[$inst getMaster] getName]] && [[ord::get_db] findMaster $twin] ne "NULL"} {
+            lappend rvt $inst
+          }
+        }
+        if {![llength $rvt]} break
+        foreach inst $rvt {
+          $inst swapMaster [[ord::get_db] findMaster [regsub {_R$} [[$inst getMaster] getName] {_L}]]
+        }
+        set slow_now [mean_of [clock_latencies $clock_name slow $pins]]
+        set fast_now [mean_of [clock_latencies $clock_name fast $pins]]
+        set cost_now [expr {max(abs($slow_now - $slow_aim), abs($fast_now - $fast_aim))}]
+        if {$cost_now >= $cost} {
+          foreach inst $rvt {
+            $inst swapMaster [[ord::get_db] findMaster [regsub {_L$} [[$inst getMaster] getName] {_R}]]
+          }
+          break
+        }
+        foreach inst $rvt {
+          dict set vt_swapped [$inst getName] 1
+        }
+        incr turned [llength $rvt]
+        set cost $cost_now
+        set slow_extracted $slow_now
+        set fast_extracted $fast_now
+      }
+      summary_emit $summary [format "%s trunk buffers turned to LVT: %d, %.1f ps at SS and %.1f ps at FF extracted" \
+                               $clock_name $turned $slow_extracted $fast_extracted]
+    }
+
     estimate_parasitics -placement
     set slow_start [mean_of [clock_latencies $clock_name slow $pins]]
     set fast_start [mean_of [clock_latencies $clock_name fast $pins]]
-    set best [list [expr {max(abs($slow_extracted - $slow_aim), abs($fast_extracted - $fast_aim))}] {} \
-                $slow_extracted $fast_extracted]
-    set port_net [[$block findBTerm $clock_name] getNet]
-    set root [lindex [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : ""} }] 0]
+    set best [list $cost {} $slow_extracted $fast_extracted]
     lassign [$root getLocation] root_x root_y
     set chain {}
     while {[llength $chain] < 4 && [lindex $best 2] < $slow_aim} {
@@ -285,7 +344,10 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[physical_only $master]} continue
   set name [$inst getName]
-  if {![dict exists $frozen_cells $name] || [lindex [dict get $frozen_cells $name] 0] ne [$master getName]} {
+  if {[dict exists $vt_swapped $name]} {
+    lappend held $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  } elseif {![dict exists $frozen_cells $name] || [lindex [dict get $frozen_cells $name] 0] ne [$master getName]} {
     lappend changed_insts $inst
   } elseif {[$inst getPlacementStatus] in {PLACED FIRM}} {
     lappend held $inst [$inst getPlacementStatus]
