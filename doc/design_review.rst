@@ -459,10 +459,11 @@ Specification section 14 was then reviewed from the statement of work and
 B0's flow settings, constraints, tree script, synthesis script, sign-off
 configurations and drop-in check, by recomputing its area, start and
 budgets and by reading the first closed layout of B0 and its 1.0 GHz views
-against A0's. The findings are DR-69 to DR-77, and DR-78 came from B0's
-first clean sign-off.
+against A0's. The findings are DR-69 to DR-77. DR-78 came from B0's
+first clean sign-off, and DR-79 from the own checks of its released layout
+(run B3).
 
-.. table:: Findings DR-69 to DR-78
+.. table:: Findings DR-69 to DR-79
 
    =====  ======  ============================================  ============================================  ==========================================
    ID     Sev.    Failing case                                  Fix                                           Covered by
@@ -509,4 +510,9 @@ first clean sign-off.
                   the units apart built the core reset's scan   (``flow/reset_bypass.tcl``)
                   bypass as an OA222 whose redundant term
                   joins the raw reset to the synchronized one
+   DR-79  high    B0's released layout kept 7,560 hold buffers  Hold is repaired with the RVT delay cells     ``hold-buffers`` and ``check-dropin`` of
+                  against the grade's 6,532, and its stream     (``flow/hold_cells.tcl``), the stream inputs  both bins (runs B4 and B5)
+                  inputs kept 13.7 ps of hold from A0's clock   are repaired against 5 ps less minimum input
+                  against 15.6 ps, its clk tree 7.9 ps late at  delay, and the closing ECO turns a late
+                  FF                                            tree's trunk to LVT a level at a time
    =====  ======  ============================================  ============================================  ==========================================

@@ -367,35 +367,35 @@ corner and its port hold margins at FF are at least A0's, both read from
 the views in the same way, so a top closed to A0's views (sections 2 and 6)
 closes with B0's. The top's tree stays as it is for A0. The table gives
 B0's figures from its views, which are the same in both bins, beside
-A0's, and one item of the project's drop-in check is open (below). B0 is timed with the updated kit and A0 with the installed kit.
+A0's. B0 is timed with the updated kit and A0 with the installed kit.
 
-.. table:: B0 against A0 as released, hold margins at FF (run B3)
+.. table:: B0 against A0 as released, hold margins at FF (run B5)
 
    ============================================  ====================  ====================
    Figure                                        A0                    B0
    ============================================  ====================  ====================
-   ``clk`` insertion, SS/TT/FF                   323.0/226.9/173.0 ps  328.5/234.3/180.9 ps
-   ``axil_clk`` insertion, SS/TT/FF              343.6/243.6/186.9 ps  348.2/246.0/187.3 ps
-   Hold margin, ``s_axil_*`` inputs              10.9 ps               14.3 ps
-   Hold margin, ``s_axis_*``, ``m_axis_tready``  15.6 ps               21.6 ps
-   Hold margin, every output                     57.3 ps               73.8 ps
+   ``clk`` insertion, SS/TT/FF                   323.0/226.9/173.0 ps  322.1/231.3/180.1 ps
+   ``axil_clk`` insertion, SS/TT/FF              343.6/243.6/186.9 ps  345.2/243.5/185.0 ps
+   Hold margin, ``s_axil_*`` inputs              10.9 ps               13.4 ps
+   Hold margin, ``s_axis_*``, ``m_axis_tready``  15.6 ps               24.7 ps
+   Hold margin, every output                     57.3 ps               72.3 ps
    ============================================  ====================  ====================
 
 A top that times the ports from A0's clock arrival rather than B0's own
-loses B0's later arrival at FF on the inputs: the stream inputs then keep
-13.7 ps, 1.9 ps under A0's margin, and the AXI4-Lite inputs 13.9 ps. A top
-that used the stream inputs' whole margin must take that 1.9 ps into its
-own budget, or time the block from B0's views.
+loses B0's later ``clk`` arrival at FF (7.1 ps) on the stream inputs, which
+then keep 17.6 ps, and gains B0's earlier ``axil_clk`` arrival (1.9 ps) on
+the AXI4-Lite inputs, which keep 15.3 ps. Both stay above A0's margins, and
+the outputs keep 70.4 ps.
 
 Power and IR drop differ by bin, and the IR drop comes out of the top's
 share of the 2.5%.
 
-.. table:: B0's power and IR drop by bin (run B3)
+.. table:: B0's power and IR drop by bin (run B5)
 
    ==============================  ==============  ==============  ==============
    Figure                          A0              B0, 1.0 GHz     B0, 1.2 GHz
    ==============================  ==============  ==============  ==============
-   Power, workload at TT           86.3 mW         87.0 mW         104.2 mW
+   Power, workload at TT           86.3 mW         86.6 mW         103.6 mW
    IR drop, worst rail             0.68%           0.68%           0.81%
    ==============================  ==============  ==============  ==============
 

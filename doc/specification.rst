@@ -1951,74 +1951,87 @@ also lands at FF. An SLVT tree would arrive about 76 ps before A0's at SS
 SS, would come 12 ps late at FF. The strong root and trunk put the tree
 18 ps ahead of the plain RVT list at SS before routing (run B1), enough
 for the routed tree to come out ahead of A0's and leave the rest to the
-padding.
+padding. Routing still moves the same tree by about 8 ps at SS from one
+layout to the next (runs B3 and B4). Where it comes out late, the closing
+ECO turns the tree's RVT buffers to their LVT twins, a level at a time from
+the port, while both corners come nearer A0's. The twins keep footprint and
+pins, so no wire changes, and LVT gains about twice as much at SS as at FF.
 
 The chains visit one clock gate's flip-flops at a time, as in the grade
 (section 13.9). B0 repairs internal hold paths against 5 ps of its own
 margin, where the other levels use 10 ps. The ports keep A0's margins
 through the constraints of B0's layout flow alone: the AXI4-Lite inputs are
-repaired against a minimum input delay 6 ps lower and the outputs against
-a minimum output delay 45 ps lower, while the stream inputs, which kept
-19.8 ps on the grade, keep the common constraints. Sign-off and the views
-read each bin's own constraints, in which none of this appears. The
-grade's hold buffers sat at flip-flop data inputs behind the ingress ports
-(about 2,000 of them after the tree), at the SRAM inputs and at scan
-inputs, and the skew between gate branches is measured by the project's
-clock check. B0's routed hold buffers are held to the grade's 6,532 and
-counted by load beside A0's and the grade's in section 14.6.
+repaired against a minimum input delay 6 ps lower, the stream inputs and
+``m_axis_tready`` against one 5 ps lower, and the outputs against a minimum
+output delay 45 ps lower. The stream inputs' 5 ps covers a ``clk`` tree up
+to 10 ps after A0's at FF, which a top closed to A0's clock takes off their
+margin. Sign-off and the views read each bin's own constraints, in which
+none of this appears. The grade's hold buffers sat at flip-flop data
+inputs behind the ingress ports (about 2,000 of them after the tree), at
+the SRAM inputs and at scan inputs, and the skew between gate branches is
+measured by the project's clock check.
+
+Hold is repaired with the RVT delay cells HB1xp67 to HB4xp67, which the
+platform bars with the other ``xp`` cells. At FF they give 18 to 48 ps
+each, against 16 ps for BUFx2, so a chain ahead of a port's input buffer
+or an SRAM input needs fewer cells. B0's flow frees them around each
+timing repair of the tree stage and of the global routes, and a second
+repair with the plain buffers takes the endpoints whose setup slack is too
+small for a delay cell. B0's routed hold buffers are held to the grade's
+6,532 and counted by load beside A0's and the grade's in section 14.6.
 
 14.6 Closure
 ------------
 
-B0's released layout (run B3, the third layout of run B2 with the reset
-bypass of section 14.3 rebuilt) closes both bins. It routes at 59.4% of
-A0's core with 63,022 cells, against the grade's 59.1% of a 0.8% larger
-core, so the area recovered in synthesis survives routing. The core tree
-came out 5.5 ps after A0's at SS without padding, and the bus tree took
-one delay buffer at its port.
+B0's released layout (run B5, built from a clean checkout and equal to run
+B4's) closes both bins. It routes at 59.1% of A0's core with 62,580 cells,
+against the grade's 59.1% of a 0.8% larger core, so the area recovered in
+synthesis survives routing. The core tree came out of routing 13.7 ps after
+A0's at SS and 12.2 ps at FF. The closing ECO turned its root buffer to
+LVT, which brought it to 0.9 ps before A0's at SS and 7.1 ps after at FF,
+and the bus tree took one delay buffer at its port.
 
-.. table:: B0 against A0 at the drop-in items (run B3)
+.. table:: B0 against A0 at the drop-in items (run B5)
 
    ====================================  ====================  ====================
    Item                                  A0, as released       B0
    ====================================  ====================  ====================
-   ``clk`` insertion, SS/TT/FF           323.0/226.9/173.0 ps  328.5/234.3/180.9 ps
-   ``axil_clk`` insertion, SS/TT/FF      343.6/243.6/186.9 ps  348.2/246.0/187.3 ps
-   Hold margin at FF, ``s_axil_*``       10.9 ps               14.3 ps
-   Hold margin at FF, ``s_axis_*`` and   15.6 ps               21.6 ps
+   ``clk`` insertion, SS/TT/FF           323.0/226.9/173.0 ps  322.1/231.3/180.1 ps
+   ``axil_clk`` insertion, SS/TT/FF      343.6/243.6/186.9 ps  345.2/243.5/185.0 ps
+   Hold margin at FF, ``s_axil_*``       10.9 ps               13.4 ps
+   Hold margin at FF, ``s_axis_*`` and   15.6 ps               24.7 ps
    ``m_axis_tready``
-   Hold margin at FF, every output       57.3 ps               73.8 ps
+   Hold margin at FF, every output       57.3 ps               72.3 ps
    Outline, pins, abstract, straps       --                    equal
    ====================================  ====================  ====================
 
 Every item holds. As a top closed to A0's clock sees them, the stream
-inputs keep 13.7 ps at FF, since B0's ``clk`` tree arrives 7.9 ps after
-A0's there, 1.9 ps under A0's 15.6 ps. That item of the drop-in check is
-open. The third layout of run B2 kept 15.8 ps with its tree 5.6 ps late at
-FF, so the figure moves with the tree by a few ps from layout to layout.
+inputs keep 17.6 ps at FF, since B0's ``clk`` tree arrives 7.1 ps after
+A0's there, 2.0 ps over A0's 15.6 ps. Run B3's layout kept 13.7 ps with
+the common constraints on those inputs, which is why B0's flow now repairs
+them against 5 ps less minimum input delay.
 
-The hold buffers by load are below. B0 has 1,028 more than the grade,
-most of them at the ports: 538 at the outputs, which A0 needs at 57.3 ps
-where the grade kept 51.8 ps, and about 2,300 ahead of other cell inputs,
-most of them the ports' input buffers. The grade's count is therefore not
-met, and stands open with B0's figure.
+The hold buffers by load are below. B0 has 5,756, 776 fewer than the grade.
+Of them, 4,535 are delay cells. Chains are shorter, so few buffers remain
+ahead of the ports' input buffers and the outputs, and more are charged to
+the flip-flop inputs at the chain ends.
 
 .. table:: Routed hold buffers by load
 
-   ========================  ==============  ==============  ==============
-   Load                      A0              Grade (F4)      B0 (B3)
-   ========================  ==============  ==============  ==============
-   Scan inputs               6,428           1,025           888
-   Flip-flop data inputs     2,496           2,529           1,756
-   SRAM inputs               1,445           1,673           1,694
-   Output ports              0               0               538
-   Other cell inputs         620             1,305           2,684
-   Total                     10,989          6,532           7,560
-   ========================  ==============  ==============  ==============
+   ========================  ==============  ==============  ==============  ==============
+   Load                      A0              Grade (F4)      B0 (B3)         B0 (B5)
+   ========================  ==============  ==============  ==============  ==============
+   Scan inputs               6,428           1,025           888             1,432
+   Flip-flop data inputs     2,496           2,529           1,756           2,682
+   SRAM inputs               1,445           1,673           1,694           1,101
+   Output ports              0               0               538             48
+   Other cell inputs         620             1,305           2,684           493
+   Total                     10,989          6,532           7,560           5,756
+   ========================  ==============  ==============  ==============  ==============
 
-The clock gate branches' means lie within 23.8 ps of the ungated
-registers' mean at SS and 12.6 ps at FF on the third layout of run B2,
-under the spread limit of section 9.2. SLVT holds 5.05% of the cells.
+The clock gate branches' means lie within 17.8 ps of the ungated
+registers' mean at SS and 9.6 ps at FF (127 branches, run B5), under the
+spread limit of section 9.2. SLVT holds 6.96% of the cells.
 
 14.7 Supply, IR drop and power
 ------------------------------
@@ -2035,8 +2048,9 @@ clocks, against 93.6 mW at 1.0 GHz (A0 drew 86.3 mW) and 112.0 mW at
 The SRAMs have a typical view only. As for the grade (section 13.7), the
 paths launched by the SRAMs are counted against a read that slows like the
 cells, 74 ps at SS, in both bins (``make LEVEL=sctp_demux_b0
-b0-sram-paths``). In the 1.2 GHz bin, 38 endpoints lie within it, 31 of
-them the window update's ``bypass_cum`` from the window macros' read data,
-the worst at 27.7 ps, so such an SRAM would fail them by up to 46 ps. The
-1.0 GHz bin has none. The figures rest on the typical view and are
+b0-sram-paths``). In the 1.2 GHz bin, 51 endpoints lie within it on the
+released layout, 49 of them in the reorder manager, most of them the window
+update's ``bypass_cum`` and ``bypass_valid`` from the state macro's read
+data, the worst at 37.6 ps, so such an SRAM would fail them by up to 36 ps.
+The 1.0 GHz bin has none. The figures rest on the typical view and are
 estimates.

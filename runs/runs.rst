@@ -65,6 +65,8 @@ on the placed design. Area is the die.
    W7    78477f4     sign-off      4 slots     +66.1    0         +6.4      --        0    32,758
    F6    78477f4     sign-off      grade RTL   +41.6    0         +7.9      --        0    36,159
    B3    22673a3     sign-off      B0 units    +30.0    0         +7.5      --        0    35,869
+   B4    (tree)      slack         B0 units    +31.2    0         +10.0     --        --   35,869
+   B5    7edd775     sign-off      B0 units    +31.2    0         +10.0     --        0    35,869
    ====  ==========  ============  ==========  =======  ========  ========  ========  ===  ===========
 
 P1 ran on an uncommitted tree, with the byte rotators and several units still
@@ -155,3 +157,13 @@ release 1.4 run with the same final DEF. B3 is B0 in both bins (the row
 gives the 1.2 GHz bin), rebuilt by ``make signoff-b0`` in the same clone
 pulled to commit 22673a3, after the first clean run failed the reset
 crossing.
+
+B4 is B0's fourth layout, with hold repaired by the RVT delay cells, the
+stream inputs repaired against 5 ps less minimum input delay and the
+closing ECO turning a late tree's root to LVT; its row gives the 1.2 GHz
+bin's ``--only slack,electrical,clocks`` run in the working build folder.
+B5 is B0's release in both bins (the row gives the 1.2 GHz bin), from a
+clean checkout of commit 7edd775, with the same DEF as B4. The same clone
+rebuilt the frozen level, the ECO, revision 2, the grade and the four-slot
+level to their final DEFs, each equal to its release 1.4 run, without
+running their sign-offs again.

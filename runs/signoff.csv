@@ -41,37 +41,37 @@ sctp_demux_b0,bench_cycles,19151
 sctp_demux_b0,bench_egress_beats_per_kcycle,1000
 sctp_demux_b0,bench_ingress_beats_per_kcycle,1000
 sctp_demux_b0,bench_latency_max_cycles,20
-sctp_demux_b0,cell_area_um2,9983.39
+sctp_demux_b0,cell_area_um2,9867.98
 sctp_demux_b0,core_area_um2,34152.2
 sctp_demux_b0,die_area_um2,35869.1
 sctp_demux_b0,excepted_endpoints,7724
 sctp_demux_b0,exceptions,20
-sctp_demux_b0,hold_slack_ns,0.007519
+sctp_demux_b0,hold_slack_ns,0.009983
 sctp_demux_b0,max_delays_ns,13
 sctp_demux_b0,period_ns,1
-sctp_demux_b0,power_mw,87.0425
-sctp_demux_b0,setup_slack_ns,0.196979
+sctp_demux_b0,power_mw,86.596
+sctp_demux_b0,setup_slack_ns,0.198163
 sctp_demux_b0,synth_cells,47438
 sctp_demux_b0,timed_endpoints,60130
-sctp_demux_b0,wire_length_um,543485
+sctp_demux_b0,wire_length_um,549274
 sctp_demux_b0_f12,bench_chunks_per_kcycle,500
 sctp_demux_b0_f12,bench_cycles,19151
 sctp_demux_b0_f12,bench_egress_beats_per_kcycle,1000
 sctp_demux_b0_f12,bench_ingress_beats_per_kcycle,1000
 sctp_demux_b0_f12,bench_latency_max_cycles,20
-sctp_demux_b0_f12,cell_area_um2,9983.39
+sctp_demux_b0_f12,cell_area_um2,9867.98
 sctp_demux_b0_f12,core_area_um2,34152.2
 sctp_demux_b0_f12,die_area_um2,35869.1
 sctp_demux_b0_f12,excepted_endpoints,7724
 sctp_demux_b0_f12,exceptions,20
-sctp_demux_b0_f12,hold_slack_ns,0.007519
+sctp_demux_b0_f12,hold_slack_ns,0.009983
 sctp_demux_b0_f12,max_delays_ns,12.499
 sctp_demux_b0_f12,period_ns,0.833
-sctp_demux_b0_f12,power_mw,104.182
-sctp_demux_b0_f12,setup_slack_ns,0.029979
+sctp_demux_b0_f12,power_mw,103.643
+sctp_demux_b0_f12,setup_slack_ns,0.031163
 sctp_demux_b0_f12,synth_cells,47438
 sctp_demux_b0_f12,timed_endpoints,60130
-sctp_demux_b0_f12,wire_length_um,543485
+sctp_demux_b0_f12,wire_length_um,549274
 sctp_demux_eco,bench_chunks_per_kcycle,500
 sctp_demux_eco,bench_cycles,19151
 sctp_demux_eco,bench_egress_beats_per_kcycle,1000
