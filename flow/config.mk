@@ -36,14 +36,14 @@ export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                              $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
 # ---------------------------------------------------------------- floorplan
-# The outline is 2:1, long edge south, and core_area.tcl sizes it from the
-# netlist for this starting utilization of standard cells and macros. The
-# nine macros take 10,182 um2. The planned 6,000 um2 of cells gives a core
-# of about 250 x 125 um, and the netlist's 7,278 um2 a die of 265.68 x
-# 132.84 um around a core of 261.36 x 128.52 um. DIE_AREA and CORE_AREA set
-# here freeze the outline.
+# The outline is 2:1, long edge south, and fixed at RTL freeze. core_area.tcl
+# sized it from the frozen netlist for this starting utilization of standard
+# cells and macros, a margin of whole row pairs, and reports the start; with
+# DIE_AREA and CORE_AREA set, as here, it keeps them.
 export CORE_UTIL_START     = 0.52
 export CORE_MARGIN_UM      = 2.16
+export DIE_AREA            = 0 0 267.840 133.920
+export CORE_AREA           = 2.160 2.160 265.680 131.760
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/core_area.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl

@@ -99,4 +99,5 @@ max = 24
 
 [[goal]]
 figure = "die_area_um2"
+min = 32757
 max = 32758
