@@ -86,6 +86,7 @@ package sctp_demux_tb_pkg;
   localparam int BLOCKS         = 64;
   localparam int RESERVE_BLOCKS = 8;
   localparam int MAX_CHUNK      = 2048;
+  localparam int DATA_HEADER    = 16;
 
   localparam int RESET_STAGES   = 3;
   localparam int CLEAR_CYCLES   = 256;
@@ -436,6 +437,14 @@ package sctp_demux_tb_pkg;
     function bit settled();
       return edges > stages + 1;
     endfunction
+
+    // One of the edges from the first stage to the last has sampled the
+    // port low, so the outputs of the coming edge may already answer to it
+    function bit recent_low();
+      if (taking) return 1'b1;
+      for (int i = 0; i < stages - 1; i++) if (port_low[i]) return 1'b1;
+      return 1'b0;
+    endfunction
   endclass
 
   // ===========================================================================
@@ -650,6 +659,14 @@ package sctp_demux_tb_pkg;
         end
 
         if (length < 4 || (chunk_type == TYPE_DATA && length < 17)) begin
+          count(MALFORMED);
+          packet_stopped = 1'b1;
+          break;
+        end
+
+        // A DATA header cut short by tlast has no whole TSN, so the chunk is
+        // malformed rather than truncated and never reaches the lookup
+        if (chunk_type == TYPE_DATA && length <= MAX_CHUNK && at_end && left < DATA_HEADER) begin
           count(MALFORMED);
           packet_stopped = 1'b1;
           break;

@@ -88,6 +88,122 @@ package sctp_demux_tests_pkg;
     // Run 1: sustained workload and rates
     // =========================================================================
 
+    // Rates between the record after skip records and the last record that
+    // starts by end_cycle, counting only uids that are stride apart from
+    // uid_low, so that a repeating pattern is measured over whole periods
+    function void measure_span(input bit [31:0] uid_low, input bit [31:0] uid_high, input int stride,
+                               input int skip, input longint end_cycle, output longint cycles,
+                               output longint in_beats, output longint out_beats);
+      int first;
+      int last;
+      int seen;
+      first = -1;
+      last = -1;
+      seen = 0;
+      foreach (log_cycle[i]) begin
+        if (log_uid[i] >= uid_low && log_uid[i] <= uid_high && (log_uid[i] - uid_low) % stride == 0 &&
+            log_cycle[i] <= end_cycle) begin
+          if (seen == skip) first = i;
+          else if (seen > skip) last = i;
+          seen++;
+        end
+      end
+      cycles    = 1;
+      in_beats  = 0;
+      out_beats = 0;
+      if (first < 0 || last < 0 || log_cycle[last] - log_cycle[first] < 1000) begin
+        fail("too few records for a 1,000-cycle measurement window");
+        return;
+      end
+      cycles    = log_cycle[last] - log_cycle[first];
+      in_beats  = log_in_beats[last] - log_in_beats[first];
+      out_beats = log_out_beats[last] - log_out_beats[first];
+    endfunction
+
+    // Both streams must run at one beat a cycle in a mixed phase
+    function void check_mixed_rate(input string phase, input longint cycles, input longint in_beats,
+                                   input longint out_beats, inout longint ingress_rate,
+                                   inout longint egress_min);
+      longint in_rate;
+      longint out_rate;
+      in_rate  = (in_beats * 1000) / cycles;
+      out_rate = (out_beats * 1000) / cycles;
+      note($sformatf("%s: %0d ingress and %0d egress beats in %0d cycles, %0d and %0d per kcycle", phase,
+                     in_beats, out_beats, cycles, in_rate, out_rate));
+      if (in_rate < 1000 || out_rate < 1000)
+        fail($sformatf("%s: %0d ingress and %0d egress beats per kcycle, expected 1000 on both", phase,
+                       in_rate, out_rate));
+      if (in_rate < ingress_rate) ingress_rate = in_rate;
+      if (out_rate < egress_min) egress_min = out_rate;
+    endfunction
+
+    // Long and short chunks, one in-order DATA chunk a packet, with ingress
+    // valid on every cycle and egress always ready. Every length here needs
+    // as many record beats as packet beats, so neither stream may idle.
+    task mixed_phases(tb_association associations[$], inout longint ingress_rate, inout longint egress_min);
+      bit [31:0] hold_tick;
+      bit [31:0] backoff;
+      bit [31:0] uid_low;
+      bit [31:0] uid_high;
+      longint    latency_kept;
+      longint    end_cycle;
+      longint    cycles;
+      longint    in_beats;
+      longint    out_beats;
+
+      // ------------------------------------------------------------ settings
+      settle();
+      read_register(REG_HOLD_TICK, hold_tick);
+      read_register(REG_LEARN_BACKOFF, backoff);
+      write_register(REG_HOLD_TICK, 32'd0);
+      write_register(REG_LEARN_BACKOFF, 32'd0);
+      latency_kept = latency_max;
+      log_records = 1'b1;
+
+      // ------------------------------------------------------------ long and short
+      note("mixed sizes: one 2,000-byte chunk, then 30 of 40 bytes");
+      uid_low = uid_next + 1;
+      for (int period = 0; period < 40; period++) begin
+        for (int k = 0; k < 31; k++)
+          send(data_packet(associations[(31 * period + k) % associations.size()], (k == 0) ? 2000 : 40));
+      end
+      uid_high = uid_next;
+      wait_ingress_idle();
+      end_cycle = cycle;
+      settle();
+      measure_span(uid_low, uid_high, 31, 4, end_cycle, cycles, in_beats, out_beats);
+      check_mixed_rate("2,000-byte and 40-byte chunks", cycles, in_beats, out_beats, ingress_rate, egress_min);
+
+      // ------------------------------------------------------------ random mix
+      // The buffer is store-and-forward, so egress runs without a gap only
+      // behind a backlog of the longest record, which it builds by idling.
+      // A leading chunk of 2,048 bytes builds it before the measurement.
+      note("mixed sizes: random mix");
+      uid_low = uid_next + 1;
+      send(data_packet(associations[0], 2048));
+      for (int k = 1; k <= 300; k++) begin
+        int length;
+        do
+          length = random.chance(70) ? random.range(21, 300) : random.range(21, 2048);
+        while ((16 + length + 31) / 32 > (12 + (length + 3) / 4 * 4 + 31) / 32);
+        send(data_packet(associations[k % associations.size()], length));
+      end
+      uid_high = uid_next;
+      wait_ingress_idle();
+      end_cycle = cycle;
+      settle();
+      measure_span(uid_low, uid_high, 1, 20, end_cycle, cycles, in_beats, out_beats);
+      check_mixed_rate("random mix of 21 to 2,048 bytes", cycles, in_beats, out_beats, ingress_rate, egress_min);
+
+      // ------------------------------------------------------------ restore
+      // Latency is specified without contention, so the latency phase's
+      // figure stands.
+      log_records = 1'b0;
+      latency_max = latency_kept;
+      write_register(REG_HOLD_TICK, hold_tick);
+      write_register(REG_LEARN_BACKOFF, backoff);
+    endtask
+
     task test_workload();
       tb_association associations[$];
       tb_association association;
@@ -242,6 +358,9 @@ package sctp_demux_tests_pkg;
         send(data_packet(associations[i % associations.size()], length));
         settle(8);
       end
+
+      // ------------------------------------------------------------ mixed sizes
+      if ($test$plusargs("mixed")) mixed_phases(associations, ingress_rate, egress_min);
 
       flush_windows();
       check_counters();
@@ -2616,6 +2735,407 @@ package sctp_demux_tests_pkg;
     endtask
 
     // =========================================================================
+    // Bus reset pulses around AXI4-Lite handshakes
+    // =========================================================================
+
+    longint    pulse_first_sample;
+    int        ppid_serial;
+
+    // Values never used as the traffic's PPID, so that no routing depends on
+    // when a write of DIAMETER_PPID lands
+    function bit [31:0] next_ppid();
+      ppid_serial++;
+      return 32'h0D1A_0000 + 32'(ppid_serial);
+    endfunction
+
+    // Starts at a sampling point. Edges 1 to edges sample the port low, and
+    // the master keeps its valid and ready signals low meanwhile. Returns at
+    // the sampling point ahead of the last low edge.
+    task bus_reset_pulse(int edges);
+      drive_axil_rst_n   = 1'b0;
+      drive_awvalid      = 1'b0;
+      drive_wvalid       = 1'b0;
+      drive_arvalid      = 1'b0;
+      drive_bready       = 1'b0;
+      drive_rready       = 1'b0;
+      pulse_first_sample = cycle + 2;
+
+      // Two clk falling edges per sampling point, waited on directly. Behind
+      // a call of bus_sample() the simulator removed the write of 0 above as
+      // a dead store, and the pulse never reached the port.
+      repeat (2 * edges) @(negedge vif.clk);
+      drive_axil_rst_n   = 1'b1;
+    endtask
+
+    // Edge of the pulse, numbered from the first that samples the port low,
+    // that follows the sampling point of the given cycle
+    function int pulse_edge(longint sample_cycle);
+      return int'((sample_cycle - pulse_first_sample) / 2) + 1;
+    endfunction
+
+    function bit [4:0] bus_flow_outputs();
+      return {vif.s_axil_awready, vif.s_axil_wready, vif.s_axil_arready, vif.s_axil_bvalid, vif.s_axil_rvalid};
+    endfunction
+
+    // From the first edge that samples the port high to edge 4 every ready
+    // and response valid is low. Edge 2 after a pulse of one edge still shows
+    // the state from before the pulse.
+    task check_bus_quiet(int edges, string step);
+      for (int number = edges + 1; number <= 4; number++) begin
+        bus_sample();
+        if (number >= 3 && bus_flow_outputs() !== 5'b0)
+          fail($sformatf("%s: ready or response valid high at edge %0d of a %0d-edge bus reset pulse (%05b)",
+                         step, number, edges, bus_flow_outputs()));
+      end
+    endtask
+
+    function string request_name(int channel);
+      case (channel)
+        0:       return "write address";
+        1:       return "write data";
+        default: return "read address";
+      endcase
+    endfunction
+
+    // A request raised after the pulse is taken once the bus interface is
+    // out of reset, on edge edges + 5 or later
+    function void check_taken_after(int channel, int edges, string step);
+      int number;
+      number = pulse_edge(bus_taken_cycle[channel]);
+      if (number < edges + 5)
+        fail($sformatf("%s: %s taken at edge %0d of a %0d-edge bus reset pulse, before the bus interface left reset",
+                       step, request_name(channel), number, edges));
+    endfunction
+
+    task bus_reset_traffic(tb_association associations[$]);
+      for (int i = 0; i < 12; i++) send(data_packet(associations[i % associations.size()], random.range(17, 600)));
+      wait_cycles(random.range(20, 80));
+    endtask
+
+    // ------------------------------------------------------------ access raised right after the pulse
+    // kind 0 reads DIAMETER_PPID, kind 1 writes it, kind 2 does both at once
+    task pulse_then_access(int kind);
+      string     step;
+      bit [31:0] old_value;
+      bit [31:0] new_value;
+      bit [31:0] value;
+      bit [1:0]  read_response;
+      bit [1:0]  write_response;
+      bit        read_ok;
+      bit        write_ok;
+
+      case (kind)
+        0:       step = "read raised after a one-edge bus reset pulse";
+        1:       step = "write raised after a one-edge bus reset pulse";
+        default: step = "read and write raised together after a one-edge bus reset pulse";
+      endcase
+      note(step);
+      old_value = model.diameter_ppid;
+      new_value = next_ppid();
+      read_ok   = 1'b1;
+      write_ok  = 1'b1;
+
+      bus_sample();
+      bus_reset_pulse(1);
+      fork
+        check_bus_quiet(1, step);
+        if (kind != 1) bus_read(REG_DIAMETER_PPID, value, read_response, read_ok);
+        if (kind != 0) bus_write(REG_DIAMETER_PPID, new_value, write_response, write_ok);
+      join
+
+      // The read goes first after a reset
+      if (kind != 1) begin
+        if (!read_ok) fail($sformatf("%s: the read got no response", step));
+        else begin
+          check_taken_after(2, 1, step);
+          if (read_response != RESP_OKAY) fail($sformatf("%s: the read answered %0d", step, read_response));
+          else if (value !== old_value)
+            fail($sformatf("%s: DIAMETER_PPID read %08h, expected %08h", step, value, old_value));
+        end
+      end
+      if (kind != 0) begin
+        if (!write_ok) fail($sformatf("%s: the write got no response", step));
+        else begin
+          check_taken_after(0, 1, step);
+          check_taken_after(1, 1, step);
+          if (write_response != RESP_OKAY) fail($sformatf("%s: the write answered %0d", step, write_response));
+          else model.write_register(REG_DIAMETER_PPID, new_value);
+        end
+        check_register(REG_DIAMETER_PPID);
+      end
+    endtask
+
+    // ------------------------------------------------------------ response waiting across the pulse
+    // After the pulse the master either raises RREADY and BREADY with no
+    // request, or reads ID; neither may meet the response from before.
+    task pulse_under_response(int edges, bit write, bit own_read);
+      string     step;
+      bit [31:0] value;
+      bit        address_ok;
+      bit        data_ok;
+      longint    start;
+
+      step = $sformatf("response waiting across a %0d-edge bus reset pulse", edges);
+      if (write) step = {"write ", step};
+      else step = {"read ", step};
+      if (own_read) step = {step, ", then a read of ID"};
+      else step = {step, ", then RREADY and BREADY high"};
+      note(step);
+
+      bus_sample();
+      if (!write) begin
+        drive_araddr  = REG_DIAMETER_PPID;
+        drive_arvalid = 1'b1;
+        bus_handshake(2, address_ok);
+        data_ok = address_ok;
+      end else begin
+        value = next_ppid();
+        fork
+          bus_write_address(REG_DIAMETER_PPID, 0, address_ok);
+          bus_write_data(value, 0, data_ok);
+        join
+      end
+      if (!address_ok || !data_ok) fail($sformatf("%s: bench: request ahead of the pulse not taken", step));
+      start = cycle;
+      do begin
+        bus_sample();
+        if (cycle - start > 200) begin
+          fail($sformatf("%s: no response ahead of the pulse", step));
+          break;
+        end
+      end while ((write ? vif.s_axil_bvalid : vif.s_axil_rvalid) !== 1'b1);
+
+      // The write is complete in the core once it is answered
+      if (write) begin
+        if (vif.s_axil_bresp !== RESP_OKAY) fail($sformatf("%s: the write answered %0d", step, vif.s_axil_bresp));
+        else model.write_register(REG_DIAMETER_PPID, value);
+      end
+      repeat (2) bus_sample();
+
+      bus_reset_pulse(edges);
+      fork
+        check_bus_quiet(edges, step);
+        if (own_read) read_after_pulse(edges, step);
+        else ready_after_pulse(edges, step);
+      join
+      check_register(REG_DIAMETER_PPID);
+    endtask
+
+    // Both response readies high from the first edge that samples the port
+    // high; any response now is one from before the pulse
+    task ready_after_pulse(int edges, string step);
+      bus_sample();
+      drive_rready = 1'b1;
+      drive_bready = 1'b1;
+      for (int number = edges + 2; number <= edges + 12; number++) begin
+        bus_sample();
+        if (vif.s_axil_rvalid === 1'b1) begin
+          fail($sformatf("%s: the master took a read response at edge %0d with no request of its own", step, number));
+          break;
+        end
+        if (vif.s_axil_bvalid === 1'b1) begin
+          fail($sformatf("%s: the master took a write response at edge %0d with no request of its own", step, number));
+          break;
+        end
+      end
+      drive_rready = 1'b0;
+      drive_bready = 1'b0;
+    endtask
+
+    // ARVALID rises after the first edge that samples the port high. No
+    // response may show from the next edge to the address handshake, and
+    // the answer is ID.
+    task read_after_pulse(int edges, string step);
+      bit [31:0] value;
+      bit [1:0]  response;
+      bit        ok;
+      longint    start;
+      start = cycle;
+      fork
+        bus_read(REG_ID, value, response, ok);
+        begin
+          bus_sample();
+          for (int number = edges + 2; number <= edges + 40; number++) begin
+            bus_sample();
+            if (bus_taken_cycle[2] > start) break;
+            if (vif.s_axil_rvalid === 1'b1 || vif.s_axil_bvalid === 1'b1) begin
+              fail($sformatf("%s: response valid high at edge %0d, before the read's address handshake (bvalid %0b, rvalid %0b)",
+                             step, number, vif.s_axil_bvalid, vif.s_axil_rvalid));
+              break;
+            end
+          end
+        end
+      join
+      if (!ok) fail($sformatf("%s: the read got no response", step));
+      else begin
+        check_taken_after(2, edges, step);
+        if (response != RESP_OKAY) fail($sformatf("%s: the read answered %0d", step, response));
+        else if (value !== ID_VALUE) fail($sformatf("%s: the read returned %08h, not ID %08h", step, value, ID_VALUE));
+      end
+    endtask
+
+    task test_bus_resets();
+      tb_association associations[$];
+
+      configure(0, 0, 0, 8'h3A);
+      for (int i = 0; i < 4; i++) begin
+        associations.push_back(new_association(32'(random.next())));
+        establish(associations[i]);
+      end
+      settle();
+
+      for (int kind = 0; kind < 3; kind++) begin
+        bus_reset_traffic(associations);
+        pulse_then_access(kind);
+        settle();
+      end
+
+      for (int edges = 1; edges <= 3; edges++) begin
+        for (int write = 0; write < 2; write++) begin
+          for (int own_read = 0; own_read < 2; own_read++) begin
+            bus_reset_traffic(associations);
+            pulse_under_response(edges, write, own_read);
+            settle();
+          end
+        end
+      end
+
+      check_register(REG_DEFAULT_TDEST);
+      check_counters();
+      check_idle();
+    endtask
+
+    // =========================================================================
+    // DATA chunk cut inside its header
+    // =========================================================================
+
+    localparam int DATA_TYPE_COUNT = 16;
+
+    // The sixteen counters, then TYPE_COUNT[0]
+    task read_counts(output bit [31:0] values[17]);
+      for (int i = 0; i < 16; i++) read_register(REG_COUNTERS + 12'(4 * i), values[i]);
+      read_register(REG_TYPE_COUNT, values[16]);
+    endtask
+
+    function void expect_growth(string step, bit [31:0] earlier[17], bit [31:0] later[17], int index, int growth);
+      string name;
+      if (index < DATA_TYPE_COUNT) name = counter_name(index);
+      else name = "TYPE_COUNT[0]";
+      if (later[index] - earlier[index] != 32'(growth))
+        fail($sformatf("%s: %s grew by %0d, expected %0d", step, name, later[index] - earlier[index], growth));
+    endfunction
+
+    // Packet 1 holds a DATA chunk of TSN 77 cut after present bytes, behind
+    // a SACK of lead bytes, and ends on an empty tlast beat when empty_tail
+    // is set. Packets 2 to 4 carry TSNs 77, 78 and 79 whole.
+    task header_cut_case(int present, int lead = 0, bit empty_tail = 1'b0);
+      tb_association    association;
+      tb_packet_builder builder;
+      bit [31:0]        counts_first[17];
+      bit [31:0]        counts_cut[17];
+      bit [31:0]        counts_whole[17];
+      bit               malformed;
+      string            step;
+
+      malformed = present < DATA_HEADER;
+      step = $sformatf("DATA chunk cut after %0d bytes", present);
+      if (lead != 0) step = {step, $sformatf(" at packet byte %0d", 12 + lead)};
+      if (empty_tail) step = {step, " before an empty tlast beat"};
+      note(step);
+      association = new_association(32'd77);
+      read_counts(counts_first);
+
+      builder = start_packet(association);
+      if (lead != 0) builder.add_control(TYPE_SACK, lead);
+      add_data(builder, 32'd77, 100);
+      builder.cut(12 + lead + present);
+      builder.packet.empty_tail = empty_tail;
+      send(builder.packet);
+      settle();
+      read_counts(counts_cut);
+      expect_growth(step, counts_first, counts_cut, PACKETS, 1);
+      expect_growth(step, counts_first, counts_cut, DATA_TYPE_COUNT, 1);
+      expect_growth(step, counts_first, counts_cut, MALFORMED, malformed ? 1 : 0);
+      expect_growth(step, counts_first, counts_cut, TRUNCATED, malformed ? 0 : 1);
+      expect_growth(step, counts_first, counts_cut, DATA_CHUNKS, malformed ? 0 : 1);
+      expect_growth(step, counts_first, counts_cut, LEARNS, malformed ? 0 : 1);
+      expect_growth(step, counts_first, counts_cut, UNMATCHED, 0);
+
+      for (int tsn = 77; tsn <= 79; tsn++) send(tsn_packet(association, 32'(tsn), 100));
+      association.tsn = 80;
+      settle(64, 5000);
+      read_counts(counts_whole);
+      expect_growth(step, counts_cut, counts_whole, RECORDS, 3);
+      expect_growth(step, counts_cut, counts_whole, DUPLICATES, 0);
+      expect_growth(step, counts_cut, counts_whole, GAP_TSNS, 0);
+      expect_growth(step, counts_first, counts_whole, LEARNS, 1);
+      check_counters();
+    endtask
+
+    // Cut headers back to back with packets that the chunk walk already
+    // finds malformed, and with whole chunks, so that both kinds of
+    // MALFORMED count can fall in one cycle
+    task header_cut_burst(tb_association association);
+      tb_packet_builder builder;
+      bytes_t           raw;
+
+      note("cut headers back to back with other malformed packets");
+      for (int k = 0; k < 24; k++) begin
+        builder = start_packet(association);
+        add_data(builder, association.tsn, 60);
+        builder.cut(12 + 4 + k % 12);
+        send(builder.packet);
+
+        builder = start_packet(association);
+        case (k % 4)
+          0: ;
+          1: begin
+            raw = {8'd0, 8'd3, 8'd0, 8'd10};
+            builder.add_raw(raw);
+          end
+          2: begin
+            raw = {8'd3, 8'd0, 8'd0, 8'd2};
+            builder.add_raw(raw);
+          end
+          default: begin
+            add_data(builder, association.tsn, 20 + 8 * k);
+            association.tsn++;
+            raw = {8'd3, 8'd0, 8'd0, 8'd2};
+            builder.add_raw(raw);
+          end
+        endcase
+        send(builder.packet);
+        if (k % 3 == 2) send(data_packet(association, 40));
+      end
+      settle();
+      check_counters();
+    endtask
+
+    task test_header_cut();
+      tb_association association;
+      int            present[$];
+
+      configure(0, 0, 0, 8'h2C);
+      present = '{4, 5, 6, 7, 15, 16};
+      foreach (present[i]) header_cut_case(present[i]);
+
+      // Header across two beats, and a header that ends a full beat
+      header_cut_case(6, 16);
+      header_cut_case(4, 16);
+      header_cut_case(4, 16, 1'b1);
+      header_cut_case(16, 4, 1'b1);
+
+      association = new_association(32'd500);
+      establish(association);
+      settle();
+      header_cut_burst(association);
+
+      flush_windows();
+      check_counters();
+      check_idle();
+    endtask
+
+    // =========================================================================
     // Dispatch
     // =========================================================================
 
@@ -2623,15 +3143,23 @@ package sctp_demux_tests_pkg;
       case (test_name)
         "workload":     test_workload();
         "reordering":   test_reordering();
-        "malformed":    test_malformed();
+        "malformed": begin
+          test_malformed();
+          if ($test$plusargs("header_cut")) test_header_cut();
+        end
         "associations": test_associations();
         "fragments":    test_fragments();
         "backpressure": test_backpressure();
         "registers":    test_registers();
-        "resets":       test_resets();
+        "resets": begin
+          test_resets();
+          if ($test$plusargs("bus_resets")) test_bus_resets();
+        end
         "random":       test_random();
         "invariants":   test_invariants();
         "model_traces": test_model_traces();
+        "bus_resets":   test_bus_resets();
+        "header_cut":   test_header_cut();
         default:        fail($sformatf("no test named %s", test_name));
       endcase
     endtask
