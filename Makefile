@@ -183,8 +183,17 @@ ci-own-checks:
 	$(MAKE) --no-print-directory eco-nets-test
 
 # The four-slot level: synthesis on the updated kit, the flow through global
-# placement with its checks and the floorplan check
+# placement with its checks and the floorplan check. It is laid out from a
+# copy of the RTL and testbench with the repairs applied.
+W4_SOURCE  := build/w4/src
+W4_PATCHES := repair/repair_rtl.patch
+
+.PHONY: w4-source
+w4-source:
+	$(call patched_copy,$(W4_SOURCE),$(W4_PATCHES))
+
 ci-w4:
+	$(MAKE) --no-print-directory w4-source
 	$(MAKE) --no-print-directory LEVEL=sctp_demux_w4 synth
 	$(MAKE) --no-print-directory LEVEL=sctp_demux_w4 flow-ci
 
@@ -370,6 +379,7 @@ signoff-a1:
 # The four-slot level alone, from its sources to its verdict and own checks
 .PHONY: signoff-w4
 signoff-w4:
+	$(MAKE) --no-print-directory w4-source
 	$(MAKE) --no-print-directory LEVEL=sctp_demux_w4 synth
 	$(MAKE) --no-print-directory LEVEL=sctp_demux_w4 final
 	@failed=""; \
