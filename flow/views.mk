@@ -274,6 +274,27 @@ $(VIEWS_ARRIVALS): $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/clock_arrivals
 
 $(VIEWS_DIR)/manifest.txt: $(VIEWS_ARRIVALS)
 
+# ---------------------------------------------------------------- domain crossings
+# Worst setup and hold slack of the register paths between the two clock
+# domains at each corner, with both clock pins in phase. A skew between the
+# pins at the top takes from these, which the hand-off timing models cannot
+# show, so the integration notes derive the allowed skew from them.
+VIEWS_CROSSINGS := $(VIEWS_DIR)/crossings.txt
+
+$(VIEWS_DIR)/crossings_%.txt: $(VIEWS_STEM).v $(VIEWS_STEM)_%.spef $(VIEWS_FUNC_SDC) constraints/func.sdc \
+                              scripts/views_crossings.tcl
+	@echo "views: domain crossings at $*"
+	@CROSS_LIBS='$(call views_libs,$*)' CROSS_NETLIST=$(VIEWS_STEM).v CROSS_SPEF=$(VIEWS_STEM)_$*.spef \
+	CROSS_SDC=$(ROOT)/$(VIEWS_FUNC_SDC) CROSS_TOP=$(DESIGN) CROSS_CORNER=$* CROSS_OUT=$@ \
+	  sta -no_init -exit scripts/views_crossings.tcl $(call views_run,$(VIEWS_WORK)/crossings_$*.log,$@)
+
+$(VIEWS_CROSSINGS): $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/crossings_$(corner).txt)
+	{ head -n 1 $<; for file in $^; do tail -n +2 $$file; done; } > $@.new
+	mv $@.new $@
+	@cat $@
+
+$(VIEWS_DIR)/manifest.txt: $(VIEWS_CROSSINGS)
+
 # ---------------------------------------------------------------- targets
 VIEWS_FILES := $(VIEWS_STEM).gds $(VIEWS_STEM).lef $(VIEWS_STEM).v \
                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).lib) $(VIEWS_SPEFS) \
