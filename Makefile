@@ -182,9 +182,9 @@ ci-own-checks:
 	$(MAKE) --no-print-directory eco-compare-bad
 	$(MAKE) --no-print-directory eco-nets-test
 
-# The four-slot level: synthesis on the updated kit, the flow through global
-# placement with its checks and the floorplan check. It is laid out from a
-# copy of the RTL and testbench with the repairs applied.
+# The four-slot level: its bench and design check on its copy of the RTL and
+# testbench with the repairs applied, synthesis on the updated kit, and the
+# flow through global placement with its checks and the floorplan check
 W4_SOURCE  := build/w4/src
 W4_PATCHES := repair/repair_rtl.patch
 
@@ -194,6 +194,8 @@ w4-source:
 
 ci-w4:
 	$(MAKE) --no-print-directory w4-source
+	mkdir -p build/w4/ci
+	signoff run signoff/sctp_demux_w4.toml --only lock,design,bench --out build/w4/ci/function
 	$(MAKE) --no-print-directory LEVEL=sctp_demux_w4 synth
 	$(MAKE) --no-print-directory LEVEL=sctp_demux_w4 flow-ci
 
