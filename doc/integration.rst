@@ -34,8 +34,35 @@ edge. ``axil_clk`` must be divided from the same source as ``clk`` at the
 chip's clock generator, with each of its rising edges on a rising edge of
 ``clk``. The block times the two domains together as synchronous clocks and
 has no synchronizer between them, so the top must deliver both at the block's
-pins with the same phase. The skew between the two pins is part of the top's
-clock budget and must stay within the hold margins of section 6.
+pins with the same phase. The block times its own crossings between the two
+domains with both pins in phase: ``bus_request``, ``bus_address``,
+``bus_write`` and ``bus_write_data`` from the bus interface into the core,
+and ``bus_response``, ``bus_error``, ``core_ready`` and ``bus_read_data``
+back (specification, section 3.1). The timing models hold only arcs from
+the ports to the clock pins, so the chip's timer cannot see these paths. A
+top that delivers ``axil_clk`` later than ``clk`` takes that skew from the
+hold slack of every crossing from ``clk`` to ``axil_clk`` and from the setup
+slack of every crossing the other way, and a skew of the other sign does
+the reverse.
+
+The table gives the worst slack of the crossings of A0 as released, read
+from its views at each corner with ``constraints/func.sdc`` and propagated
+clocks (``crossings.txt``, built with the other views). The pin-to-pin skew
+may be at most the smallest slack that it takes from: ``axil_clk`` at most
+17.7 ps after ``clk`` and at most 30.7 ps before it, both set by hold at
+FF. The same layout timed with the updated kit (the ECO level) allows 21.3 ps
+and 27.8 ps. A level whose bound differs gives its own in its section.
+
+.. table:: Worst slack of the domain crossings (A0 as released, views)
+
+   ======  ===========================  ===========================
+   Corner  ``axil_clk`` to ``clk``,     ``clk`` to ``axil_clk``,
+           setup / hold                 setup / hold
+   ======  ===========================  ===========================
+   SS      693.7 / 66.0 ps              459.4 / 68.4 ps
+   TT      783.1 / 44.6 ps              631.3 / 34.1 ps
+   FF      830.4 / 30.7 ps              727.8 / 17.7 ps
+   ======  ===========================  ===========================
 
 Both trees are aimed at one insertion delay, and the nine SRAM clock pins
 are balanced with the register tree. On A0 ``axil_clk`` arrives 20.6 ps
@@ -62,8 +89,9 @@ row, read from A0's views with extracted parasitics.
 ``make views VIEWS_LEVEL=frozen`` builds these views from the frozen level's
 final layout with the installed kit and reads them in the open timer with
 ``constraints/func.sdc`` and propagated clocks, each corner in a session of
-its own. It writes the arrivals to ``clock_arrivals.txt`` and the hold
-margins of section 6 to ``port_holds.txt`` in ``build/views/frozen``. The
+its own. It writes the arrivals to ``clock_arrivals.txt``, the crossings'
+slack to ``crossings.txt`` and the hold margins of section 6 to
+``port_holds.txt`` in ``build/views/frozen``. The
 ECO level's views are timed with the updated kit, whose wire capacitance
 adds about 11 ps to the same ``clk`` tree at SS (specification, section
 14.2).
@@ -289,7 +317,16 @@ Its views are built as the others are:
 
 A top that mixes revisions tells them apart by the identifier. Revision 2's
 ports, pin places, abstract and timing arcs are those of revision 1, so the
-same floorplan and constraints serve both.
+same floorplan and constraints serve both. Its domain crossings, timed with
+the updated kit, allow ``axil_clk`` at most 22.3 ps after ``clk`` and 27.8
+ps before it (hold at FF, section 2).
+
+A0 and A1 carry none of the repairs of the specification's section 15: their
+bus interface may take a request on an edge at which its reset then clears
+it and may offer a response from before a bus reset, both streams can fall
+to about 0.70 beats a cycle when long and short chunks mix, and a DATA chunk
+cut inside its 16-byte header is counted as truncated and may spoil its
+association's window.
 
 12. The 1.2 GHz grade
 =====================
@@ -369,35 +406,42 @@ closes with B0's. The top's tree stays as it is for A0. The table gives
 B0's figures from its views, which are the same in both bins, beside
 A0's. B0 is timed with the updated kit and A0 with the installed kit.
 
-.. table:: B0 against A0 as released, hold margins at FF (run B5)
+.. table:: B0 against A0 as released, hold margins at FF (run B6)
 
    ============================================  ====================  ====================
    Figure                                        A0                    B0
    ============================================  ====================  ====================
-   ``clk`` insertion, SS/TT/FF                   323.0/226.9/173.0 ps  322.1/231.3/180.1 ps
-   ``axil_clk`` insertion, SS/TT/FF              343.6/243.6/186.9 ps  345.2/243.5/185.0 ps
-   Hold margin, ``s_axil_*`` inputs              10.9 ps               13.4 ps
-   Hold margin, ``s_axis_*``, ``m_axis_tready``  15.6 ps               24.7 ps
-   Hold margin, every output                     57.3 ps               72.3 ps
+   ``clk`` insertion, SS/TT/FF                   323.0/226.9/173.0 ps  323.7/233.6/182.6 ps
+   ``axil_clk`` insertion, SS/TT/FF              343.6/243.6/186.9 ps  348.2/246.3/187.5 ps
+   Hold margin, ``s_axil_*`` inputs              10.9 ps               13.3 ps
+   Hold margin, ``s_axis_*``, ``m_axis_tready``  15.6 ps               28.3 ps
+   Hold margin, every output                     57.3 ps               77.1 ps
    ============================================  ====================  ====================
 
 A top that times the ports from A0's clock arrival rather than B0's own
-loses B0's later ``clk`` arrival at FF (7.1 ps) on the stream inputs, which
-then keep 17.6 ps, and gains B0's earlier ``axil_clk`` arrival (1.9 ps) on
-the AXI4-Lite inputs, which keep 15.3 ps. Both stay above A0's margins, and
-the outputs keep 70.4 ps.
+loses B0's later ``clk`` arrival at FF (9.6 ps) on the stream inputs, which
+then keep 18.7 ps, and loses B0's later ``axil_clk`` arrival (0.6 ps) on
+the AXI4-Lite inputs, which keep 12.7 ps. Both stay above A0's margins, and
+the outputs keep 77.7 ps.
+
+B0 carries the repairs of the specification's section 15. Its domain
+crossings allow ``axil_clk`` at most 23.9 ps after ``clk`` and 52.4 ps
+before it in both bins (hold at FF, section 2).
 
 Power and IR drop differ by bin, and the IR drop comes out of the top's
 share of the 2.5%.
 
-.. table:: B0's power and IR drop by bin (run B5)
+.. table:: B0's power and IR drop by bin (run B6)
 
    ==============================  ==============  ==============  ==============
    Figure                          A0              B0, 1.0 GHz     B0, 1.2 GHz
    ==============================  ==============  ==============  ==============
-   Power, workload at TT           86.3 mW         86.6 mW         103.6 mW
-   IR drop, worst rail             0.68%           0.68%           0.81%
+   Power, workload at TT           86.3 mW         89.8 mW         107.5 mW
+   IR drop, worst rail             0.68%           0.66%           0.79%
    ==============================  ==============  ==============  ==============
+
+B0's workload has the two mixed-size phases of the repairs, which A0's has
+not, so the power figures are of different workloads.
 
 The 1.0 GHz bin's drop analysis uses A0's SRAM power (8, 5 and 3 mW a
 macro) and the 1.2 GHz bin's the scaled power of section 12. A board at

@@ -194,7 +194,10 @@ is 8 on the ``sctp_demux`` level and 4 on the four-slot level
    0x00C            DEFAULT_TDEST         RW    0              [7:0] ``tdest`` for chunks without a routed
                                                                message
    0x010            HOLD_TICK             RW    0x000400       [23:0] hold sweep tick, cycles; 0 stops it
-   0x014            AGE_STEP              RW    0x000100       [23:0] cycles between aging visits; 0 stops it
+   0x014            AGE_STEP              RW    0x000100       [23:0] cycles between aging visits; 0 stops
+                                                               visits at once, and a new nonzero value
+                                                               applies once the period in progress has run
+                                                               out
    0x018            LEARN_BACKOFF         RW    2              [2:0] TSNs left below a learned chunk; values of
                                                                ``WINDOW_SLOTS`` or more act as
                                                                ``WINDOW_SLOTS - 1``
@@ -217,16 +220,18 @@ is 8 on the ``sctp_demux`` level and 4 on the four-slot level
    0x10C    DUPLICATES          DATA chunks dropped as duplicates
    0x110    GAP_TSNS            TSNs skipped by releases past a gap
    0x114    MALFORMED           Packets ended early by a malformed chunk or a short header
-   0x118    TRUNCATED           DATA chunks cut short by ``tlast``
+   0x118    TRUNCATED           DATA chunks cut short by ``tlast`` after their 16-byte header
    0x11C    OVERSIZE            DATA chunks longer than 2,048 bytes
    0x120    UNMATCHED           DATA chunks that found no entry and none to learn
    0x124    LEARNS              Entries learned
    0x128    CLOSES              Entries freed by ABORT or SHUTDOWN COMPLETE
    0x12C    AGED                Entries aged
    0x130    HOLD_RELEASES       SWEEP operations issued by the hold sweep
-   0x134    FORCED              Chunks released early to keep the in-order reserve
+   0x134    FORCED              Forced operations: one for each chunk that triggers the forced
+                                rule, not for the chunks released ahead of it
    0x138    RESYNC_BEATS        Ingress beats discarded after a core reset
-   0x13C    SESSION_ROUTED      First fragments routed by the port map
+   0x13C    SESSION_ROUTED      First fragments whose session result is routed, counted at the
+                                session stage, also when the chunk is dropped later
    =======  ==================  ===============================================================
 
 4.1 Revision 2

@@ -43,7 +43,7 @@ is counted by type and dropped, except that ABORT and SHUTDOWN COMPLETE also
 close their association.
 
 The rates are one beat per cycle on each stream and one committed chunk every
-two cycles.
+two cycles. A chunk that learns an entry takes one cycle more (section 5.3).
 
 3. Clocks, resets and modes
 ===========================
@@ -91,22 +91,27 @@ edge's aperture before it reaches any register.
 The table below counts the edges of the domain's clock from the first edge
 that samples the port low (edge 1), for a pulse sampled low on ``n`` edges.
 The registers take the reset on the edge after the synchronized reset is
-asserted. Ready and valid outputs come from registers, so they change on that
-edge, and a transfer on it still takes place with the state from before the
-reset. What such a transfer brings into the domain is lost with the rest of
-its state.
+asserted. The core's ready and valid outputs come from registers, so they
+change on that edge, and a transfer on it still takes place with the state
+from before the reset. What such a transfer brings into the core is lost with
+the rest of its state. The bus interface holds its ready and valid outputs low
+from the edge after the synchronizer's second flip-flop has sampled the reset,
+so that it takes no request that the reset would lose and offers no response
+from before the reset. The levels built before the repairs of section 15 treat
+the bus interface as the core.
 
 .. table:: Edges of a reset pulse
 
-   ===================================================  ==================================
-   Event                                                Edge
-   ===================================================  ==================================
-   Synchronized reset asserted                          After edge 3
-   Registers take the reset                             4 to ``n + 3``
-   Last transfer with the state from before the reset   4
-   Ready and valid outputs low                          After edge 4, up to edge ``n + 4``
-   First edge out of reset                              ``n + 4``
-   ===================================================  ==================================
+   ===================================================  ================================  ================================
+   Event                                                Core                              Bus interface
+   ===================================================  ================================  ================================
+   Synchronized reset asserted                          After edge 3                      After edge 3
+   Registers take the reset                             4 to ``n + 3``                    4 to ``n + 3``
+   Last transfer with the state from before the reset   4                                 2
+   Ready and valid outputs low                          After edge 4, up to edge          After edge 2, up to edge
+                                                        ``n + 4``                         ``n + 4``
+   First edge out of reset                              ``n + 4``                         ``n + 4``
+   ===================================================  ================================  ================================
 
 **Core reset alone.** While the synchronized core reset is asserted, all core
 state is cleared and the chunks in flight are lost. After its release the core
@@ -146,11 +151,14 @@ domain, so a core reset returns them to their reset values.
 the port map and the counters are unchanged and traffic goes on. While
 ``axil_rst_n`` is asserted no AXI4-Lite channel accepts a transfer
 (``awready``, ``wready`` and ``arready`` are low) and no response is valid.
-Counted on ``axil_clk``, these outputs are low from after edge 4 of the table
-above to edge ``n + 4``. A response that is valid before edge 4 holds until
-that edge, also when the master has stopped waiting for it.
-A request that the core had already taken completes in the core; its response
-is dropped.
+Counted on ``axil_clk``, these outputs are low from after edge 2 of the table
+above to edge ``n + 4``. A response that is valid before edge 2 holds until
+that edge, also when the master has stopped waiting for it. After a pulse of
+one edge, edge 2 is also the first edge that samples the port high, so a
+master that raises ``rready`` or ``bready`` there may still take that
+response. A request that the master raises after the reset is taken on edge
+``n + 5`` at the earliest and answered normally. A request that the core had
+already taken completes in the core; its response is dropped.
 
 3.3 Modes
 ---------
@@ -265,8 +273,10 @@ counted by its type (types 15 and above in one counter) and then handled:
    ===============================================  ==========================================
    DATA, length 17 to 2,048, inside the packet      Emitted on the chunk stream, realigned
    DATA, length over 2,048                          Skipped and counted in OVERSIZE
-   DATA cut short by ``tlast``                      Emitted up to the packet's end with
-                                                    ``ck_error``; counted in TRUNCATED
+   DATA cut short by ``tlast`` after its 16-byte    Emitted up to the packet's end with
+   header                                           ``ck_error``; counted in TRUNCATED
+   DATA, length 17 to 2,048, cut short by           Malformed: nothing emitted, no lookup;
+   ``tlast`` inside its 16-byte header              counted in MALFORMED
    ABORT (6), SHUTDOWN COMPLETE (14)                A close item
    Any other type                                   Dropped after its type count
    Length under 4, or DATA with length under 17     Malformed: the rest of the packet is
@@ -275,8 +285,13 @@ counted by its type (types 15 and above in one counter) and then handled:
    ===============================================  ==========================================
 
 A chunk header cut short by ``tlast`` is malformed, and so is a packet with
-no chunk header at all. A chunk whose header is counted is counted even when
-it is malformed; the chunks after it are not read. A packet whose next chunk
+no chunk header at all. A header of fewer than four bytes is not counted by
+type. A chunk whose header is counted is counted even when it is malformed;
+the chunks after it are not read. A DATA chunk cut inside its 16-byte header
+is counted by type when its header is decoded and in MALFORMED when its one
+output beat is formed, which may be a few cycles later; the beat is then
+taken from the window and not sent. Levels built before the repairs of
+section 15 emit such a chunk as a truncated item. A packet whose next chunk
 would start at or past its end (a last chunk without padding) ends cleanly.
 A close chunk whose header lies in the packet gives its close item even when
 its length runs past ``tlast``. A DATA chunk over 2,048 bytes that is also cut
@@ -514,8 +529,13 @@ compare, insert and write-back, and pipelining cannot open that loop.
 
 Released chunks leave in a batch of up to ``WINDOW_SLOTS + 1`` entries. A
 serializer works out each entry's ``tdest`` and GAP mark and hands the entries
-to the rewriter one a cycle through a release queue of four entries. An
-operation waits while the serializer is busy. From taking a chunk's three
+to the rewriter one a cycle through a release queue of 32 entries. An
+operation waits while the serializer is busy. Records leave one at a time in
+release order, so the queue holds every chunk that can arrive while the
+longest record leaves (65 beats, a chunk every two cycles). With fewer
+entries, short chunks behind a long record fill it, the operations stop and
+ingress stops with them although blocks are free. The levels built before
+the repairs of section 15 have four entries. From taking a chunk's three
 results to its release entry takes three cycles.
 
 5.4.7 Protocol model results
@@ -725,7 +745,8 @@ ignored, as ``wstrb`` is. A register access takes two ``axil_clk`` cycles
 from issue to response and a port map access three, and the core starts its
 answer within five core cycles, so a response left from before a bus reset
 can never be taken for the next access. When the bridge answers SLVERR
-itself, ``rdata`` repeats the last read data.
+itself, ``rdata`` repeats the last read data. The read data of any other
+SLVERR response is unspecified.
 
 6. Pipeline and latency
 =======================
@@ -2054,3 +2075,98 @@ update's ``bypass_cum`` and ``bypass_valid`` from the state macro's read
 data, the worst at 37.6 ps, so such an SRAM would fail them by up to 36 ps.
 The 1.0 GHz bin has none. The figures rest on the typical view and are
 estimates.
+
+15. Repairs after A0
+====================
+
+15.1 Levels
+-----------
+
+Three defects of A0's RTL were found by driving its ports, each with legal
+input: the bus interface took a request that its reset then lost and offered
+a response from before the reset, the release queue held too few chunks for
+one beat a cycle when long and short chunks mix, and a DATA chunk cut inside
+its 16-byte header learned a window from bytes outside the strobe. The
+repairs are one patch of their own (``repair/repair_rtl.patch``), applied
+after the grade's patches for the grade and B0 and to a copy of the RTL for
+the four-slot level. A0's RTL and the released patches stay as they are.
+
+.. table:: Repairs by level
+
+   ======================  ====================================  =============================================
+   Level                   Repairs                               Build
+   ======================  ====================================  =============================================
+   ``sctp_demux`` (A0)     none                                  base layers made; released layout
+   ``sctp_demux_eco``      none                                  A0's layout
+   ``sctp_demux_a1`` (A1)  none                                  A0's base layers, metal-only ECO
+   ``sctp_demux_w4``       bus reset, release queue, cut header  new layout in its outline
+   ``sctp_demux_f12``      bus reset, release queue, cut header  new layout in its outline
+   ``sctp_demux_b0``,      bus reset, release queue, cut header  new layout in A0's outline
+   ``sctp_demux_b0_f12``
+   ======================  ====================================  =============================================
+
+A0 and A1 keep the defects. The release queue would take about 1,200
+flip-flops, which no metal-only change on the 48 spare clusters can give, so
+no metal revision carries the repairs. Their benches keep the twelve released
+runs. The three repaired levels add ``+mixed``, ``+header_cut`` and
+``+bus_resets`` to their workload, malformed and resets runs, which fail on
+A0's RTL.
+
+15.2 Bus reset handshakes
+-------------------------
+
+The bus reset synchronizer gives a second output, high once neither of its
+last two flip-flops shows reset (always high in scan mode). The bridge ANDs it
+into ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid``. The
+outputs therefore fall after edge 2 of section 3.2's table, while the state
+register still runs, and stay low until the edge that takes the last cycle of
+the reset. Every cycle in which they are held low ends in an edge that either
+takes the reset or, for the cycle after edge 2, leads into one, so no state
+reached while they are low survives. A request raised after the reset is
+taken on edge ``n + 5`` at the earliest. The second flip-flop's output already
+resolves a sample taken in the first one's aperture, as it does for the
+reset itself.
+
+15.3 Release queue
+------------------
+
+A record of 2,048 bytes holds the egress for 65 cycles, and up to 32 chunks
+can arrive meanwhile, one every two cycles. The release queue holds 32
+entries of 37 bits, each with its own clock gate. With the lookup's four
+result slots and the chunk buffer's four write results in front of the
+reorder manager, trials with 24 and 28 entries ran the workload's pattern of
+one 2,000-byte and 30 40-byte chunks at 911 and 1,000 beats per kcycle, and
+28 entries also held one 2,048-byte and 32 40-byte chunks at 1,000. The 32
+entries leave that margin. The workload's mixed phases run at 1,000 beats per
+kcycle on both streams on every repaired level, against 702 on A0's RTL.
+
+15.4 DATA chunks cut inside their header
+----------------------------------------
+
+The walk decodes a chunk from its first four bytes, so a DATA chunk whose
+TSN is cut is found where its one output beat is formed: the first beat of a
+DATA item that ends the packet before its lane 15. That beat is taken from
+the window and not sent, and the splitter counts it in MALFORMED in place of
+TRUNCATED. The walk may have moved on by then and may find a malformed packet
+in the same cycle. The second count is then owed and pulsed in a later
+cycle, and since each packet gives at most one of the two, the debt stays
+within the three items in flight.
+
+15.5 Size and utilization
+-------------------------
+
+The release queue adds about 400 um2 of standard cells at synthesis. Each
+level's outline is fixed, so its starting and routed utilization rise:
+
+.. table:: Size of the repaired levels
+
+   ============  ===================  =================  ==================  ================
+   Level         Cells at synthesis   Start              Routed, released    Routed, repaired
+   ============  ===================  =================  ==================  ================
+   B0            7,964 um2            53.1%              59.1%               60.5%
+   Grade         7,932 um2            52.6%              59.1%               60.6%
+   Four slots    7,705 um2            53.0%              59.6%               61.8%
+   ============  ===================  =================  ==================  ================
+
+Each routed figure is over the project's 60% ceiling, which the floorplan
+check holds on the final layout. The layouts route without violations.
