@@ -560,9 +560,9 @@ package sctp_demux_env_pkg;
     endfunction
 
     // Sampled at the clk falling edge that precedes each axil_clk rising edge.
-    // A response that the master has stopped waiting for must hold until an
-    // edge has sampled the bus reset port low; from the edge after that the
-    // bus interface may withdraw it.
+    // A response that the master has stopped waiting for must still show at
+    // edge 2 of a bus reset, the first at which the synchronizer's second
+    // flip-flop samples the port low. That edge may withdraw it.
     function void bus_checks();
       bus_sync.sample(vif.axil_rst_n === 1'b1);
       if (bus_sync.took && bus_sync.settled()) bus_reset_done = 1'b1;
@@ -576,10 +576,10 @@ package sctp_demux_env_pkg;
                          {vif.s_axil_awready, vif.s_axil_wready, vif.s_axil_arready,
                           vif.s_axil_bvalid, vif.s_axil_rvalid}));
       end else begin
-        if (bus_b_stalled && !bus_sync.recent_low() &&
+        if (bus_b_stalled && !bus_sync.later_stage_low() &&
             (vif.s_axil_bvalid !== 1'b1 || vif.s_axil_bresp !== bus_b_resp))
           fail("bvalid or bresp changed before the response was taken");
-        if (bus_r_stalled && !bus_sync.recent_low() &&
+        if (bus_r_stalled && !bus_sync.later_stage_low() &&
             (vif.s_axil_rvalid !== 1'b1 || vif.s_axil_rresp !== bus_r_resp || vif.s_axil_rdata !== bus_r_data))
           fail("rvalid, rresp or rdata changed before the response was taken");
         bus_b_stalled = (vif.s_axil_bvalid === 1'b1) && (vif.s_axil_bready !== 1'b1);

@@ -438,11 +438,13 @@ package sctp_demux_tb_pkg;
       return edges > stages + 1;
     endfunction
 
-    // One of the edges from the first stage to the last has sampled the
-    // port low, so the outputs of the coming edge may already answer to it
-    function bit recent_low();
+    // A flip-flop after the first holds a low sample, so the outputs formed
+    // on the edge just gone may already answer to it. The first flip-flop
+    // alone never counts, since a bus interface that acted on it would drop
+    // a held response one edge early.
+    function bit later_stage_low();
       if (taking) return 1'b1;
-      for (int i = 0; i < stages - 1; i++) if (port_low[i]) return 1'b1;
+      for (int i = 0; i < stages - 2; i++) if (port_low[i]) return 1'b1;
       return 1'b0;
     endfunction
   endclass

@@ -2739,6 +2739,7 @@ package sctp_demux_tests_pkg;
     // =========================================================================
 
     longint    pulse_first_sample;
+    bit [4:0]  pulse_outputs[$];
     int        ppid_serial;
 
     // Values never used as the traffic's PPID, so that no routing depends on
@@ -2750,7 +2751,8 @@ package sctp_demux_tests_pkg;
 
     // Starts at a sampling point. Edges 1 to edges sample the port low, and
     // the master keeps its valid and ready signals low meanwhile. Returns at
-    // the sampling point ahead of the last low edge.
+    // the sampling point ahead of the last low edge, with the handshake
+    // outputs that each low edge sampled in pulse_outputs.
     task bus_reset_pulse(int edges);
       drive_axil_rst_n   = 1'b0;
       drive_awvalid      = 1'b0;
@@ -2759,11 +2761,15 @@ package sctp_demux_tests_pkg;
       drive_bready       = 1'b0;
       drive_rready       = 1'b0;
       pulse_first_sample = cycle + 2;
+      pulse_outputs.delete();
 
       // Two clk falling edges per sampling point, waited on directly. Behind
       // a call of bus_sample() the simulator removed the write of 0 above as
       // a dead store, and the pulse never reached the port.
-      repeat (2 * edges) @(negedge vif.clk);
+      repeat (2 * edges) begin
+        @(negedge vif.clk);
+        if (vif.axil_clk === 1'b0) pulse_outputs.push_back(bus_flow_outputs());
+      end
       drive_axil_rst_n   = 1'b1;
     endtask
 
@@ -2913,6 +2919,13 @@ package sctp_demux_tests_pkg;
       repeat (2) bus_sample();
 
       bus_reset_pulse(edges);
+
+      // Still valid at edge 2, the first edge that may withdraw it
+      for (int number = 1; number <= edges && number <= 2; number++)
+        if (pulse_outputs[number - 1][write ? 1 : 0] !== 1'b1)
+          fail($sformatf("%s: %s low at edge %0d of the pulse, before the bus interface may drop the response",
+                         step, write ? "bvalid" : "rvalid", number));
+
       fork
         check_bus_quiet(edges, step);
         if (own_read) read_after_pulse(edges, step);
@@ -2974,6 +2987,73 @@ package sctp_demux_tests_pkg;
       end
     endtask
 
+    // ------------------------------------------------------------ read raised inside the pulse
+    // A robustness case outside AXI's rules: A3.1.2 allows no master to raise
+    // ARVALID before the first edge after the reset ends. Here it rises right
+    // after edge 1 of a 2-edge pulse, so the bridge enters TAKE_READ on edge 2
+    // with arready held low. Its operands are still those of the last access,
+    // a write of CONTROL = 1, and issuing them would start a flush that
+    // releases the windows held meanwhile.
+    task read_inside_pulse();
+      string     step;
+      bit [31:0] value;
+      bit [1:0]  response;
+      bit        ok;
+      longint    records_before;
+
+      step = "read of ID raised after edge 1 of a 2-edge bus reset pulse, a flush written last";
+      note(step);
+
+      settle();
+      model.flush();
+      write_register(REG_CONTROL, 32'h1);
+
+      // The scan visits all 256 entries one a cycle, also with no window to
+      // flush. Waiting rather than polling CONTROL keeps the write as the
+      // bridge's last access.
+      wait_cycles(600);
+      settle();
+
+      hold_chunks(2, 40);
+      settle();
+      records_before = out_records_total;
+
+      bus_sample();
+      fork
+        bus_reset_pulse(2);
+        begin
+          bus_sample();
+          drive_araddr  = REG_ID;
+          drive_arvalid = 1'b1;
+        end
+      join
+
+      fork
+        check_bus_quiet(2, step);
+        begin
+          bus_handshake(2, ok);
+          if (!ok) fail($sformatf("%s: the read was never taken", step));
+          else begin
+            check_taken_after(2, 2, step);
+            bus_response(1, 0, response, value, ok);
+            if (!ok) fail($sformatf("%s: the read got no response", step));
+            else if (response != RESP_OKAY) fail($sformatf("%s: the read answered %0d", step, response));
+            else if (value !== ID_VALUE) fail($sformatf("%s: the read returned %08h, not ID %08h", step, value, ID_VALUE));
+          end
+        end
+      join
+
+      // No flush may have started
+      read_register(REG_CONTROL, value);
+      if (value[0] !== 1'b0) fail($sformatf("%s: CONTROL.FLUSH reads 1, a flush started after the pulse", step));
+      wait_cycles(600);
+      if (out_records_total != records_before)
+        fail($sformatf("%s: %0d held chunks left after the pulse", step, out_records_total - records_before));
+
+      flush_windows();
+      fillers.delete();
+    endtask
+
     task test_bus_resets();
       tb_association associations[$];
 
@@ -2999,6 +3079,8 @@ package sctp_demux_tests_pkg;
           end
         end
       end
+
+      read_inside_pulse();
 
       check_register(REG_DEFAULT_TDEST);
       check_counters();
