@@ -516,3 +516,41 @@ first clean sign-off, and DR-79 from the own checks of its released layout
                   against 15.6 ps, its clk tree 7.9 ps late at  delay, and the closing ECO turns a late
                   FF                                            tree's trunk to LVT a level at a time
    =====  ======  ============================================  ============================================  ==========================================
+
+11. Findings on the repairs
+===========================
+
+The repairs of the specification's section 15 change the architecture, so
+the patch, the changed sections of the specification and interface, and the
+new tests were reviewed from the statement of work and the defect cases,
+with the repaired copy simulated edge by edge and a unit bench of the
+splitter over every start word and cut. The findings are DR-80 to DR-85.
+
+.. table:: Findings DR-80 to DR-85
+
+   =====  ======  ============================================  ============================================  ==========================================
+   ID     Sev.    Failing case                                  Fix                                           Covered by
+   =====  ======  ============================================  ============================================  ==========================================
+   DR-80  medium  The bench let a held response drop after      The exemption starts only after the           ``resets +bus_resets``, which fails on
+                  edge 1, one edge early, so a synchronizer     synchronizer's second flip-flop has sampled   that mutant
+                  tap on its first flip-flop passed             the reset, and the test checks the held
+                                                                response at edge 2 of 2- and 3-edge pulses
+   DR-81  low     A read raised while ``axil_rst_n`` was still  The bridge leaves TAKE_READ only on an edge   ``resets +bus_resets``, a case outside
+                  low (outside AXI's rules) left TAKE_READ      at which ``arready`` was offered              AXI's rules that fails on the first patch
+                  with ``arready`` masked, and the core took a
+                  write of CONTROL from the last write's
+                  operands
+   DR-82  low     A chunk header cut after 1 to 3 bytes in a    None in the repairs: A0's splitter does the   Listed as a known weakness in the README
+                  packet that ends on an empty ``tlast`` beat   same, and the statement asks for no other
+                  counts MALFORMED twice, since the empty beat  work; left for a later change
+                  is walked as a packet of its own
+   DR-83  low     The release queue's pointers wrap at a power  Section 15.3 says so, and how the trials of   Section 15.3
+                  of two, so the trials of 24 and 28 entries    other depths were built
+                  could not come from changing its depth
+   DR-84  low     Section 3.2 still said that no register sees  Sections 3.2 and 15.2 state the one period    Sections 3.2 and 15.2
+                  the synchronizer before its third flip-flop,  of resolution and when the outputs are low
+                  and that no response is valid while the port
+                  is low
+   DR-85  low     The interface stated the repaired outcomes    Interface section 4.4 lists what A0, its ECO  Interface section 4.4
+                  for every level                               level and A1 keep
+   =====  ======  ============================================  ============================================  ==========================================

@@ -346,30 +346,36 @@ the block keeps 167 ps less of each period inside. The chains shift at
 The block is 268.92 x 134.46 um, 0.4% wider and taller than the eight-slot
 block at 1.0 GHz, with the same macro row, pin order, sides and layers and
 the supply straps of section 4 on its outline. The views' pin table gives
-each pin's place. Its figures come from run F4.
+each pin's place. It carries the repairs of the specification's section
+15, and its figures come from run F7.
 
 The table compares the grade with A0 as released, as in section 10, and
 the grade is likewise timed with the updated kit. The hold margins are at FF.
 
-.. table:: 1.2 GHz grade against A0 as released (run F4)
+.. table:: 1.2 GHz grade against A0 as released (run F7)
 
    ============================================  ====================  ===============
    Figure                                        A0                    1.2 GHz grade
-                                                                       (F4)
+                                                                       (F7)
    ============================================  ====================  ===============
    Outline                                       267.84 x              268.92 x
                                                  133.92 um             134.46 um
-   Power, workload at TT                         86.3 mW               104.2 mW
-   Power in the SRAM macros                      72.3 mW               86.5 mW
-   IR drop, worst rail                           0.68%                 0.75% (VDD)
-   ``clk`` insertion, SS/TT/FF                   323.0/226.9/173.0 ps  350/245/186 ps
-   ``axil_clk`` insertion, SS/TT/FF              343.6/243.6/186.9 ps  362/252/189 ps
-   Hold margin, ``s_axil_*`` inputs              10.9 ps               7.9 ps
-   Hold margin, ``s_axis_*``, ``m_axis_tready``  15.6 ps               19.8 ps
-   Hold margin, every output                     57.3 ps               51.8 ps
+   Power, workload at TT                         86.3 mW               108.3 mW
+   Power in the SRAM macros                      72.3 mW               88.1 mW
+   IR drop, worst rail                           0.68%                 0.75%
+   ``clk`` insertion, SS/TT/FF                   323.0/226.9/173.0 ps  346/242/183 ps
+   ``axil_clk`` insertion, SS/TT/FF              343.6/243.6/186.9 ps  363/258/198 ps
+   Hold margin, ``s_axil_*`` inputs              10.9 ps               4.1 ps
+   Hold margin, ``s_axis_*``, ``m_axis_tready``  15.6 ps               24.8 ps
+   Hold margin, every output                     57.3 ps               55.8 ps
+   Domain crossings, ``axil_clk`` at most        17.7 ps late,         28.1 ps late,
+                                                 30.7 ps early         35.9 ps early
    ============================================  ====================  ===============
 
-The grade drops 5.28 mV (0.75%) on VDD and 5.07 mV (0.72%) on VSS. Its hold
+The grade's workload has the two mixed-size phases of the repairs, so its
+power is of a busier workload than A0's. Its margin at the AXI4-Lite inputs
+is the smallest of any level, 4.1 ps at FF. The grade's drop is 0.75% of the
+supply (5.27 mV). Its hold
 margins come from ``make views VIEWS_LEVEL=f12``, which reads the
 grade's hand-off netlist and FF parasitics with the updated kit's FF
 Liberty and ``constraints/func_f12.sdc`` in the open timer and writes

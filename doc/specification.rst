@@ -86,7 +86,9 @@ and then nothing happens, or it may be sampled on one edge, and then it acts as
 a complete reset of one cycle. A partial reset can't occur, because every
 register of the domain takes the synchronized reset on the same edge. The
 synchronizer's second and third flip-flops resolve a sample taken during the
-edge's aperture before it reaches any register.
+edge's aperture before it reaches any register of the core. In the bus
+interface the second flip-flop's output also holds the handshakes low, after
+one ``axil_clk`` period of resolution.
 
 The table below counts the edges of the domain's clock from the first edge
 that samples the port low (edge 1), for a pulse sampled low on ``n`` edges.
@@ -148,12 +150,11 @@ The configuration registers, the port map and the counters belong to the core
 domain, so a core reset returns them to their reset values.
 
 **AXI4-Lite reset alone.** Only the bus interface is reset. Configuration,
-the port map and the counters are unchanged and traffic goes on. While
-``axil_rst_n`` is asserted no AXI4-Lite channel accepts a transfer
-(``awready``, ``wready`` and ``arready`` are low) and no response is valid.
-Counted on ``axil_clk``, these outputs are low from after edge 2 of the table
-above to edge ``n + 4``. A response that is valid before edge 2 holds until
-that edge, also when the master has stopped waiting for it. After a pulse of
+the port map and the counters are unchanged and traffic goes on. From after
+edge 2 of the table above to edge ``n + 4`` no AXI4-Lite channel accepts a
+transfer (``awready``, ``wready`` and ``arready`` are low) and no response is
+valid. A response that is valid before edge 2 holds until that edge, also
+when the master has stopped waiting for it. After a pulse of
 one edge, edge 2 is also the first edge that samples the port high, so a
 master that raises ``rready`` or ``bready`` there may still take that
 response. A request that the master raises after the reset is taken on edge
@@ -1803,12 +1804,12 @@ signed off twice, on one synthesis netlist, one DEF and one GDS:
    ``sctp_demux_b0_f12``   0.833 ns    1.666 ns      the grade's, with A0's die area
    ======================  ==========  ============  ===================================
 
-B0 carries revision 2 and the grade's two RTL changes in its base layers:
-the released patches of revision 2 and of the grade, applied in that order to
-a copy of the RTL and testbench, exactly as the grade builds its copy. B0
-adds no RTL change of its own, so its copy equals the grade's, and the
-locked testbench with revision 2's patch, revision 2's four planted faults
-and the grade's three apply to it unchanged. It is synthesized once, at the
+B0 carries revision 2, the grade's two RTL changes and the repairs of
+section 15 in its base layers: the patches of revision 2, of the grade and of
+the repairs, applied in that order to a copy of the RTL and testbench,
+exactly as the grade builds its copy. B0 adds no RTL change of its own, so
+its copy equals the grade's, and revision 2's four planted faults and the
+grade's three apply to it unchanged. It is synthesized once, at the
 1.2 GHz bin's periods, on the updated kit of section 10, and every layout
 step uses the updated kit as the grade does.
 
@@ -2069,11 +2070,11 @@ clocks, against 93.6 mW at 1.0 GHz (A0 drew 86.3 mW) and 112.0 mW at
 The SRAMs have a typical view only. As for the grade (section 13.7), the
 paths launched by the SRAMs are counted against a read that slows like the
 cells, 74 ps at SS, in both bins (``make LEVEL=sctp_demux_b0
-b0-sram-paths``). In the 1.2 GHz bin, 51 endpoints lie within it on the
-released layout, 49 of them in the reorder manager, most of them the window
-update's ``bypass_cum`` and ``bypass_valid`` from the state macro's read
-data, the worst at 37.6 ps, so such an SRAM would fail them by up to 36 ps.
-The 1.0 GHz bin has none. The figures rest on the typical view and are
+b0-sram-paths``). In the 1.2 GHz bin, 18 endpoints lie within it on the
+layout with the repairs (run B6), all in the reorder manager, most of them
+the window update's ``bypass_cum`` from the window macros' read data, the
+worst at 45.5 ps, so such an SRAM would fail them by up to 29 ps. Release
+1.5's layout had 51, the worst at 37.6 ps. The 1.0 GHz bin has none. The figures rest on the typical view and are
 estimates.
 
 15. Repairs after A0
@@ -2118,13 +2119,15 @@ A0's RTL.
 The bus reset synchronizer gives a second output, high once neither of its
 last two flip-flops shows reset (always high in scan mode). The bridge ANDs it
 into ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid``. The
-outputs therefore fall after edge 2 of section 3.2's table, while the state
-register still runs, and stay low until the edge that takes the last cycle of
-the reset. Every cycle in which they are held low ends in an edge that either
-takes the reset or, for the cycle after edge 2, leads into one, so no state
-reached while they are low survives. A request raised after the reset is
-taken on edge ``n + 5`` at the earliest. The second flip-flop's output already
-resolves a sample taken in the first one's aperture, as it does for the
+outputs therefore fall after edge 2 of section 3.2's table and stay low until
+the edge that takes the last cycle of the reset. The state register still
+runs meanwhile, but it leaves TAKE_READ only on an edge at which ``arready``
+was offered, and its other moves wait for a handshake or for the core's
+answer, so it issues no request that the master has not handed over. Edge 3
+leads into the reset, which clears whatever state the cycles after edge 2
+reached. A request raised after the reset is taken on edge ``n + 5`` at the
+earliest. The second flip-flop's output has had one ``axil_clk`` period to
+resolve a sample taken in the first one's aperture, against two for the
 reset itself.
 
 15.3 Release queue
@@ -2132,12 +2135,13 @@ reset itself.
 
 A record of 2,048 bytes holds the egress for 65 cycles, and up to 32 chunks
 can arrive meanwhile, one every two cycles. The release queue holds 32
-entries of 37 bits, each with its own clock gate. With the lookup's four
-result slots and the chunk buffer's four write results in front of the
-reorder manager, trials with 24 and 28 entries ran the workload's pattern of
-one 2,000-byte and 30 40-byte chunks at 911 and 1,000 beats per kcycle, and
-28 entries also held one 2,048-byte and 32 40-byte chunks at 1,000. The 32
-entries leave that margin. The workload's mixed phases run at 1,000 beats per
+entries of 37 bits, each with its own clock gate. Its pointers wrap at a
+power of two. With the lookup's four result slots and the chunk buffer's four
+write results in front of the reorder manager, trials with a serializer whose
+pointers wrap at the queue's depth ran the workload's pattern of one
+2,000-byte and 30 40-byte chunks at 911 beats per kcycle with 24 entries and
+1,000 with 28, and 28 entries also held one 2,048-byte and 32 40-byte chunks
+at 1,000. The 32 entries leave that margin. The workload's mixed phases run at 1,000 beats per
 kcycle on both streams on every repaired level, against 702 on A0's RTL.
 
 15.4 DATA chunks cut inside their header

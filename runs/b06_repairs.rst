@@ -2,9 +2,9 @@
 .. b06_repairs.rst : B0 laid out again with the repairs
 .. ===========================================================================
 
-=====================================
+====================================
 Run B6: B0 Laid Out with the Repairs
-=====================================
+====================================
 
 1. Cause
 ========
