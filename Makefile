@@ -194,6 +194,7 @@ w4-source:
 
 ci-w4:
 	$(MAKE) --no-print-directory w4-source
+	$(MAKE) --no-print-directory LEVEL=sctp_demux_w4 kit
 	mkdir -p build/w4/ci
 	signoff run signoff/sctp_demux_w4.toml --only lock,design,bench --out build/w4/ci/function
 	$(MAKE) --no-print-directory LEVEL=sctp_demux_w4 synth

@@ -2070,11 +2070,11 @@ clocks, against 93.6 mW at 1.0 GHz (A0 drew 86.3 mW) and 112.0 mW at
 The SRAMs have a typical view only. As for the grade (section 13.7), the
 paths launched by the SRAMs are counted against a read that slows like the
 cells, 74 ps at SS, in both bins (``make LEVEL=sctp_demux_b0
-b0-sram-paths``). In the 1.2 GHz bin, 18 endpoints lie within it on the
-layout with the repairs (run B6), all in the reorder manager, most of them
-the window update's ``bypass_cum`` from the window macros' read data, the
-worst at 45.5 ps, so such an SRAM would fail them by up to 29 ps. Release
-1.5's layout had 51, the worst at 37.6 ps. The 1.0 GHz bin has none. The figures rest on the typical view and are
+b0-sram-paths``). In the 1.2 GHz bin, 49 endpoints lie within it on the
+released layout with the repairs (run B7), 47 of them in the reorder manager,
+most of them the window update's ``bypass_cum`` and ``bypass_valid`` from the
+state macro's read data, the worst at 35.2 ps, so such an SRAM would fail
+them by up to 39 ps. The 1.0 GHz bin has none. The figures rest on the typical view and are
 estimates.
 
 15. Repairs after A0

@@ -84,3 +84,6 @@ fixed, so the layout starts at 53.1% and routes at 60.5%, over the project's
 passes. The miss stands in ``signoff/pending`` (``b0-check-floorplan``).
 The ``clk`` tree comes out 9.6 ps after A0's at FF, inside the drop-in
 window of 10 ps with little to spare.
+
+The review of the repairs then changed the bridge once more (finding DR-81
+of the design review), so run B7 laid B0 out again for the release.

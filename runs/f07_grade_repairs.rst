@@ -55,3 +55,6 @@ violation (``f12-check-floorplan`` in ``signoff/pending``). Hold at FF is
 +3.5 ps, against +7.9 ps on the released layout. The tree is again left to
 the tree builder, as released, and came out at 345.3 and 183.4 ps at SS and
 FF.
+
+The review of the repairs then changed the bridge once more (finding DR-81
+of the design review), so run F8 laid the grade out again for the release.
