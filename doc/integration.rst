@@ -251,8 +251,9 @@ updated kit's.
 built on the updated kit (specification, section 11). Its ports, register
 map, clocks, resets, port budgets and scan are those of the sections above.
 ``WINDOW_SLOTS`` in the STATUS register reads 4, and each of the 24 scan
-chains holds 584 or 585 flip-flops. It has no ECO level, and its figures
-come from run W2 on commit c701bcd.
+chains holds 584 or 585 flip-flops. It has no ECO level. It carries the
+repairs of the specification's section 15, and its figures come from run W9
+on commit 2b6048d.
 
 The block is 255.96 x 127.98 um. Its pins keep the order, sides and layers
 of the base level on the shorter edges, and the views' pin table
@@ -262,28 +263,33 @@ of section 4 on the smaller outline.
 The table compares the level with A0 as released, whose figures are those
 of sections 2, 4 and 6. The hold margins are at FF.
 
-.. table:: Four-slot level against A0 as released (run W2)
+.. table:: Four-slot level against A0 as released (run W9)
 
    ============================================  ====================  ===============
-   Figure                                        A0                    Four slots (W2)
+   Figure                                        A0                    Four slots (W9)
    ============================================  ====================  ===============
    Outline                                       267.84 x              255.96 x
                                                  133.92 um             127.98 um
-   Power, workload at TT                         86.3 mW               76.9 mW
-   Power in the SRAM macros                      72.3 mW               63.2 mW
-   IR drop, worst rail                           0.68%                 0.62% (VDD)
-   ``clk`` insertion, SS/TT/FF                   323.0/226.9/173.0 ps  345/244/187 ps
-   ``axil_clk`` insertion, SS/TT/FF              343.6/243.6/186.9 ps  346/244/186 ps
-   Hold margin, ``s_axil_*`` inputs              10.9 ps               10.3 ps
-   Hold margin, ``s_axis_*``, ``m_axis_tready``  15.6 ps               13.2 ps
-   Hold margin, every output                     57.3 ps               56.0 ps
+   Power, workload at TT                         86.3 mW               79.9 mW
+   Power in the SRAM macros                      72.3 mW               64.6 mW
+   IR drop, worst rail                           0.68%                 0.62%
+   ``clk`` insertion, SS/TT/FF                   323.0/226.9/173.0 ps  342/238/180 ps
+   ``axil_clk`` insertion, SS/TT/FF              343.6/243.6/186.9 ps  359/255/195 ps
+   Hold margin, ``s_axil_*`` inputs              10.9 ps               9.8 ps
+   Hold margin, ``s_axis_*``, ``m_axis_tready``  15.6 ps               7.7 ps
+   Hold margin, every output                     57.3 ps               56.8 ps
+   Domain crossings, ``axil_clk`` at most        17.7 ps late,         19.0 ps late,
+                                                 30.7 ps early         31.5 ps early
    ============================================  ====================  ===============
+
+The four-slot level's workload has the two mixed-size phases of the repairs,
+so its power is of a busier workload than A0's.
 
 The four-slot level is timed with the updated kit and A0 with the installed
 kit. The updated kit's wire capacitance alone adds about 11 ps to A0's
 ``clk`` tree at SS (section 2), so part of the difference in insertion delay
-is the kit's. The four-slot level drops 4.36 mV (0.62%) on VDD and 4.10 mV
-(0.59%) on VSS, which leaves 1.88% of VDD and 1.91% of VSS to the top. Its
+is the kit's. The four-slot level drops 4.35 mV (0.62%) on its worse rail,
+which leaves 1.88% to the top. Its
 hold margins come from ``make views VIEWS_LEVEL=w4``, which reads the level's
 hand-off netlist and FF parasitics with the updated kit's FF Liberty and
 ``constraints/func.sdc`` in the open timer and writes
@@ -347,34 +353,33 @@ The block is 268.92 x 134.46 um, 0.4% wider and taller than the eight-slot
 block at 1.0 GHz, with the same macro row, pin order, sides and layers and
 the supply straps of section 4 on its outline. The views' pin table gives
 each pin's place. It carries the repairs of the specification's section
-15, and its figures come from run F7.
+15, and its figures come from run F8 on commit 2b6048d.
 
 The table compares the grade with A0 as released, as in section 10, and
 the grade is likewise timed with the updated kit. The hold margins are at FF.
 
-.. table:: 1.2 GHz grade against A0 as released (run F7)
+.. table:: 1.2 GHz grade against A0 as released (run F8)
 
    ============================================  ====================  ===============
    Figure                                        A0                    1.2 GHz grade
-                                                                       (F7)
+                                                                       (F8)
    ============================================  ====================  ===============
    Outline                                       267.84 x              268.92 x
                                                  133.92 um             134.46 um
-   Power, workload at TT                         86.3 mW               108.3 mW
+   Power, workload at TT                         86.3 mW               108.0 mW
    Power in the SRAM macros                      72.3 mW               88.1 mW
    IR drop, worst rail                           0.68%                 0.75%
-   ``clk`` insertion, SS/TT/FF                   323.0/226.9/173.0 ps  346/242/183 ps
-   ``axil_clk`` insertion, SS/TT/FF              343.6/243.6/186.9 ps  363/258/198 ps
-   Hold margin, ``s_axil_*`` inputs              10.9 ps               4.1 ps
-   Hold margin, ``s_axis_*``, ``m_axis_tready``  15.6 ps               24.8 ps
-   Hold margin, every output                     57.3 ps               55.8 ps
-   Domain crossings, ``axil_clk`` at most        17.7 ps late,         28.1 ps late,
-                                                 30.7 ps early         35.9 ps early
+   ``clk`` insertion, SS/TT/FF                   323.0/226.9/173.0 ps  335/234/178 ps
+   ``axil_clk`` insertion, SS/TT/FF              343.6/243.6/186.9 ps  362/257/197 ps
+   Hold margin, ``s_axil_*`` inputs              10.9 ps               11.0 ps
+   Hold margin, ``s_axis_*``, ``m_axis_tready``  15.6 ps               20.6 ps
+   Hold margin, every output                     57.3 ps               52.8 ps
+   Domain crossings, ``axil_clk`` at most        17.7 ps late,         28.3 ps late,
+                                                 30.7 ps early         36.9 ps early
    ============================================  ====================  ===============
 
 The grade's workload has the two mixed-size phases of the repairs, so its
-power is of a busier workload than A0's. Its margin at the AXI4-Lite inputs
-is the smallest of any level, 4.1 ps at FF. The grade's drop is 0.75% of the
+power is of a busier workload than A0's. The grade's drop is 0.75% of the
 supply (5.27 mV). Its hold
 margins come from ``make views VIEWS_LEVEL=f12``, which reads the
 grade's hand-off netlist and FF parasitics with the updated kit's FF
@@ -406,33 +411,40 @@ cycle and latency are those of the sections above in both bins.
 B0 drops into A0's place without a change at the top. Its outline, every
 pin's name, layer, shape and place, the abstract's pins and the M8 and M9
 straps equal A0's. Its insertion delays lie within 10 ps of A0's at every
-corner and its port hold margins at FF are at least A0's, both read from
-the views in the same way, so a top closed to A0's views (sections 2 and 6)
-closes with B0's. The top's tree stays as it is for A0. The table gives
+corner, and its port hold margins at FF are at least A0's but at the
+AXI4-Lite inputs, both read from the views in the same way, so a top closed
+to A0's views (sections 2 and 6) closes with B0's once it holds the
+AXI4-Lite inputs to B0's margin. The top's tree stays as it is for A0. The table gives
 B0's figures from its views, which are the same in both bins, beside
 A0's. B0 is timed with the updated kit and A0 with the installed kit.
 
-.. table:: B0 against A0 as released, hold margins at FF (run B6)
+.. table:: B0 against A0 as released, hold margins at FF (run B7)
 
    ============================================  ====================  ====================
    Figure                                        A0                    B0
    ============================================  ====================  ====================
-   ``clk`` insertion, SS/TT/FF                   323.0/226.9/173.0 ps  323.7/233.6/182.6 ps
-   ``axil_clk`` insertion, SS/TT/FF              343.6/243.6/186.9 ps  348.2/246.3/187.5 ps
-   Hold margin, ``s_axil_*`` inputs              10.9 ps               13.3 ps
-   Hold margin, ``s_axis_*``, ``m_axis_tready``  15.6 ps               28.3 ps
-   Hold margin, every output                     57.3 ps               77.1 ps
+   ``clk`` insertion, SS/TT/FF                   323.0/226.9/173.0 ps  317.3/227.6/176.8 ps
+   ``axil_clk`` insertion, SS/TT/FF              343.6/243.6/186.9 ps  347.6/245.3/186.4 ps
+   Hold margin, ``s_axil_*`` inputs              10.9 ps               7.5 ps
+   Hold margin, ``s_axis_*``, ``m_axis_tready``  15.6 ps               27.4 ps
+   Hold margin, every output                     57.3 ps               73.1 ps
    ============================================  ====================  ====================
 
-A top that times the ports from A0's clock arrival rather than B0's own
-loses B0's later ``clk`` arrival at FF (9.6 ps) on the stream inputs, which
-then keep 18.7 ps, and loses B0's later ``axil_clk`` arrival (0.6 ps) on
-the AXI4-Lite inputs, which keep 12.7 ps. Both stay above A0's margins, and
-the outputs keep 77.7 ps.
+The AXI4-Lite inputs keep 7.5 ps, 3.4 ps less than A0's, which the drop-in
+target does not allow (open in this release). A top closed to A0's views
+must keep its skew at those inputs 3.4 ps under what A0 allowed. A top that
+times the ports from A0's clock arrival rather than B0's own loses B0's
+later ``clk`` arrival at FF (3.8 ps) on the stream inputs, which then keep
+23.6 ps, and gains B0's earlier ``axil_clk`` arrival (0.5 ps) on the
+AXI4-Lite inputs, which keep 8.0 ps. The outputs keep 72.6 ps.
 
 B0 carries the repairs of the specification's section 15. Its domain
-crossings allow ``axil_clk`` at most 23.9 ps after ``clk`` and 52.4 ps
-before it in both bins (hold at FF, section 2).
+crossings allow ``axil_clk`` at most 16.2 ps after ``clk`` and 46.9 ps
+before it in both bins (hold at FF, section 2), so a top that allowed A0's
+17.7 ps must tighten it by 1.5 ps for B0. Inside the block, B0's
+``axil_clk`` tree lands 30.4 ps after its ``clk`` tree at SS, over the
+specification's 30 ps (A0: 20.6 ps); the crossings' slack above already
+includes it.
 
 Power and IR drop differ by bin, and the IR drop comes out of the top's
 share of the 2.5%.

@@ -2160,16 +2160,17 @@ within the three items in flight.
 -------------------------
 
 The release queue adds about 400 um2 of standard cells at synthesis. Each
-level's outline is fixed, so its starting and routed utilization rise:
+level's outline is locked, so its starting and routed utilization rise
+(runs W9, F8 and B7):
 
 .. table:: Size of the repaired levels
 
    ============  ===================  =================  ==================  ================
    Level         Cells at synthesis   Start              Routed, released    Routed, repaired
    ============  ===================  =================  ==================  ================
-   B0            7,964 um2            53.1%              59.1%               60.5%
-   Grade         7,932 um2            52.6%              59.1%               60.6%
-   Four slots    7,705 um2            53.0%              59.6%               61.8%
+   B0            7,990 um2            53.2%              59.1%               60.6%
+   Grade         8,067 um2            53.0%              59.1%               60.7%
+   Four slots    7,691 um2            52.9%              59.6%               61.6%
    ============  ===================  =================  ==================  ================
 
 Each routed figure is over the project's 60% ceiling, which the floorplan

@@ -67,6 +67,17 @@ on the placed design. Area is the die.
    B3    22673a3     sign-off      B0 units    +30.0    0         +7.5      --        0    35,869
    B4    (tree)      slack         B0 units    +31.2    0         +10.0     --        --   35,869
    B5    7edd775     sign-off      B0 units    +31.2    0         +10.0     --        0    35,869
+   B6    1482945     sign-off      B0 repairs  +37.6    0         +10.3     --        0    35,869
+   F7    1482945     sign-off      grade rep.  +24.2    0         +3.5      --        0    36,159
+   W8    1482945     final         4 slots     +45.0    0         +5.4      --        0    32,758
+                                   rep.
+   S11   2b6048d     sign-off      spares      +54.5    0         +4.3      --        0    35,869
+   E8    2b6048d     ECO sign-off  spares      +47.3    0         +5.6      --        0    35,869
+   A7    2b6048d     metal ECO     revision 2  +46.5    0         +5.6      --        0    35,869
+   W9    2b6048d     sign-off      4 slots     +87.3    0         +4.6      --        0    32,758
+                                   rep.
+   F8    2b6048d     sign-off      grade rep.  +32.7    0         +9.7      --        0    36,159
+   B7    2b6048d     sign-off      B0 repairs  +19.7    0         +7.2      --        0    35,869
    ====  ==========  ============  ==========  =======  ========  ========  ========  ===  ===========
 
 P1 ran on an uncommitted tree, with the byte rotators and several units still
@@ -167,3 +178,13 @@ clean checkout of commit 7edd775, with the same DEF as B4. The same clone
 rebuilt the frozen level, the ECO, revision 2, the grade and the four-slot
 level to their final DEFs, each equal to its release 1.4 run, without
 running their sign-offs again.
+
+B6, F7 and W8 are B0, the grade and the four-slot level laid out again with
+the first patch of the repairs in the working build folder (B6 gives B0's
+1.2 GHz bin; W8 went to the final layout with the flow's extraction and was
+not signed off). The review of the repairs then changed the bridge. S11,
+E8, A7, W9, F8 and B7 are release 1.5.1, all seven configurations built and
+signed off by one ``make signoff`` in a clean checkout of commit 2b6048d;
+S11, E8 and A7 have release 1.5's final DEFs, and B7's row gives B0's
+1.2 GHz bin.
+
