@@ -182,18 +182,10 @@ ci-own-checks:
 	$(MAKE) --no-print-directory eco-compare-bad
 	$(MAKE) --no-print-directory eco-nets-test
 
-# The four-slot level: its bench and design check on its copy of the RTL and
-# testbench with the repairs applied, synthesis on the updated kit, and the
-# flow through global placement with its checks and the floorplan check
-W4_SOURCE  := build/w4/src
-W4_PATCHES := repair/repair_rtl.patch
-
-.PHONY: w4-source
-w4-source:
-	$(call patched_copy,$(W4_SOURCE),$(W4_PATCHES))
-
+# The four-slot level: its bench and design check, synthesis on the updated
+# kit, and the flow through global placement with its checks and the
+# floorplan check
 ci-w4:
-	$(MAKE) --no-print-directory w4-source
 	$(MAKE) --no-print-directory LEVEL=sctp_demux_w4 kit
 	mkdir -p build/w4/ci
 	signoff run signoff/sctp_demux_w4.toml --only lock,design,bench --out build/w4/ci/function
@@ -382,7 +374,6 @@ signoff-a1:
 # The four-slot level alone, from its sources to its verdict and own checks
 .PHONY: signoff-w4
 signoff-w4:
-	$(MAKE) --no-print-directory w4-source
 	$(MAKE) --no-print-directory LEVEL=sctp_demux_w4 synth
 	$(MAKE) --no-print-directory LEVEL=sctp_demux_w4 final
 	@failed=""; \

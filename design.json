@@ -65,14 +65,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +mixed",
       "+test=reordering",
-      "+test=malformed",
+      "+test=malformed +header_cut",
       "+test=associations",
       "+test=fragments",
       "+test=backpressure",
       "+test=registers",
-      "+test=resets",
+      "+test=resets +bus_resets",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=invariants +seed=1",

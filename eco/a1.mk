@@ -3,7 +3,7 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- patched copy
-# The frozen RTL and testbench stay as released. Revision 2 is applied to a
+# The frozen RTL and testbench stay as they are. Revision 2 is applied to a
 # copy, which the level's design description lists.
 A1_SOURCE      := build/a1/src
 A1_PATCHES     := eco/revision2_rtl.patch $(wildcard eco/revision2_tb.patch)

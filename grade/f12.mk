@@ -3,11 +3,10 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- patched copy
-# The released RTL and testbench stay as they are. The grade is revision 2's
-# copy with the grade's own RTL patch applied after revision 2's patches, and
-# then the repairs that the levels laid out since A0 carry.
+# The grade is revision 2's copy of the RTL and testbench with the grade's
+# own RTL patch applied after revision 2's patches.
 F12_SOURCE  := build/f12/src
-F12_PATCHES := eco/revision2_rtl.patch eco/revision2_tb.patch grade/f12_rtl.patch repair/repair_rtl.patch
+F12_PATCHES := eco/revision2_rtl.patch eco/revision2_tb.patch grade/f12_rtl.patch
 
 # $(call patched_copy,FOLDER,PATCHES): rtl/ and tb/ copied into FOLDER with
 # the patches applied in their order

@@ -5,6 +5,7 @@
 module axil_bridge (
   input  logic         axil_clk,
   input  logic         axil_rst_n,
+  input  logic         axil_settled,
 
   input  logic [11:0]  s_axil_awaddr,
   input  logic         s_axil_awvalid,
@@ -80,10 +81,14 @@ module axil_bridge (
       response_error <= 1'b0;
     end else begin
       case (state)
+        // The address is taken only on an edge at which arready was offered,
+        // so a read raised against a reset in progress issues nothing.
         TAKE_READ: begin
-          state          <= core_ready ? WAIT : RESPOND;
-          bus_request    <= core_ready;
-          response_error <= ~core_ready;
+          if (axil_settled) begin
+            state          <= core_ready ? WAIT : RESPOND;
+            bus_request    <= core_ready;
+            response_error <= ~core_ready;
+          end
         end
         TAKE_WRITE: begin
           address_taken <= address_taken | address_handshake;
@@ -150,11 +155,14 @@ module axil_bridge (
   end
 
   // ---------------------------------------------------------------- channel handshakes
-  assign s_axil_arready = (state == TAKE_READ);
-  assign s_axil_awready = (state == TAKE_WRITE) & ~address_taken;
-  assign s_axil_wready  = (state == TAKE_WRITE) & ~data_taken;
-  assign s_axil_bvalid  = (state == RESPOND) & bus_write;
-  assign s_axil_rvalid  = (state == RESPOND) & ~bus_write;
+  // The state takes a reset two edges after the synchronizer has seen it.
+  // Until then no handshake is offered, so that the reset loses no request
+  // and the master sees no response from before it.
+  assign s_axil_arready = axil_settled & (state == TAKE_READ);
+  assign s_axil_awready = axil_settled & (state == TAKE_WRITE) & ~address_taken;
+  assign s_axil_wready  = axil_settled & (state == TAKE_WRITE) & ~data_taken;
+  assign s_axil_bvalid  = axil_settled & (state == RESPOND) & bus_write;
+  assign s_axil_rvalid  = axil_settled & (state == RESPOND) & ~bus_write;
   assign s_axil_bresp   = {response_error, 1'b0};
   assign s_axil_rresp   = {response_error, 1'b0};
 

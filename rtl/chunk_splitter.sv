@@ -324,6 +324,7 @@ module chunk_splitter
   logic         end_in_beat;
   logic         beat_last;
   logic         beat_error;
+  logic         head_cut;
   logic         active_free;
 
   logic         low_last;
@@ -390,6 +391,10 @@ module chunk_splitter
   assign end_in_beat = low_last | (high_valid & ~high_first_lane);
   assign beat_last   = (active_left <= 12'd32) | end_in_beat;
   assign beat_error  = end_in_beat & ((active_left > 12'd32) | |(chunk_lanes & ~keep_aligned));
+
+  // A DATA chunk whose 16-byte header is cut short by tlast is malformed. Its
+  // one beat is taken from the window but not sent, so no lookup sees it.
+  assign head_cut    = active_first & ~active_close & end_in_beat & ~keep_aligned[15];
   assign active_free = ~active_valid | (emit & beat_last);
 
   // ------------------------------------------------------------------ advance
@@ -490,7 +495,7 @@ module chunk_splitter
       ck_error <= 1'b0;
       ck_close <= 1'b0;
     end else if (emit) begin
-      ck_valid <= 1'b1;
+      ck_valid <= ~head_cut;
       ck_first <= active_first;
       ck_last  <= beat_last;
       ck_error <= beat_error;
@@ -501,18 +506,31 @@ module chunk_splitter
   end
 
   // ------------------------------------------------------------------ counter pulses
+  // A cut header is found at the output, which may trail the walk by a few
+  // packets, so it can meet a malformed packet of the walk in one cycle. The
+  // second count is then owed and pulsed in a later cycle. Each packet gives
+  // at most one of the two, so the debt stays within the items in flight.
+  logic       cut_count;
+  logic [1:0] malformed_owed;
+  logic       malformed_any;
+
+  assign cut_count     = emit & head_cut;
+  assign malformed_any = malformed | cut_count | (malformed_owed != 2'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       packet_pulse    <= 1'b0;
       type_pulse      <= 1'b0;
       malformed_pulse <= 1'b0;
+      malformed_owed  <= 2'd0;
       truncated_pulse <= 1'b0;
       oversize_pulse  <= 1'b0;
     end else begin
       packet_pulse    <= advance & in_last;
       type_pulse      <= decode;
-      malformed_pulse <= malformed;
-      truncated_pulse <= emit & beat_error;
+      malformed_pulse <= malformed_any;
+      malformed_owed  <= malformed_owed + 2'(malformed) + 2'(cut_count) - 2'(malformed_any);
+      truncated_pulse <= emit & beat_error & ~head_cut;
       oversize_pulse  <= decode & is_data & length_over;
     end
   end

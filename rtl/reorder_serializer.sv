@@ -40,8 +40,10 @@ module reorder_serializer
   output logic                    rl_discard
 );
 
+  // Records leave one at a time, so the queue must hold every chunk that can
+  // arrive while the longest record (65 beats) leaves, one every two cycles.
   localparam int SLOTS        = WINDOW_SLOTS;
-  localparam int DEPTH        = 4;
+  localparam int DEPTH        = 32;
   localparam int COUNT_BITS   = $clog2(DEPTH + 1);
   localparam int POINTER_BITS = $clog2(DEPTH);
 

@@ -6,7 +6,8 @@ module reset_sync (
   input  logic clk,
   input  logic scan_mode,
   input  logic raw_rst_n,
-  output logic rst_n
+  output logic rst_n,
+  output logic settled
 );
 
   logic [2:0] stages;
@@ -19,5 +20,10 @@ module reset_sync (
 
   // Scan mode hands the port straight to the registers.
   assign rst_n = scan_mode ? raw_rst_n : stages[2];
+
+  // Low from the edge after the port is first sampled low until the edge at
+  // which the registers take the last cycle of the reset, so that a port can
+  // refuse transfers that the reset would lose.
+  assign settled = scan_mode | (stages[1] & stages[2]);
 
 endmodule

@@ -51,19 +51,22 @@ module sctp_demux
   // ------------------------------------------------------------------ resets
   logic core_rst_n;
   logic bus_rst_n;
+  logic bus_settled;
 
   reset_sync u_core_reset_sync (
     .clk       (clk),
     .scan_mode (scan_mode),
     .raw_rst_n (rst_n),
-    .rst_n     (core_rst_n)
+    .rst_n     (core_rst_n),
+    .settled   ()
   );
 
   reset_sync u_bus_reset_sync (
     .clk       (axil_clk),
     .scan_mode (scan_mode),
     .raw_rst_n (axil_rst_n),
-    .rst_n     (bus_rst_n)
+    .rst_n     (bus_rst_n),
+    .settled   (bus_settled)
   );
 
   // Chains are stitched in the layout flow; the ports stand here unconnected.
@@ -82,6 +85,7 @@ module sctp_demux
   axil_bridge u_axil_bridge (
     .axil_clk       (axil_clk),
     .axil_rst_n     (bus_rst_n),
+    .axil_settled   (bus_settled),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
