@@ -72,7 +72,7 @@
       "+test=fragments",
       "+test=backpressure",
       "+test=registers",
-      "+test=resets +bus_resets",
+      "+test=resets +bus_resets +stream_edge",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=invariants +seed=1",

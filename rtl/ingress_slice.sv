@@ -54,7 +54,9 @@ module ingress_slice (
     end
   end
 
-  assign s_axis_tready = ready;
+  // The ready register takes the reset one edge after rst_n falls, so the
+  // port is gated with rst_n to take no beat on that edge.
+  assign s_axis_tready = ready & rst_n;
   assign in_valid      = head_valid;
 
   // ------------------------------------------------------------------ resynchronization

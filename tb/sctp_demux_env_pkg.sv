@@ -542,6 +542,8 @@ package sctp_demux_env_pkg;
           quiet_reported = 1'b1;
         end
       end
+      if (core_reset_done && core_sync.taking && vif.s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready high on edge %0d of a core reset, which takes the reset", cycle - core_reset_start + 4));
       if (core_reset_done && $isunknown({vif.s_axis_tready, vif.m_axis_tvalid, vif.m_axis_tlast, vif.m_axis_tdest}))
         fail("unknown value on a stream control output");
 

@@ -3088,6 +3088,134 @@ package sctp_demux_tests_pkg;
     endtask
 
     // =========================================================================
+    // Ingress on the edges that take a core reset
+    // =========================================================================
+
+    // The beat on the ingress port, named by its packet: P is the packet
+    // that the reset cuts and Q the one after it
+    function string offered_beat(tb_packet cut, tb_packet next);
+      string packet_name;
+      string last_mark;
+      if (in_current == null || vif.s_axis_tvalid !== 1'b1) return "no beat";
+      if (in_current == cut) packet_name = "packet P";
+      else if (in_current == next) packet_name = "packet Q";
+      else packet_name = "another packet";
+      last_mark = (in_beat == in_current.beats() - 1) ? " (tlast)" : "";
+      return $sformatf("beat %0d of %0d%s of %s", in_beat + 1, in_current.beats(), last_mark, packet_name);
+    endfunction
+
+    // Four-beat packets run back to back, and rst_n is sampled low on edges
+    // 1 to edges, so that the tlast beat of P is offered on edge 4. The
+    // registers take the reset on edges 4 to edges + 3, where s_axis_tready
+    // must be low. P's tlast beat then waits through the clear and is the
+    // only beat that the resynchronization discards.
+    task stream_reset_pulse(tb_association association, int edges);
+      tb_packet  lead[$];
+      tb_packet  cut;
+      tb_packet  next;
+      tb_packet  packet;
+      bit [31:0] later_uids[$];
+      int        cut_left;
+      bit [31:0] value;
+      longint    start;
+      string     step;
+
+      step = $sformatf("%0d-edge core reset pulse", edges);
+      note($sformatf("tlast beat of P offered on edge 4 of a %s", step));
+      configure(0, 0, 0, 8'h4E);
+      establish(association);
+      settle();
+
+      // one 100-byte DATA chunk a packet
+      for (int i = 0; i < 4; i++) lead.push_back(data_packet(association, 100));
+      cut = data_packet(association, 100);
+      foreach (lead[i]) send(lead[i]);
+      send(cut);
+      for (int i = 0; i < 3; i++) begin
+        packet = data_packet(association, 100);
+        later_uids.push_back(uid_next);
+        if (i == 0) next = packet;
+        send(packet);
+      end
+      log_uid.delete();
+      log_cycle.delete();
+      log_in_beats.delete();
+      log_out_beats.delete();
+
+      // rst_n falls once the last lead packet's tlast beat is on the port
+      start = cycle;
+      while (!(in_current == lead[$] && in_beat == lead[$].beats() - 1 &&
+               vif.s_axis_tvalid === 1'b1 && vif.s_axis_tready === 1'b1)) begin
+        @(negedge vif.clk);
+        if (cycle - start > 2000) begin
+          fail($sformatf("bench: the tlast beat ahead of P never reached the port before a %s", step));
+          return;
+        end
+      end
+      drive_rst_n = 1'b0;
+
+      // edges 1 to edges + 4
+      cut_left = 0;
+      for (int number = 1; number <= edges + 4; number++) begin
+        @(negedge vif.clk);
+        if (number == edges) drive_rst_n = 1'b1;
+        if (number == 4) begin
+          if (in_current == cut) cut_left = cut.beats() - in_beat;
+          if (in_current != cut || in_beat != cut.beats() - 1 || vif.s_axis_tvalid !== 1'b1)
+            fail($sformatf("bench: %s offered on edge 4 of a %s, not the tlast beat of P",
+                           offered_beat(cut, next), step));
+        end
+        if (number >= 4 && number <= edges + 3 && vif.s_axis_tready !== 1'b0) begin
+          if (vif.s_axis_tvalid === 1'b1)
+            fail($sformatf("s_axis_tready high on edge %0d of a %s, which takes the reset: %s is taken and lost",
+                           number, step, offered_beat(cut, next)));
+          else
+            fail($sformatf("s_axis_tready high on edge %0d of a %s, which takes the reset", number, step));
+        end
+      end
+
+      wait_clear();
+      if (core_release - core_reset_start != edges)
+        fail($sformatf("bench: the reset synchronizer model saw %0d edges of a %s",
+                       core_release - core_reset_start, step));
+
+      // Q and later packets learn with LEARN_BACKOFF at its reset value, so
+      // their chunks wait in the window until the flush
+      settle();
+      if (first_beat_cycle != tready_rise_cycle)
+        fail($sformatf("beat of P waiting since edge 4 of a %s taken %0d cycles after s_axis_tready rose",
+                       step, first_beat_cycle - tready_rise_cycle));
+      flush_windows();
+
+      // resynchronization and the packets after P
+      check_status(1'b0);
+      read_register(REG_COUNTERS + 12'(4 * RESYNC_BEATS), value);
+      if (value != 32'(cut_left))
+        fail($sformatf("RESYNC_BEATS reads %0d after a %s, expected %0d, the beats of P still offered on edge 4",
+                       value, step, cut_left));
+      foreach (later_uids[i]) begin
+        bit seen;
+        seen = 1'b0;
+        foreach (log_uid[k]) if (log_uid[k] == later_uids[i]) seen = 1'b1;
+        if (!seen)
+          fail($sformatf("%s after a %s (uid %08h) never left",
+                         (i == 0) ? "packet Q" : $sformatf("packet %0d after Q", i), step, later_uids[i]));
+      end
+      check_counters();
+    endtask
+
+    task test_stream_reset_edge();
+      tb_association association;
+
+      association = new_association(32'(random.next()));
+      out_ready_percent = 100;
+      log_records = 1'b1;
+      for (int edges = 1; edges <= 6; edges++) stream_reset_pulse(association, edges);
+      log_records = 1'b0;
+      check_idle();
+    endtask
+
+    // =========================================================================
     // DATA chunk cut inside its header
     // =========================================================================
 
@@ -3236,11 +3364,13 @@ package sctp_demux_tests_pkg;
         "resets": begin
           test_resets();
           if ($test$plusargs("bus_resets")) test_bus_resets();
+          if ($test$plusargs("stream_edge")) test_stream_reset_edge();
         end
         "random":       test_random();
         "invariants":   test_invariants();
         "model_traces": test_model_traces();
         "bus_resets":   test_bus_resets();
+        "stream_edge":  test_stream_reset_edge();
         "header_cut":   test_header_cut();
         default:        fail($sformatf("no test named %s", test_name));
       endcase
