@@ -3165,6 +3165,8 @@ package sctp_demux_tests_pkg;
             fail($sformatf("bench: %s offered on edge 4 of a %s, not the tlast beat of P",
                            offered_beat(cut, next), step));
         end
+        if (number <= 3 && vif.s_axis_tready !== 1'b1)
+          fail($sformatf("s_axis_tready low on edge %0d of a %s, before the reset acts", number, step));
         if (number >= 4 && number <= edges + 3 && vif.s_axis_tready !== 1'b0) begin
           if (vif.s_axis_tvalid === 1'b1)
             fail($sformatf("s_axis_tready high on edge %0d of a %s, which takes the reset: %s is taken and lost",
