@@ -67,6 +67,11 @@ export SCAN_LOCKUP_CELL    = DLLx1_ASAP7_75t_R
 # Asynchronous inputs whose first register must not end a chain
 export SCAN_ASYNC_PORTS    = rst_n axil_rst_n
 
+# Chains visit one clock gate's flip-flops at a time. A chain that hops
+# between gates' branches needs hold buffers on most hops (4,379 of the
+# 4,394 buffered hops of the grade's first layout).
+export SCAN_ORDER_BY_GATE  = 1
+
 # ---------------------------------------------------------------- spare cells
 # Clusters are placed after global placement, ahead of the scan chains. A
 # pitch of 18.8 x 21.6 um gives 14 x 6 grid points over the core, and 48 of
@@ -109,6 +114,14 @@ export TREE_ROUTE_LAYERS   = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK
 # In ps, on top of the constraints' uncertainty
 export SETUP_SLACK_MARGIN  = 10
 export HOLD_SLACK_MARGIN   = 10
+
+# Hold is repaired with the RVT delay cells, which the platform bars, in the
+# tree stage and on the global routes. Padding with BUFx2 alone took over
+# 11,000 hold buffers on the frozen level and 7,300 to 8,000 on B0's first
+# layouts, most of them in chains ahead of the ports' input buffers and the
+# SRAM inputs.
+export HOLD_CELLS          = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hold_cells.tcl
 
 # ---------------------------------------------------------------- routing
 export MIN_ROUTING_LAYER   = M2

@@ -21,10 +21,6 @@ export CORE_AREA           = 2.160 2.160 265.680 131.760
 # both bins. The hook rebuilds it from its two selected terms.
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/reset_bypass.tcl
 
-# ---------------------------------------------------------------- scan
-# Chains visit one clock gate's flip-flops at a time, as in the 1.2 GHz grade.
-export SCAN_ORDER_BY_GATE  = 1
-
 # ---------------------------------------------------------------- clock tree
 # The tree is built from RVT buffers, as the frozen level's was, so that its
 # insertion delay scales over the corners as that level's does. The tree
@@ -44,16 +40,13 @@ export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets \
                              -tree_buf {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 export TREE_AXIL_OFFSET_PS = -12
 export ECO_INSERTION_AIM   = clk 323.0 173.0 axil_clk 343.6 186.9
+# The clock check allows 30 ps between the trees' insertion delays at each
+# corner. The ECO keeps the bus tree within 25 ps of the core tree, since its
+# delay buffers are timed on estimated wires.
+export ECO_INSERTION_GAP_PS = 25
 
 # ---------------------------------------------------------------- timing repair
 # Internal paths are repaired for hold against 5 ps of the flow's own margin,
 # half that of the other levels. The ports keep theirs through the
 # constraints.
 export HOLD_SLACK_MARGIN   = 5
-
-# Hold is repaired with the RVT delay cells, which the platform bars, in the
-# tree stage and on the global routes. Three layouts padded with BUFx2 alone
-# took 7,295 to 8,000 hold buffers, most of them in chains of three or more
-# ahead of the ports' input buffers and the SRAM inputs.
-export HOLD_CELLS          = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hold_cells.tcl

@@ -16,13 +16,14 @@ export SDC_FILE            = $(REPO_DIR)/constraints/func_f12.sdc
 export DIE_AREA            = 0 0 268.920 134.460
 export CORE_AREA           = 2.160 2.160 266.760 132.300
 
-# ---------------------------------------------------------------- scan
-# Chains visit one clock gate's flip-flops at a time, which takes most scan
-# hops off the hold buffers that hops between gates needed.
-export SCAN_ORDER_BY_GATE  = 1
-
 # ---------------------------------------------------------------- spare cells
 # The frozen level's grid pitch gives 48 clusters on this outline too.
 export SPARE_CLUSTERS      = 48
 export SPARE_PITCH_X       = 18.8
 export SPARE_PITCH_Y       = 21.6
+
+# ---------------------------------------------------------------- timing repair
+# Internal paths are repaired for hold against 5 ps of the flow's own margin,
+# half that of the frozen level, since the closing ECO repairs hold again on
+# the extracted layout.
+export HOLD_SLACK_MARGIN   = 5
