@@ -163,7 +163,11 @@ foreach pin [register_clock_pins clk macros] {
 # nearer their aims. The twins share footprint and pins, so their wires stay.
 # A clock that arrives early gets up to four delay buffers at its port,
 # of the sizes whose delay, measured on estimated wires and added to the
-# extracted mean, comes nearest to both aims.
+# extracted mean, comes nearest to both aims. With ECO_INSERTION_GAP_PS, a
+# clock after the first is kept within that gap of the first clock's
+# insertion at both corners before it comes near its aims, since a root
+# turned to LVT lands the first clock lower at SS than at FF and a delay
+# buffer of the same Vt can't follow that.
 set vt_swapped [dict create]
 proc trunk_levels {root} {
   set levels {}
@@ -184,8 +188,22 @@ proc trunk_levels {root} {
   return $levels
 }
 
+proc aim_cost {slow fast} {
+  upvar slow_aim slow_aim fast_aim fast_aim first_landed first_landed
+  set cost [expr {max(abs($slow - $slow_aim), abs($fast - $fast_aim))}]
+  if {[llength $first_landed] && [info exists ::env(ECO_INSERTION_GAP_PS)]} {
+    lassign $first_landed first_slow first_fast
+    if {max(abs($slow - $first_slow), abs($fast - $first_fast)) > $::env(ECO_INSERTION_GAP_PS)} {
+      set cost [expr {$cost + 1000.0}]
+    }
+  }
+  return $cost
+}
+
 if {[info exists ::env(ECO_INSERTION_AIM)] && $::env(ECO_INSERTION_AIM) ne ""} {
-  set aim_masters {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+  set aim_masters {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+                   BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  set first_landed {}
   foreach {clock_name slow_aim fast_aim} $::env(ECO_INSERTION_AIM) {
     foreach scene [sta::scenes] {
       read_spef -corner [$scene name] $::env(ECO_SPEF).before
@@ -193,7 +211,7 @@ if {[info exists ::env(ECO_INSERTION_AIM)] && $::env(ECO_INSERTION_AIM) ne ""} {
     set pins [register_clock_pins $clock_name]
     set slow_extracted [mean_of [clock_latencies $clock_name slow $pins]]
     set fast_extracted [mean_of [clock_latencies $clock_name fast $pins]]
-    set cost [expr {max(abs($slow_extracted - $slow_aim), abs($fast_extracted - $fast_aim))}]
+    set cost [aim_cost $slow_extracted $fast_extracted]
     set port_net [[$block findBTerm $clock_name] getNet]
     set root [lindex [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : ""} }] 0]
 
@@ -213,7 +231,7 @@ if {[info exists ::env(ECO_INSERTION_AIM)] && $::env(ECO_INSERTION_AIM) ne ""} {
         }
         set slow_now [mean_of [clock_latencies $clock_name slow $pins]]
         set fast_now [mean_of [clock_latencies $clock_name fast $pins]]
-        set cost_now [expr {max(abs($slow_now - $slow_aim), abs($fast_now - $fast_aim))}]
+        set cost_now [aim_cost $slow_now $fast_now]
         if {$cost_now >= $cost} {
           foreach inst $rvt {
             $inst swapMaster [[ord::get_db] findMaster [regsub {_L$} [[$inst getMaster] getName] {_R}]]
@@ -238,7 +256,7 @@ if {[info exists ::env(ECO_INSERTION_AIM)] && $::env(ECO_INSERTION_AIM) ne ""} {
     set best [list $cost {} $slow_extracted $fast_extracted]
     lassign [$root getLocation] root_x root_y
     set chain {}
-    while {[llength $chain] < 4 && [lindex $best 2] < $slow_aim} {
+    while {[llength $chain] < 4 && ([lindex $best 2] < $slow_aim || [lindex $best 0] >= 1000.0)} {
       set stage [llength $chain]
       set net [odb::dbNet_create $block "${clock_name}_aim_$stage"]
       $net setSigType CLOCK
@@ -259,7 +277,7 @@ if {[info exists ::env(ECO_INSERTION_AIM)] && $::env(ECO_INSERTION_AIM) ne ""} {
         estimate_parasitics -placement
         set slow_now [expr {$slow_extracted + [mean_of [clock_latencies $clock_name slow $pins]] - $slow_start}]
         set fast_now [expr {$fast_extracted + [mean_of [clock_latencies $clock_name fast $pins]] - $fast_start}]
-        set cost [expr {max(abs($slow_now - $slow_aim), abs($fast_now - $fast_aim))}]
+        set cost [aim_cost $slow_now $fast_now]
         if {![llength $stage_best] || $cost < [lindex $stage_best 0]} {
           set stage_best [list $cost $master_name $slow_now $fast_now]
         }
@@ -283,6 +301,9 @@ if {[info exists ::env(ECO_INSERTION_AIM)] && $::env(ECO_INSERTION_AIM) ne ""} {
     summary_emit $summary [format "%s insertion %.1f ps at SS and %.1f ps at FF, aim %.1f and %.1f ps: %d delay buffers (%s), %.1f and %.1f ps estimated" \
                              $clock_name $slow_extracted $fast_extracted $slow_aim $fast_aim [llength $chain] \
                              [join [lindex $best 1] " "] [lindex $best 2] [lindex $best 3]]
+    if {![llength $first_landed]} {
+      set first_landed [list [lindex $best 2] [lindex $best 3]]
+    }
   }
 }
 
