@@ -316,7 +316,7 @@ def read_arrivals(views):
     means = {}
     try:
         with open(path, encoding="utf-8") as handle:
-            lines = [line.split() for line in handle if line.strip()]
+            lines = [line.split() for line in handle if line.strip() and not line.startswith("#")]
     except (OSError, UnicodeDecodeError) as error:
         raise Unreadable(f"{path} does not read ({error})")
     if not lines or lines[0][0] != "corner":
@@ -341,7 +341,7 @@ def read_holds(views):
     holds = {}
     try:
         with open(path, encoding="utf-8") as handle:
-            lines = [line.rstrip() for line in handle if line.strip()]
+            lines = [line.rstrip() for line in handle if line.strip() and not line.startswith("#")]
     except (OSError, UnicodeDecodeError) as error:
         raise Unreadable(f"{path} does not read ({error})")
     if not lines or not lines[0].startswith("ports"):

@@ -2,9 +2,13 @@
 # dropin.mk : drop-in check of a layout against A0
 # ============================================================================
 
-# A0 is the frozen level's final DEF and its views as released.
+# A0's pins, outline, straps and abstract come from the frozen level's final
+# DEF and views, which the same scripts place on the same outline. Its clock
+# insertion and port hold margins are the released figures in b0/a0_views,
+# since the frozen level's present layout carries the repairs.
 DROPIN_REFERENCE_DEF   ?= build/final/$(DESIGN).def
-DROPIN_REFERENCE_VIEWS ?= build/views/frozen
+DROPIN_FROZEN_VIEWS    ?= build/views/frozen
+DROPIN_REFERENCE_VIEWS ?= build/dropin/a0
 DROPIN_DEF             ?=
 DROPIN_VIEWS           ?=
 DROPIN_LIMIT_PS        ?= 10
@@ -15,9 +19,15 @@ dropin_check = $(DROPIN_PYTHON) scripts/check_dropin.py \
   --reference-def $(DROPIN_REFERENCE_DEF) --reference-views $(DROPIN_REFERENCE_VIEWS) \
   --def $(1) --views $(2) --limit-ps $(DROPIN_LIMIT_PS)
 
-.PHONY: check-dropin check-dropin-bad
+.PHONY: check-dropin check-dropin-bad dropin-reference
 
-check-dropin:
+dropin-reference:
+	test -f $(DROPIN_FROZEN_VIEWS)/$(DESIGN).lef || { echo "dropin-reference: no $(DROPIN_FROZEN_VIEWS)/$(DESIGN).lef (make views VIEWS_LEVEL=frozen)"; exit 1; }
+	rm -rf $(DROPIN_REFERENCE_VIEWS)
+	mkdir -p $(DROPIN_REFERENCE_VIEWS)
+	cp $(DROPIN_FROZEN_VIEWS)/$(DESIGN).lef b0/a0_views/clock_arrivals.txt b0/a0_views/port_holds.txt $(DROPIN_REFERENCE_VIEWS)/
+
+check-dropin: dropin-reference
 	@test -n "$(DROPIN_DEF)" -a -n "$(DROPIN_VIEWS)" \
 	  || { echo "check-dropin: name the layout with DROPIN_DEF and its views folder with DROPIN_VIEWS"; exit 2; }
 	$(call dropin_check,$(DROPIN_DEF),$(DROPIN_VIEWS))
@@ -42,7 +52,7 @@ dropin_expect = status=0; $(call dropin_check,$(DROPIN_BAD)/$(1).def,$(DROPIN_BA
   test $$(grep -c '^FAIL' $(DROPIN_BAD)/$(1).log) -eq $(3) \
     || { echo "check-dropin-bad: $(1) should fail $(3) items"; exit 1; }
 
-check-dropin-bad:
+check-dropin-bad: dropin-reference
 	@for file in $(DROPIN_REFERENCE_DEF) $(addprefix $(DROPIN_REFERENCE_VIEWS)/,$(DESIGN).lef clock_arrivals.txt port_holds.txt); do \
 	  test -f $$file || { echo "check-dropin-bad: $$file is missing (make views VIEWS_LEVEL=frozen)"; exit 1; }; \
 	done
