@@ -101,6 +101,7 @@ def main():
         "word1_not_word0": f"({word(1)}&~{word(0)})",
         "data1": core("data_sample[1]"),
         "select_id": f"(~{pm_done}&{config_hit}&~{word(2)}&~{word(1)}&~{word(0)})",
+        "control_read": f"(~{pm_done}&{config_hit}&~{word(2)}&{word(1)}&~{word(0)})",
     }
 
     core_registers = [register(f"u_core_regs.bus_read_data[{k}]") for k in (0, 1)] + \
@@ -108,6 +109,9 @@ def main():
                      [register("u_core_regs.data_sample[1]")]
     core_anchor = centroid(core_registers)
 
+    # The two read selects need no net of their own: the patch builds what it
+    # needs from the access terms, and the values serve the checks below.
+    built = {"select_id", "control_read"}
     nets = {}
     for label, expression in functions.items():
         same, _ = simulation.nets_equal(simulation.evaluate(expression))
@@ -117,6 +121,8 @@ def main():
         # address once passed the vectors).
         same = [net for net in same if simulation.prove(net, expression)]
         if not same:
+            if label in built:
+                continue
             fail(f"no net is proved to compute {label}")
         nets[label] = min(same, key=lambda net: distance(place_of(drivers[net][0]), core_anchor))
 
@@ -133,24 +139,59 @@ def main():
     if read1_pins["A2"] != read1_pins["A3"]:
         fail(f"{read1_mux} has different nets on A2 and A3")
     read0 = register("u_core_regs.bus_read_data[0]")
-    read0_mux, read0_pins = data_driver(read0, r"AO21x")
     active22 = register("u_rewriter.active[22]")
-    discard_mux, discard_pins = data_driver(active22, r"AO32x")
     active13 = register("u_rewriter.active[13]")
-    unmatched_mux, unmatched_pins = data_driver(active13, r"AO32x")
-    for pins in (discard_pins, unmatched_pins):
-        if pins["A2"] != pins["A3"]:
-            fail("an active-entry multiplexer has different nets on A2 and A3")
-    if discard_pins["A1"] != unmatched_pins["A1"]:
-        fail("the discard and unmatched bits of the active entry load on different enables")
+
+    # A register group's load enable: a net in the fan-in of one member's data
+    # pin such that, in every vector where it is low, each member's data pin
+    # equals its output. Equivalence of the final netlist proves the use.
+    def load_of(prefix, member):
+        group = [name for name in cells
+                 if name.startswith(prefix) and "$" in name and re.match(r"(SDF|DFF)", cells[name][0])]
+        if len(group) < 8:
+            fail(f"register group {prefix} has {len(group)} members")
+        cone = set()
+        level = [cells[member][1]["D"]]
+        for _ in range(4):
+            following = []
+            for net in level:
+                if net in cone or net not in drivers:
+                    continue
+                cone.add(net)
+                name, _pin = drivers[net]
+                if not re.match(r"(SDF|DFF)", cells[name][0]):
+                    following += [n for p, n in cells[name][1].items() if p not in ("Y", "QN", "Q")]
+                else:
+                    cone.discard(net)
+            level = following
+        # A net that covers the loads and more passes as well, so the one
+        # that loads in the fewest vectors is the enable itself.
+        found = []
+        for net in sorted(cone):
+            for inverted in (False, True):
+                hold = simulation.value[net] if inverted else ~simulation.value[net] & MASK
+                if hold in (0, MASK):
+                    continue
+                if all(hold & (simulation.value[cells[name][1]["D"]] ^ simulation.registers[name]) == 0 for name in group):
+                    found.append((bin(~hold & MASK).count("1"), inverted, net))
+        if not found:
+            fail(f"no load enable found for {prefix}")
+        return min(found)[1:]
+
+    read0_load_inverted, read0_load = load_of("u_core_regs.bus_read_data[", read0)
+    active_load_inverted, active_load = load_of("u_rewriter.active[", active22)
+    read0_data = cells[read0][1]["D"]
+    discard_data = cells[active22][1]["D"]
+    unmatched_data = cells[active13][1]["D"]
 
     # Revision 1 reads 0 in bit 1 and 1 in bit 0 wherever revision 2 differs.
     value = simulation.value
-    select_id = value[nets["select_id"]]
+    select_id = value[nets["select_id"]] if "select_id" in nets else simulation.evaluate(functions["select_id"])
     enable1 = value[read1_pins["A1"]]
     if enable1 & value[read1_pins["A2"]] & select_id:
         fail("bit 1 of the identifier read is not 0 in the netlist")
-    if ~value[read0_pins["B"]] & MASK & enable1 & select_id:
+    read0_loads = ~value[read0_load] & MASK if read0_load_inverted else value[read0_load]
+    if ~value[read0_data] & MASK & read0_loads & select_id:
         fail("bit 0 of the identifier read is not 1 in the netlist")
 
     # ---------------------------------------------------------------- spares
@@ -183,17 +224,27 @@ def main():
         edits.append((name, pin, net, old))
         rows.append((name, cells[name][0], pin, net, purpose))
 
-    def gate(kind, anchor, inputs, output, purpose):
-        name = take_spare(kind, anchor)
+    def gate(kind, anchor, inputs, output, purpose, name=None):
+        name = name or take_spare(kind, anchor)
         for pin, net in inputs.items():
             connect(name, pin, net, purpose)
         connect(name, "Y", output, purpose)
         return name
 
+    # The gate that joins the late read data of bit 0 takes the nearest
+    # spare before any other gate of the patch.
+    read0_last = take_spare("NOR2", place_of(read0))
+    read0_last_nand = take_spare("NAND2", place_of(read0))
+
+    new = lambda label: f"eco_rev2_{label}"
+
     # DROP_UNMATCHED register: D = reset ? 0 : (write to CONTROL ? data[1] : held)
     flop = take_spare("SDFH", core_anchor)
     drop_n = cells[flop][1]["QN"]
-    new = lambda label: f"eco_rev2_{label}"
+    registers_map = os.path.join(os.path.dirname(os.path.abspath(__file__)), "revision2_registers.txt")
+    mapped = [line.split() for line in open(registers_map) if line.startswith("u_core_regs.drop_unmatched")]
+    if not mapped or mapped[0][1] != flop:
+        fail(f"DROP_UNMATCHED goes to {flop}, which {registers_map} must name for equivalence")
     gate("NAND2", core_anchor, {"A": nets["not_word2"], "B": nets["word1_not_word0"]}, new("not_word2_decode"), "CONTROL address")
     gate("INV", core_anchor, {"A": nets["register_write"]}, new("not_register_write"), "CONTROL write")
     gate("NOR2", core_anchor, {"A": new("not_register_write"), "B": new("not_word2_decode")}, new("control_write"), "CONTROL write")
@@ -203,27 +254,101 @@ def main():
     gate("NOR2", core_anchor, {"A": nets["not_core_reset"], "B": new("not_drop_next")}, new("drop_next"), "DROP_UNMATCHED reset")
     connect(flop, "D", new("drop_next"), "DROP_UNMATCHED register")
 
-    # Read data bit 1: the identifier's 1 and CONTROL's DROP_UNMATCHED. The
-    # read multiplexer is the late input, so these gates stand by the register.
-    read1_anchor = place_of(read1)
-    gate("NAND2", read1_anchor, {"A": nets["not_pm_done"], "B": nets["config_hit"]}, new("not_config_read"), "CONTROL read")
-    gate("NOR2", read1_anchor, {"A": new("not_config_read"), "B": new("not_word2_decode")}, new("control_read"), "CONTROL read")
-    gate("INV", read1_anchor, {"A": new("control_read")}, new("not_control_read"), "CONTROL read")
-    gate("NOR2", read1_anchor, {"A": read1_pins["A2"], "B": nets["select_id"]}, new("not_read1"), "read data bit 1")
-    gate("OAI21", read1_anchor, {"A1": drop_n, "A2": new("not_control_read"), "B": new("not_read1")},
-         new("read1"), "read data bit 1")
-    connect(read1_mux, "A2", new("read1"), "read data bit 1")
-    connect(read1_mux, "A3", new("read1"), "read data bit 1")
+    # Address words 0, 1 and 2 from the word registers' outputs
+    def word_output(k):
+        output = cells[register(f"u_core_regs.word_sample[{k}]")][1].get("QN")
+        if output is None:
+            fail(f"u_core_regs.word_sample[{k}] has no QN output")
+        return output
 
-    # Read data bit 0: the identifier's 0. The register's multiplexer is
-    # replaced by one that also clears the bit, so that the late read data
-    # passes two gates where it passed one.
+    # Read data bit 1: the identifier's 1 and CONTROL's DROP_UNMATCHED. The
+    # read data and the session access term are the late inputs, so the new
+    # terms join the multiplexer's hold term and the access term passes one
+    # gate: D = load & data | hold & output | load & access & ~w0 & ~w2 &
+    # (~w1 | DROP_UNMATCHED), the identifier at word 0 and CONTROL at word 2.
+    # One gate each loads the word registers' outputs, since the read data
+    # of every bit starts from them.
+    gate("NAND2", core_anchor, {"A": word_output(0), "B": word_output(2)}, new("word0_or_word2"), "read address")
+    gate("INV", core_anchor, {"A": word_output(1)}, new("word1"), "read address")
+
+    read1_anchor = place_of(read1)
+    gate("NAND2", read1_anchor, {"A": new("word1"), "B": drop_n}, new("id_or_drop"), "read data bit 1")
+    gate("NAND2", read1_anchor, {"A": read1_pins["A1"], "B": new("id_or_drop")}, new("not_load_id_or_drop"),
+         "read data bit 1")
+    gate("NOR2", read1_anchor, {"A": new("not_load_id_or_drop"), "B": new("word0_or_word2")}, new("read1_set_early"),
+         "read data bit 1")
+    gate("INV", read1_anchor, {"A": new("read1_set_early")}, new("not_read1_set_early"), "read data bit 1")
+    gate("NAND2", read1_anchor, {"A": read1_pins["B1"], "B": read1_pins["B2"]}, new("not_read1_hold"), "read data bit 1")
+    gate("NAND2", read1_anchor, {"A": nets["not_pm_done"], "B": nets["config_hit"]}, new("not_access_b1"),
+         "read data bit 1")
+    gate("OAI21", read1_anchor, {"A1": new("not_access_b1"), "A2": new("not_read1_set_early"), "B": new("not_read1_hold")},
+         new("read1_other"), "read data bit 1")
+    connect(read1_mux, "B1", new("read1_other"), "read data bit 1")
+    connect(read1_mux, "B2", new("read1_other"), "read data bit 1")
+
+    # Read data bit 0: the identifier's 0, cleared as the register loads at
+    # word 0. The access term is late, so it passes few gates.
     read0_anchor = place_of(read0)
-    gate("INV", read0_anchor, {"A": nets["select_id"]}, new("not_select_id"), "read data bit 0")
-    gate("AOI22", read0_anchor, {"A1": read0_pins["A1"], "A2": read0_pins["A2"], "B1": read0_pins["B"],
-                                 "B2": new("not_select_id")}, new("not_read0_next"), "read data bit 0")
-    gate("INV", read0_anchor, {"A": new("not_read0_next")}, new("read0_next"), "read data bit 0")
-    connect(read0, "D", new("read0_next"), "read data bit 0")
+    gate("NOR2", read0_anchor, {"A": new("word0_or_word2"), "B": new("word1")}, new("words_clear"), "read data bit 0")
+    gate("NAND2", read0_anchor, {"A": nets["not_pm_done"], "B": nets["config_hit"]}, new("not_access_b0"),
+         "read data bit 0")
+    gate("INV", read0_anchor, {"A": new("not_access_b0")}, new("access_b0"), "read data bit 0")
+    # Where the data pin's inverter is fed by an OR-AND gate whose hold term
+    # reaches two of its OR groups and whose other groups are true on a load,
+    # the identifier select joins the hold term instead, and the late read
+    # data passes no new stage. Otherwise a NOR2 takes the inverter's place.
+    read0_driver = drivers[read0_data][0]
+    forced = False
+    if cells[read0_driver][0].startswith("INV"):
+        not_read0_data = cells[read0_driver][1]["A"]
+        mux, _pin = drivers.get(not_read0_data, (None, None))
+        if mux and re.match(r"OA\d+x", cells[mux][0]):
+            groups = {}
+            for pin, net in cells[mux][1].items():
+                if pin != "Y":
+                    groups.setdefault(pin[0], []).append((pin, net))
+            counts = {}
+            for members in groups.values():
+                for net in {net for _pin, net in members}:
+                    counts[net] = counts.get(net, 0) + 1
+            shared = [net for net, count in counts.items() if count >= 2]
+            loads = ~value[read0_load] & MASK if read0_load_inverted else value[read0_load]
+            def true_on_load(members):
+                total = 0
+                for _pin, net in members:
+                    total |= value[net]
+                return loads & ~total & MASK == 0
+            if len(shared) == 1 and all(true_on_load(members) for members in groups.values()
+                                        if shared[0] not in {net for _pin, net in members}):
+                hold_net = shared[0]
+                gate("NAND2", read0_anchor, {"A": new("access_b0"), "B": new("words_clear")}, new("not_id_select_hold"),
+                     "read data bit 0")
+                gate("INV", read0_anchor, {"A": hold_net}, new("not_read0_hold"), "read data bit 0")
+                gate("NAND2", read0_anchor, {"A": new("not_read0_hold"), "B": new("not_id_select_hold")},
+                     new("read0_hold_or_id"), "read data bit 0", name=read0_last_nand)
+                for members in groups.values():
+                    for pin, net in members:
+                        if net == hold_net:
+                            connect(mux, pin, new("read0_hold_or_id"), "read data bit 0")
+                forced = True
+    else:
+        not_read0_data = new("not_read0_data")
+        gate("INV", read0_anchor, {"A": read0_data}, not_read0_data, "read data bit 0")
+    if not forced:
+        load_driver = drivers[read0_load][0]
+        if read0_load_inverted:
+            not_read0_load = read0_load
+        elif cells[load_driver][0].startswith("INV"):
+            not_read0_load = cells[load_driver][1]["A"]
+        else:
+            not_read0_load = new("not_read0_load")
+            gate("INV", read0_anchor, {"A": read0_load}, not_read0_load, "read data bit 0")
+        gate("NAND2", read0_anchor, {"A": new("access_b0"), "B": new("words_clear")}, new("not_id_select"),
+             "read data bit 0")
+        gate("NOR2", read0_anchor, {"A": not_read0_load, "B": new("not_id_select")}, new("id_load"), "read data bit 0")
+        gate("NOR2", read0_anchor, {"A": not_read0_data, "B": new("id_load")}, new("read0_next"), "read data bit 0",
+             name=read0_last)
+        connect(read0, "D", new("read0_next"), "read data bit 0")
 
     # DROP_UNMATCHED to the rewriter, repeated where the wire is long
     rewriter_anchor = place_of(active22)
@@ -242,11 +367,25 @@ def main():
     gate("INV", rewriter_anchor, {"A": signal}, new("drop_at_rewriter"), "DROP_UNMATCHED at the rewriter")
 
     # Active entry: discard = discard | unmatched & DROP_UNMATCHED as it loads
-    gate("AOI21", rewriter_anchor, {"A1": unmatched_pins["A2"], "A2": new("drop_at_rewriter"), "B": discard_pins["A2"]},
-         new("not_starting_discard"), "active entry discard")
-    gate("INV", rewriter_anchor, {"A": new("not_starting_discard")}, new("starting_discard"), "active entry discard")
-    connect(discard_mux, "A2", new("starting_discard"), "active entry discard")
-    connect(discard_mux, "A3", new("starting_discard"), "active entry discard")
+    if active_load_inverted:
+        gate("NOR2", rewriter_anchor, {"A": active_load, "B": new("not_unmatched_data")}, new("unmatched_loads"),
+             "active entry discard")
+        gate("INV", rewriter_anchor, {"A": unmatched_data}, new("not_unmatched_data"), "active entry discard")
+    else:
+        gate("NAND2", rewriter_anchor, {"A": active_load, "B": unmatched_data}, new("not_unmatched_loads"),
+             "active entry discard")
+        gate("INV", rewriter_anchor, {"A": new("not_unmatched_loads")}, new("unmatched_loads"), "active entry discard")
+    gate("NAND2", rewriter_anchor, {"A": new("unmatched_loads"), "B": new("drop_at_rewriter")}, new("not_dropping"),
+         "active entry discard")
+    discard_driver = drivers[discard_data][0]
+    if cells[discard_driver][0].startswith("INV"):
+        not_discard_data = cells[discard_driver][1]["A"]
+    else:
+        not_discard_data = new("not_discard_data")
+        gate("INV", rewriter_anchor, {"A": discard_data}, not_discard_data, "active entry discard")
+    gate("NAND2", rewriter_anchor, {"A": not_discard_data, "B": new("not_dropping")}, new("starting_discard"),
+         "active entry discard")
+    connect(active22, "D", new("starting_discard"), "active entry discard")
 
     # ---------------------------------------------------------------- output
     with open(options.output, "w") as out:

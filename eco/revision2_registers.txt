@@ -7,4 +7,4 @@
 # complement on QN, as the synthesized register does.
 
 # register                  instance          output
-u_core_regs.drop_unmatched  spare_45_flop_0   QN
+u_core_regs.drop_unmatched  spare_45_flop_1   QN
