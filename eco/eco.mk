@@ -75,7 +75,7 @@ eco-picture: flow-tool $(ECO_DIR)/$(DESIGN).gds
 # specification's 4%, and the outline, pins and untouched connections as
 # they were. It stands in for the sign-off command's frozen check, which
 # stops when the ECO's layout equals its start.
-ECO_CHANGE_LIMIT := 2607
+ECO_CHANGE_LIMIT := 2545
 
 .PHONY: eco-compare eco-compare-bad
 eco-compare: $(ECO_DIR)/$(DESIGN).gds

@@ -56,8 +56,8 @@ figure = "power_mw"
 max    = 93.6
 
 # Added, removed, resized and moved standard cells, at most 4% of the frozen
-# level's 65,175 with the spare cells (fill and tap cells left out)
+# level's 63,638 with the spare cells (fill and tap cells left out)
 [[goal]]
 figure = "eco_changed_cells"
 value  = "cells_added + cells_removed + cells_resized + cells_moved"
-max    = 2607
+max    = 2545
