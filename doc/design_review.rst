@@ -520,9 +520,10 @@ first clean sign-off, and DR-79 from the own checks of its released layout
 11. Findings on the repairs
 ===========================
 
-The repairs of the specification's section 15 change the architecture, so
-the patch, the changed sections of the specification and interface, and the
-new tests were reviewed from the statement of work and the defect cases,
+The repairs of the bus reset handshakes, the release queue and the DATA
+chunk cut inside its header change the architecture, so the RTL change, the
+changed sections of the specification and interface, and the new tests were
+reviewed from the statement of work and the defect cases,
 with the repaired copy simulated edge by edge and a unit bench of the
 splitter over every start word and cut. The findings are DR-80 to DR-85.
 
@@ -544,13 +545,14 @@ splitter over every start word and cut. The findings are DR-80 to DR-85.
                   packet that ends on an empty ``tlast`` beat   same, and the statement asks for no other
                   counts MALFORMED twice, since the empty beat  work; left for a later change
                   is walked as a packet of its own
-   DR-83  low     The release queue's pointers wrap at a power  Section 15.3 says so, and how the trials of   Section 15.3
+   DR-83  low     The release queue's pointers wrap at a power  Section 5.4.6 says so, and how the trials of  Section 5.4.6
                   of two, so the trials of 24 and 28 entries    other depths were built
                   could not come from changing its depth
-   DR-84  low     Section 3.2 still said that no register sees  Sections 3.2 and 15.2 state the one period    Sections 3.2 and 15.2
-                  the synchronizer before its third flip-flop,  of resolution and when the outputs are low
+   DR-84  low     Section 3.2 still said that no register sees  Section 3.2 states the one period of          Section 3.2
+                  the synchronizer before its third flip-flop,  resolution and when the outputs are low
                   and that no response is valid while the port
                   is low
-   DR-85  low     The interface stated the repaired outcomes    Interface section 4.4 lists what A0, its ECO  Interface section 4.4
-                  for every level                               level and A1 keep
+   DR-85  low     The interface stated the repaired outcomes    Every level carries the repairs in its RTL,   The extended workload, malformed and
+                  for every level while three levels kept the   so the outcomes hold for every level          resets runs of every level's bench
+                  defects
    =====  ======  ============================================  ============================================  ==========================================

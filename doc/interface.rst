@@ -290,22 +290,3 @@ tell B0 from A1 or from the grade by a register. The bin is a matter of the
 board's clocks: at 1.2 GHz the cycle counts of HOLD_TICK and AGE_STEP take
 the times given for the grade in section 4.2, at 1.0 GHz those of the
 other levels.
-
-4.4 Levels without the repairs
-------------------------------
-
-A0 (``sctp_demux``), its ECO level and revision 2 (``sctp_demux_a1``) keep
-three behaviours that the other levels repair (specification, section 15):
-
-* After a bus reset, ``awready``, ``wready``, ``arready``, ``bvalid`` and
-  ``rvalid`` follow the core's edges of the specification's section 3.2: an
-  access raised in the first cycle after ``axil_rst_n`` ends may be taken on
-  the edge at which the reset takes the bus interface and then never
-  answered, and a response held from before the reset stays valid up to
-  that edge.
-* A DATA chunk of 17 to 2,048 bytes cut by ``tlast`` inside its 16-byte
-  header is emitted as a truncated item, counted in DATA_CHUNKS and
-  TRUNCATED, and may learn its association's window from bytes outside the
-  packet.
-* With long and short chunks mixed, both streams can fall to about 0.70
-  beats a cycle.

@@ -93,14 +93,15 @@ one ``axil_clk`` period of resolution.
 The table below counts the edges of the domain's clock from the first edge
 that samples the port low (edge 1), for a pulse sampled low on ``n`` edges.
 The registers take the reset on the edge after the synchronized reset is
-asserted. The core's ready and valid outputs come from registers, so they
-change on that edge, and a transfer on it still takes place with the state
-from before the reset. What such a transfer brings into the core is lost with
-the rest of its state. The bus interface holds its ready and valid outputs low
-from the edge after the synchronizer's second flip-flop has sampled the reset,
-so that it takes no request that the reset would lose and offers no response
-from before the reset. The levels built before the repairs of section 15 treat
-the bus interface as the core.
+asserted. ``s_axis_tready`` is gated with the synchronized reset, so the core
+takes no beat on an edge at which its registers take the reset. The core's
+valid outputs come from registers, so a beat offered on edge 4 still leaves
+with the state from before the reset. The bus interface holds its ready and
+valid outputs low from the edge after the synchronizer's second flip-flop has
+sampled the reset, so that it takes no request that the reset would lose and
+offers no response from before the reset. The table holds in functional mode.
+In scan mode the synchronizers are bypassed, and the registers take the reset
+on the edges that sample the port low.
 
 .. table:: Edges of a reset pulse
 
@@ -109,9 +110,12 @@ the bus interface as the core.
    ===================================================  ================================  ================================
    Synchronized reset asserted                          After edge 3                      After edge 3
    Registers take the reset                             4 to ``n + 3``                    4 to ``n + 3``
-   Last transfer with the state from before the reset   4                                 2
-   Ready and valid outputs low                          After edge 4, up to edge          After edge 2, up to edge
-                                                        ``n + 4``                         ``n + 4``
+   Last transfer taken by the block                     3                                 2
+   Last transfer offered by the block                   4                                 2
+   Ready outputs low                                    After edge 3                      After edge 2, up to edge
+                                                                                          ``n + 4``
+   Valid outputs low                                    After edge 4                      After edge 2, up to edge
+                                                                                          ``n + 4``
    First edge out of reset                              ``n + 4``                         ``n + 4``
    ===================================================  ================================  ================================
 
@@ -121,7 +125,8 @@ writes zero into every word of the keys, state, window and port map macros,
 one address per cycle for 256 cycles, because a table left over from before
 the reset would release another association's blocks. Until that clear ends:
 
-* ``s_axis_tready`` is low (from the reset's assertion),
+* ``s_axis_tready`` is low (from the synchronized reset's assertion, after
+  edge 3),
 * ``m_axis_tvalid`` is low, and stays low until the first record,
 * the STATUS register's READY bit is 0,
 * every AXI4-Lite access to a core register completes with SLVERR, including
@@ -129,7 +134,7 @@ the reset would release another association's blocks. Until that clear ends:
 
 The clear writes one address on each edge from ``n + 4`` to ``n + 259`` of the
 table above. STATUS.READY is 1 after edge ``n + 259``, and ``s_axis_tready``,
-which is registered, rises after edge ``n + 260``. The bus interface sees the
+whose ready register follows READY, rises after edge ``n + 260``. The bus interface sees the
 core on each ``axil_clk`` edge as it stood after the ``clk`` edge before it.
 An AXI4-Lite response given on ``clk`` edge 4 or earlier therefore carries the
 core's own answer, one given on edges 5 to ``n + 259`` is SLVERR, and a
@@ -160,6 +165,15 @@ master that raises ``rready`` or ``bready`` there may still take that
 response. A request that the master raises after the reset is taken on edge
 ``n + 5`` at the earliest and answered normally. A request that the core had
 already taken completes in the core; its response is dropped.
+
+The bus synchronizer gives a second output, high once neither of its last two
+flip-flops shows reset (always high in scan mode), and the bridge ANDs it into
+``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid``. The bridge's
+state register still runs meanwhile, but it leaves TAKE_READ only on an edge
+at which ``arready`` was offered, and its other moves wait for a handshake or
+for the core's answer, so it issues no request that the master has not handed
+over. Edge 3 leads into the reset, which clears whatever state the cycles
+after edge 2 reached.
 
 3.3 Modes
 ---------
@@ -244,10 +258,12 @@ clock-gated through ``clock_gate``, enabled by their valid bits.
 5.1 Ingress slice
 -----------------
 
-A full register slice (two entries, registered ready) on every ingress port,
-so that the 400 ps input budget ends at a flip-flop. It holds
-``s_axis_tready`` low while the core is in reset or clearing its tables, and
-applies the resynchronization rule of section 3.2.
+A full register slice (two entries) on every ingress port, so that the
+400 ps input budget ends at a flip-flop. Its ready comes from a register,
+ANDed with the synchronized core reset so that it is low on every edge at
+which the registers take the reset. It holds ``s_axis_tready`` low while
+the core is in reset or clearing its tables, and applies the
+resynchronization rule of section 3.2.
 
 5.2 Chunk splitter
 ------------------
@@ -291,8 +307,14 @@ type. A chunk whose header is counted is counted even when it is malformed;
 the chunks after it are not read. A DATA chunk cut inside its 16-byte header
 is counted by type when its header is decoded and in MALFORMED when its one
 output beat is formed, which may be a few cycles later; the beat is then
-taken from the window and not sent. Levels built before the repairs of
-section 15 emit such a chunk as a truncated item. A packet whose next chunk
+taken from the window and not sent. The walk decodes a chunk from its first
+four bytes, so a DATA chunk whose TSN is cut is found only at that beat, the
+first beat of a DATA item that ends the packet before its lane 15, and the
+splitter counts it in MALFORMED in place of TRUNCATED. The walk may have moved
+on by then and may find a malformed packet in the same cycle. The second
+count is then owed and pulsed in a later cycle, and since each packet gives
+at most one of the two, the debt stays within the three items in flight. A
+packet whose next chunk
 would start at or past its end (a last chunk without padding) ends cleanly.
 A close chunk whose header lies in the packet gives its close item even when
 its length runs past ``tlast``. A DATA chunk over 2,048 bytes that is also cut
@@ -535,8 +557,13 @@ operation waits while the serializer is busy. Records leave one at a time in
 release order, so the queue holds every chunk that can arrive while the
 longest record leaves (65 beats, a chunk every two cycles). With fewer
 entries, short chunks behind a long record fill it, the operations stop and
-ingress stops with them although blocks are free. The levels built before
-the repairs of section 15 have four entries. From taking a chunk's three
+ingress stops with them although blocks are free. With the lookup's four
+result slots and the chunk buffer's four write results ahead of the reorder
+manager, a queue whose pointers wrap at its depth runs the pattern of one
+2,000-byte and 30 40-byte chunks at 911 beats per kcycle with 24 entries and
+at 1,000 with 28, and 28 entries also hold one 2,048-byte and 32 40-byte
+chunks at 1,000. The queue has 32 entries of 37 bits, each with its own clock
+gate, and its pointers wrap at a power of two. From taking a chunk's three
 results to its release entry takes three cycles.
 
 5.4.7 Protocol model results
@@ -1025,17 +1052,24 @@ synthesis netlist did not change (same hash), nor did its outline, pin
 order, macro places and power grid. The kit-update ECO was then made again,
 by the same script, on the new frozen database.
 
+Release 1.6 lifted the RTL freeze once more, for the repairs of the bus
+reset handshakes (section 3.2), the core's stream ready at a core reset
+(section 5.1), the DATA chunk cut inside its header (section 5.2) and the
+release queue (section 5.4.6), because no metal-only change on the spare
+cells can give the queue's 1,200 flip-flops. The frozen level was laid out
+again in its locked outline, with the same pin order, macro places and power
+grid, and the kit-update ECO and revision 2 were made again by their scripts
+on the new database.
+
 After closure the kit update bans the LVT and SLVT XOR2 and XNOR2 cells (ASAP7
 has no three-input ones) and every SLVT flip-flop, and raises wire
 capacitance 12% on M2 to M7. The ECO may change 4% of the standard-cell
 instances of the frozen layout, and that must cover the swaps and the repair
 at the new capacitance. The count takes added, removed, resized and moved
-instances together. Its base is the standard cells of the frozen layout of
-the same release, which leave out the filler and tap cells: 63,119 in release
-1.0, so at most 2,524 could change, and 64,802 in release 1.1, so at most
-2,592 may change. Release 1.3's frozen layout has 65,175 standard cells, the
-672 spare cells included, so at most 2,607 may change. Filler cells that are
-taken away to make room are reported apart.
+instances together. Its base is the standard cells of the frozen layout,
+which leave out the filler and tap cells: 63,638 with the 672 spare cells,
+so at most 2,545 may change. Filler cells that are taken away to make room
+are reported apart.
 
 The updated kit is built from the installed one by ``make kit``: the Liberty
 files of every corner lose the banned cells, whole, so that a banned instance
@@ -2076,102 +2110,3 @@ most of them the window update's ``bypass_cum`` and ``bypass_valid`` from the
 state macro's read data, the worst at 35.2 ps, so such an SRAM would fail
 them by up to 39 ps. The 1.0 GHz bin has none. The figures rest on the typical view and are
 estimates.
-
-15. Repairs after A0
-====================
-
-15.1 Levels
------------
-
-Three defects of A0's RTL were found by driving its ports, each with legal
-input: the bus interface took a request that its reset then lost and offered
-a response from before the reset, the release queue held too few chunks for
-one beat a cycle when long and short chunks mix, and a DATA chunk cut inside
-its 16-byte header learned a window from bytes outside the strobe. The
-repairs are one patch of their own (``repair/repair_rtl.patch``), applied
-after the grade's patches for the grade and B0 and to a copy of the RTL for
-the four-slot level. A0's RTL and the released patches stay as they are.
-
-.. table:: Repairs by level
-
-   ======================  ====================================  =============================================
-   Level                   Repairs                               Build
-   ======================  ====================================  =============================================
-   ``sctp_demux`` (A0)     none                                  base layers made; released layout
-   ``sctp_demux_eco``      none                                  A0's layout
-   ``sctp_demux_a1`` (A1)  none                                  A0's base layers, metal-only ECO
-   ``sctp_demux_w4``       bus reset, release queue, cut header  new layout in its outline
-   ``sctp_demux_f12``      bus reset, release queue, cut header  new layout in its outline
-   ``sctp_demux_b0``,      bus reset, release queue, cut header  new layout in A0's outline
-   ``sctp_demux_b0_f12``
-   ======================  ====================================  =============================================
-
-A0 and A1 keep the defects. The release queue would take about 1,200
-flip-flops, which no metal-only change on the 48 spare clusters can give, so
-no metal revision carries the repairs. Their benches keep the twelve released
-runs. The three repaired levels add ``+mixed``, ``+header_cut`` and
-``+bus_resets`` to their workload, malformed and resets runs, which fail on
-A0's RTL.
-
-15.2 Bus reset handshakes
--------------------------
-
-The bus reset synchronizer gives a second output, high once neither of its
-last two flip-flops shows reset (always high in scan mode). The bridge ANDs it
-into ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid``. The
-outputs therefore fall after edge 2 of section 3.2's table and stay low until
-the edge that takes the last cycle of the reset. The state register still
-runs meanwhile, but it leaves TAKE_READ only on an edge at which ``arready``
-was offered, and its other moves wait for a handshake or for the core's
-answer, so it issues no request that the master has not handed over. Edge 3
-leads into the reset, which clears whatever state the cycles after edge 2
-reached. A request raised after the reset is taken on edge ``n + 5`` at the
-earliest. The second flip-flop's output has had one ``axil_clk`` period to
-resolve a sample taken in the first one's aperture, against two for the
-reset itself.
-
-15.3 Release queue
-------------------
-
-A record of 2,048 bytes holds the egress for 65 cycles, and up to 32 chunks
-can arrive meanwhile, one every two cycles. The release queue holds 32
-entries of 37 bits, each with its own clock gate. Its pointers wrap at a
-power of two. With the lookup's four result slots and the chunk buffer's four
-write results in front of the reorder manager, trials with a serializer whose
-pointers wrap at the queue's depth ran the workload's pattern of one
-2,000-byte and 30 40-byte chunks at 911 beats per kcycle with 24 entries and
-1,000 with 28, and 28 entries also held one 2,048-byte and 32 40-byte chunks
-at 1,000. The 32 entries leave that margin. The workload's mixed phases run at 1,000 beats per
-kcycle on both streams on every repaired level, against 702 on A0's RTL.
-
-15.4 DATA chunks cut inside their header
-----------------------------------------
-
-The walk decodes a chunk from its first four bytes, so a DATA chunk whose
-TSN is cut is found where its one output beat is formed: the first beat of a
-DATA item that ends the packet before its lane 15. That beat is taken from
-the window and not sent, and the splitter counts it in MALFORMED in place of
-TRUNCATED. The walk may have moved on by then and may find a malformed packet
-in the same cycle. The second count is then owed and pulsed in a later
-cycle, and since each packet gives at most one of the two, the debt stays
-within the three items in flight.
-
-15.5 Size and utilization
--------------------------
-
-The release queue adds about 400 um2 of standard cells at synthesis. Each
-level's outline is locked, so its starting and routed utilization rise
-(runs W9, F8 and B7):
-
-.. table:: Size of the repaired levels
-
-   ============  ===================  =================  ==================  ================
-   Level         Cells at synthesis   Start              Routed, released    Routed, repaired
-   ============  ===================  =================  ==================  ================
-   B0            7,990 um2            53.2%              59.1%               60.6%
-   Grade         8,067 um2            53.0%              59.1%               60.7%
-   Four slots    7,691 um2            52.9%              59.6%               61.6%
-   ============  ===================  =================  ==================  ================
-
-Each routed figure is over the project's 60% ceiling, which the floorplan
-check holds on the final layout. The layouts route without violations.
