@@ -4,9 +4,10 @@
 
 # ---------------------------------------------------------------- patched copy
 # B0 carries revision 2 and the 1.2 GHz grade's timing changes in its base
-# layers: the grade's patches applied to a copy, in the same order.
+# layers: the grade's patches applied to a copy, in the same order, and its
+# own patch after them.
 B0_SOURCE  := build/b0/src
-B0_PATCHES := $(F12_PATCHES)
+B0_PATCHES := $(F12_PATCHES) b0/b0_rtl.patch
 
 .PHONY: b0-source
 b0-source:
