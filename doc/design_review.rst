@@ -556,3 +556,38 @@ splitter over every start word and cut. The findings are DR-80 to DR-85.
                   for every level while three levels kept the   so the outcomes hold for every level          resets runs of every level's bench
                   defects
    =====  ======  ============================================  ============================================  ==========================================
+
+12. Findings on the repairs in every level
+==========================================
+
+The repairs moved into the RTL of every level, and ``s_axis_tready`` was
+gated with the synchronized core reset, so both changes were reviewed from
+the statement of work, the specification and the RTL, with the reset edges
+simulated for pulses of 1 to 3 edges in both modes and six mutants of the
+gate run through the bench. The findings are DR-86 to DR-91.
+
+.. table:: Findings DR-86 to DR-91
+
+   =====  ======  ============================================  ============================================  ==========================================
+   ID     Sev.    Failing case                                  Fix                                           Covered by
+   =====  ======  ============================================  ============================================  ==========================================
+   DR-86  high    With the repairs in the frozen RTL, make no   The frozen level is laid out again as a lift  The release run (record S14), and
+                  longer rebuilds the released frozen layout,   of the RTL freeze (section 10), the ECO's     ``eco-compare`` against 2,545
+                  and the ECO's 4% base and B0's drop-in        base is 63,638 cells, and B0's drop-in
+                  reference move with it                        reference keeps A0's released figures
+                                                                (``b0/a0_views``)
+   DR-87  high    Revision 2's edit list named nets of the old  The patch is derived again on the new ECO     Revision 2's equivalence and the metal
+                  synthesis, which now belong to other cells    database, with load enables found by          stage's check of each pin's old net
+                                                                simulation (record A8)                        (run A8)
+   DR-88  medium  The README, the integration notes and         Each document now gives one behaviour for     This release's documents
+                  sections 12 to 14 still described levels      every level
+                  without the repairs
+   DR-89  medium  The gate puts the reset synchronizer's        None in the RTL: the layouts time the path    The sign-off slack of every level (record
+                  fan-out on the path to ``s_axis_tready``,     at every corner                               S14)
+                  untimed at 1.2 GHz
+   DR-90  low     Section 3.2's table does not say that it      Section 3.2 says so, and section 5.1 how the  Sections 3.2 and 5.1
+                  holds in functional mode, and "registered     ready is gated
+                  ready" no longer describes the port
+   DR-91  low     A gate on the synchronizer's second stage     The stream-edge case also fails a low ready   ``resets +bus_resets +stream_edge``,
+                  tripped only the bench's alignment check      on edges 1 to 3                               which fails on that mutant
+   =====  ======  ============================================  ============================================  ==========================================

@@ -12,16 +12,18 @@ sctp_demux Integration Notes
 ``sctp_demux`` is a flat hardened block of 267.84 x 133.92 um on ASAP7. The
 switch carries eight copies, one per pair of 100GbE tap ports, each placed
 beside its port pipeline block with the stream pins facing it. The block
-that went to masks is A0, the frozen level of releases 1.3 and 1.4 with its
-spare cells (section 11). Runs S7, S8 and S9 built the same final layout
-(DEF SHA-256 f7539132fa836eeb), and the kit-update ECO changed no cell on it
-(runs E5 and E6), so the ECO level's layout is the same file.
+that went to masks is A0, the frozen level's layout of releases 1.3 to 1.5.1
+with its spare cells. From release 1.6 the frozen level carries the repairs
+of the bus reset handshakes, the release queue, the cut DATA header and the
+stream ready at a core reset in its RTL, and is a new layout with A0's
+outline, pins, macro places and supply straps. Its clock insertion delays
+and hold margins differ from A0's, so a top built around A0 must be timed
+again with its views. The kit-update ECO changes no cell on it, so the ECO
+level's layout is the same file.
 
-The figures below are A0's as released unless another run is named. Its
-insertion delays and hold margins are read from its hand-off views, built
-from that final layout with the installed kit. Its power and IR drop come
-from its sign-off in run S8 (commit 54b1277), which run S9 repeated with the
-same figures.
+The figures below are the frozen level's present layout unless another run
+is named, from the views and sign-off of run S14 (commit e8dc8af). A0's
+figures as released stay the reference of B0's drop-in (section 13).
 
 Every copy is instantiated as ``sctp_demux`` with no parameter. Ports are
 described in the interface specification, section 1.
@@ -45,45 +47,45 @@ hold slack of every crossing from ``clk`` to ``axil_clk`` and from the setup
 slack of every crossing the other way, and a skew of the other sign does
 the reverse.
 
-The table gives the worst slack of the crossings of A0 as released, read
+The table gives the worst slack of the crossings of the frozen level, read
 from its views at each corner with ``constraints/func.sdc`` and propagated
 clocks (``crossings.txt``, built with the other views). The pin-to-pin skew
 may be at most the smallest slack that it takes from: ``axil_clk`` at most
-17.7 ps after ``clk`` and at most 30.7 ps before it, both set by hold at
-FF. The same layout timed with the updated kit (the ECO level) allows 21.3 ps
-and 27.8 ps. A level whose bound differs gives its own in its section.
+22.4 ps after ``clk`` and at most 41.3 ps before it, both set by hold at
+FF. A0 as released allowed 17.7 ps and 30.7 ps. A level whose bound differs
+gives its own in its section.
 
-.. table:: Worst slack of the domain crossings (A0 as released, views)
+.. table:: Worst slack of the domain crossings (frozen level, views, run S14)
 
    ======  ===========================  ===========================
    Corner  ``axil_clk`` to ``clk``,     ``clk`` to ``axil_clk``,
            setup / hold                 setup / hold
    ======  ===========================  ===========================
-   SS      693.7 / 66.0 ps              459.4 / 68.4 ps
-   TT      783.1 / 44.6 ps              631.3 / 34.1 ps
-   FF      830.4 / 30.7 ps              727.8 / 17.7 ps
+   SS      641.7 / 101.7 ps             494.1 / 62.5 ps
+   TT      752.7 / 64.4 ps              648.1 / 35.9 ps
+   FF      811.6 / 41.3 ps              734.1 / 22.4 ps
    ======  ===========================  ===========================
 
 Both trees are aimed at one insertion delay, and the nine SRAM clock pins
-are balanced with the register tree. On A0 ``axil_clk`` arrives 20.6 ps
-after ``clk`` at SS, within the specification's 30 ps, because routing
-shortens the core tree's leaves more than the bus tree's delay chain. The
-top's tree should reach each clock pin of the block earlier than the top's
-registers that exchange data with that domain, by the domain's insertion
-delay, because the port budgets of section 5 count from the mean arrival at
-the block's own registers.
+are balanced with the register tree. ``axil_clk`` arrives 7.3 ps after
+``clk`` at SS, within the specification's 30 ps. The top's tree should reach
+each clock pin of the block earlier than the top's registers that exchange
+data with that domain, by the domain's insertion delay, because the port
+budgets of section 5 count from the mean arrival at the block's own
+registers.
 
 The insertion delay below is the mean clock arrival over the sinks of each
-row, read from A0's views with extracted parasitics.
+row, read from the views with extracted parasitics. The frozen level's trees
+arrive 6.8 to 27.6 ps earlier than A0's, whose figures are in section 13.
 
-.. table:: Insertion delay from the clock pin (A0 as released, views)
+.. table:: Insertion delay from the clock pin (frozen level, views, run S14)
 
    ==========================  ==========  ==========  ==========
    Clock, sinks                SS          TT          FF
    ==========================  ==========  ==========  ==========
-   ``clk``, registers          323.0 ps    226.9 ps    173.0 ps
-   ``axil_clk``, registers     343.6 ps    243.6 ps    186.9 ps
-   ``clk``, SRAM clock pins    323.9 ps    230.0 ps    176.8 ps
+   ``clk``, registers          308.7 ps    217.7 ps    166.2 ps
+   ``axil_clk``, registers     316.0 ps    225.5 ps    174.6 ps
+   ``clk``, SRAM clock pins    308.9 ps    220.8 ps    170.9 ps
    ==========================  ==========  ==========  ==========
 
 ``make views VIEWS_LEVEL=frozen`` builds these views from the frozen level's
@@ -91,10 +93,9 @@ final layout with the installed kit and reads them in the open timer with
 ``constraints/func.sdc`` and propagated clocks, each corner in a session of
 its own. It writes the arrivals to ``clock_arrivals.txt``, the crossings'
 slack to ``crossings.txt`` and the hold margins of section 6 to
-``port_holds.txt`` in ``build/views/frozen``. The
-ECO level's views are timed with the updated kit, whose wire capacitance
-adds about 11 ps to the same ``clk`` tree at SS (specification, section
-14.2).
+``port_holds.txt`` in ``build/views/frozen``. The ECO level's views are
+timed with the updated kit, whose wire capacitance makes the same trees
+later (section 11).
 
 3. Resets
 =========
@@ -124,23 +125,22 @@ them and carry the supply down to the rows and to the SRAMs' M4 pins.
 
 The static IR drop limit of 2.5% per rail is shared between the levels,
 since their drops add. The block's own drop, with every M9 strap fed, is
-given below from A0's sign-off in run S8 (runs S7 and S9 give the same
-figure). These records give the worst rail only, so the top should budget
-both rails with it and keep the remainder for its grid and bumps.
+given below from the frozen level's sign-off in run S14. The record gives
+the worst rail only, so the top should budget both rails with it and keep
+the remainder for its grid and bumps.
 
-.. table:: Block IR drop at the workload's power (A0, run S8)
+.. table:: Block IR drop at the workload's power (frozen level, run S14)
 
    ============  ==========  ======================
    Rail          Drop        Left to the top
    ============  ==========  ======================
-   Worst rail    0.68%       1.82%
+   Worst rail    0.66%       1.84%
    ============  ==========  ======================
 
-A0 draws 86.3 mW on the workload at TT (86.293 mW in run S8's sign-off
-record), 72.3 mW of it in the SRAM macros (specification, section 13.8).
-Each SRAM's clock is gated by its chip enable, so the block's power follows
-its traffic. Release 1.0, with ungated SRAM clocks, drew 104.5 mW on the
-same workload.
+The frozen level draws 88.1 mW on the workload at TT (run S14), 73.6 mW of
+it in the SRAM macros. The workload's mixed-size phases keep both streams
+at full rate for longer than A0's workload did (86.3 mW). Each SRAM's clock
+is gated by its chip enable, so the block's power follows its traffic.
 
 5. Port budgets
 ===============
@@ -170,17 +170,17 @@ The block's hold checks assume a minimum input delay of 0 and a minimum
 output delay of 0 against the mean register clock. The margins below are
 what the top may take away with clock skew between its registers and the
 block's, at FF where hold is worst. Each is the worst hold slack over its
-group of ports, read from A0's hand-off netlist and FF SPEF with the
-installed kit's FF Liberty (``port_holds.txt``, section 2).
+group of ports, read from the frozen level's hand-off netlist and FF SPEF
+with the installed kit's FF Liberty (``port_holds.txt``, section 2).
 
-.. table:: Hold margin at the ports, FF, functional mode (A0 as released, views)
+.. table:: Hold margin at the ports, FF, functional mode (frozen level, views, run S14)
 
    ==========================================  ==========
    Ports                                       Margin
    ==========================================  ==========
    ``s_axil_*`` inputs                         10.9 ps
-   ``s_axis_*`` inputs and ``m_axis_tready``   15.6 ps
-   Every output                                57.3 ps
+   ``s_axis_*`` inputs and ``m_axis_tready``   17.6 ps
+   Every output                                57.9 ps
    ==========================================  ==========
 
 The Liberty views of section 9 hold the same relations against the clock
@@ -189,8 +189,8 @@ pin, so their hold constraints include the insertion delay.
 7. Scan
 =======
 
-The block has full scan in 24 chains of 594 or 595 flip-flops, stitched by
-location. The tester drives both clock pins with one 100 MHz clock and holds
+The block has full scan in 24 chains of 642 flip-flops, stitched by
+location and one clock gate at a time. The tester drives both clock pins with one 100 MHz clock and holds
 ``scan_mode`` at 1 and ``scan_en`` at 1 to shift, ``scan_en`` at 0 to
 capture. ``scan_mode`` bypasses both reset synchronizers, so ``rst_n`` and
 ``axil_rst_n`` reach the registers directly and must be held high while
@@ -218,7 +218,7 @@ The views are built, not kept in the repository:
 
 .. code-block:: text
 
-    make views VIEWS_LEVEL=frozen            # A0 as released, build/views/frozen
+    make views VIEWS_LEVEL=frozen            # frozen level, build/views/frozen
     make kit eco views                       # ECO level, build/views/eco
 
 .. table:: Hand-off views
@@ -240,9 +240,9 @@ The views are built, not kept in the repository:
    ================================  =============================================
 
 Each view is read back once by the tool that reads it at the top, and a
-view that does not read fails the target. A0's views use the installed
-kit's libraries and extraction rules, and the ECO level's views use the
-updated kit's.
+view that does not read fails the target. The frozen level's views use the
+installed kit's libraries and extraction rules, and the ECO level's views
+use the updated kit's.
 
 10. Four-slot level
 ===================
@@ -251,45 +251,40 @@ updated kit's.
 built on the updated kit (specification, section 11). Its ports, register
 map, clocks, resets, port budgets and scan are those of the sections above.
 ``WINDOW_SLOTS`` in the STATUS register reads 4, and each of the 24 scan
-chains holds 584 or 585 flip-flops. It has no ECO level. It carries the
-repairs of the specification's section 15, and its figures come from run W9
-on commit 2b6048d.
+chains holds 628 or 629 flip-flops. It has no ECO level. Its figures come from run
+W12 on commit e8dc8af.
 
 The block is 255.96 x 127.98 um. Its pins keep the order, sides and layers
 of the base level on the shorter edges, and the views' pin table
 (``sctp_demux_pins.csv``) gives each pin's place. The supply straps are those
 of section 4 on the smaller outline.
 
-The table compares the level with A0 as released, whose figures are those
-of sections 2, 4 and 6. The hold margins are at FF.
+The table compares the level with the frozen level, whose figures are
+those of sections 2, 4 and 6. The hold margins are at FF.
 
-.. table:: Four-slot level against A0 as released (run W9)
+.. table:: Four-slot level against the frozen level (runs W12 and S14)
 
-   ============================================  ====================  ===============
-   Figure                                        A0                    Four slots (W9)
-   ============================================  ====================  ===============
+   ============================================  ====================  ====================
+   Figure                                        Frozen level          Four slots
+   ============================================  ====================  ====================
    Outline                                       267.84 x              255.96 x
                                                  133.92 um             127.98 um
-   Power, workload at TT                         86.3 mW               79.9 mW
-   Power in the SRAM macros                      72.3 mW               64.6 mW
-   IR drop, worst rail                           0.68%                 0.62%
-   ``clk`` insertion, SS/TT/FF                   323.0/226.9/173.0 ps  342/238/180 ps
-   ``axil_clk`` insertion, SS/TT/FF              343.6/243.6/186.9 ps  359/255/195 ps
-   Hold margin, ``s_axil_*`` inputs              10.9 ps               9.8 ps
-   Hold margin, ``s_axis_*``, ``m_axis_tready``  15.6 ps               7.7 ps
-   Hold margin, every output                     57.3 ps               56.8 ps
-   Domain crossings, ``axil_clk`` at most        17.7 ps late,         19.0 ps late,
-                                                 30.7 ps early         31.5 ps early
-   ============================================  ====================  ===============
+   Power, workload at TT                         88.1 mW               79.3 mW
+   IR drop, worst rail                           0.66%                 0.62%
+   ``clk`` insertion, SS/TT/FF                   308.7/217.7/166.2 ps  329.0/229.9/174.1 ps
+   ``axil_clk`` insertion, SS/TT/FF              316.0/225.5/174.6 ps  325.8/231.4/177.1 ps
+   Hold margin, ``s_axil_*`` inputs              10.9 ps               11.1 ps
+   Hold margin, ``s_axis_*``, ``m_axis_tready``  17.6 ps               12.5 ps
+   Hold margin, every output                     57.9 ps               58.4 ps
+   Domain crossings, ``axil_clk`` at most        22.4 ps late,         33.0 ps late,
+                                                 41.3 ps early         35.4 ps early
+   ============================================  ====================  ====================
 
-The four-slot level's workload has the two mixed-size phases of the repairs,
-so its power is of a busier workload than A0's.
-
-The four-slot level is timed with the updated kit and A0 with the installed
-kit. The updated kit's wire capacitance alone adds about 11 ps to A0's
-``clk`` tree at SS (section 2), so part of the difference in insertion delay
-is the kit's. The four-slot level drops 4.35 mV (0.62%) on its worse rail,
-which leaves 1.88% to the top. Its
+The four-slot level is timed with the updated kit and the frozen level with
+the installed kit. The updated kit's wire capacitance alone adds about 11 ps
+to the frozen level's ``clk`` tree at SS (section 11), so part of the
+difference in insertion delay is the kit's. The four-slot level drops 0.62%
+on its worse rail, which leaves 1.88% to the top. Its
 hold margins come from ``make views VIEWS_LEVEL=w4``, which reads the level's
 hand-off netlist and FF parasitics with the updated kit's FF Liberty and
 ``constraints/func.sdc`` in the open timer and writes
@@ -303,19 +298,24 @@ and read back the same way:
 11. Spare cells and revision 2
 ==============================
 
-The eight-slot block carries 48 clusters of spare cells from release 1.3 on,
-672 RVT cells on a grid over the standard-cell rows, so that a fix after the
-base layers can be made in metal. Their 96 flip-flops are on the clock tree
-and in the 24 scan chains, which are 598 or 599 flip-flops long on the
-eight-slot levels. In functional mode a spare flip-flop holds 0 and drives
-only the next scan input, so the spares change no function, port or
-timing arc of the views. They add 0.4 mW to the workload's power at TT,
-85.9 mW in release 1.2 against 86.3 mW (run S7).
+The eight-slot block carries 48 clusters of spare cells, 672 RVT cells on
+a grid over the standard-cell rows, so that a fix after the base layers can
+be made in metal. Their 96 flip-flops are on the clock tree and in the 24
+scan chains. In functional mode a spare flip-flop holds 0 and drives only
+the next scan input, so the spares change no function, port or timing arc
+of the views.
 
-Revision 2 (``sctp_demux_a1``, section 4.1 of the interface) is the first
-such fix: DROP_UNMATCHED in CONTROL bit 1 and the identifier 0x53437002,
-wired on 20 spares of the kit-update ECO's database with only metal changed.
-Its views are built as the others are:
+The kit-update ECO (``sctp_demux_eco``) changes no cell of the frozen
+level's layout, and its views are timed with the updated kit, whose wire
+capacitance makes both trees later: ``clk`` at 319.7/225.1/171.7 ps and
+``axil_clk`` at 321.0/229.1/177.2 ps at SS/TT/FF (run E10). Its ports keep
+11.2, 18.8 and 58.1 ps of hold at FF, and its crossings allow ``axil_clk``
+at most 25.4 ps after ``clk`` and 38.8 ps before it.
+
+Revision 2 (``sctp_demux_a1``, section 4.1 of the interface) is made on
+those spares: DROP_UNMATCHED in CONTROL bit 1 and the identifier
+0x53437002, wired on 32 spares of the kit-update ECO's database with only
+metal changed. Its views are built as the others are:
 
 .. code-block:: text
 
@@ -323,16 +323,11 @@ Its views are built as the others are:
 
 A top that mixes revisions tells them apart by the identifier. Revision 2's
 ports, pin places, abstract and timing arcs are those of revision 1, so the
-same floorplan and constraints serve both. Its domain crossings, timed with
-the updated kit, allow ``axil_clk`` at most 22.3 ps after ``clk`` and 27.8
-ps before it (hold at FF, section 2).
-
-A0 and A1 carry none of the repairs of the specification's section 15: their
-bus interface may take a request on an edge at which its reset then clears
-it and may offer a response from before a bus reset, both streams can fall
-to about 0.70 beats a cycle when long and short chunks mix, and a DATA chunk
-cut inside its 16-byte header is counted as truncated and may spoil its
-association's window.
+same floorplan and constraints serve both. Its trees are the ECO level's,
+its ports keep 11.3, 17.0 and 59.0 ps of hold at FF, and its domain
+crossings allow ``axil_clk`` at most 25.9 ps after ``clk`` and 38.8 ps
+before it (hold at FF, section 2, run A9). It draws 88.5 mW on the workload
+at TT.
 
 12. The 1.2 GHz grade
 =====================
@@ -352,35 +347,33 @@ the block keeps 167 ps less of each period inside. The chains shift at
 The block is 268.92 x 134.46 um, 0.4% wider and taller than the eight-slot
 block at 1.0 GHz, with the same macro row, pin order, sides and layers and
 the supply straps of section 4 on its outline. The views' pin table gives
-each pin's place. It carries the repairs of the specification's section
-15, and its figures come from run F8 on commit 2b6048d.
+each pin's place. Its 24 scan chains hold 642 or 643 flip-flops, and its
+figures come from run F11 on commit e8dc8af.
 
-The table compares the grade with A0 as released, as in section 10, and
+The table compares the grade with the frozen level, as in section 10, and
 the grade is likewise timed with the updated kit. The hold margins are at FF.
 
-.. table:: 1.2 GHz grade against A0 as released (run F8)
+.. table:: 1.2 GHz grade against the frozen level (runs F11 and S14)
 
-   ============================================  ====================  ===============
-   Figure                                        A0                    1.2 GHz grade
-                                                                       (F8)
-   ============================================  ====================  ===============
+   ============================================  ====================  ====================
+   Figure                                        Frozen level          1.2 GHz grade
+   ============================================  ====================  ====================
    Outline                                       267.84 x              268.92 x
                                                  133.92 um             134.46 um
-   Power, workload at TT                         86.3 mW               108.0 mW
-   Power in the SRAM macros                      72.3 mW               88.1 mW
-   IR drop, worst rail                           0.68%                 0.75%
-   ``clk`` insertion, SS/TT/FF                   323.0/226.9/173.0 ps  335/234/178 ps
-   ``axil_clk`` insertion, SS/TT/FF              343.6/243.6/186.9 ps  362/257/197 ps
-   Hold margin, ``s_axil_*`` inputs              10.9 ps               11.0 ps
-   Hold margin, ``s_axis_*``, ``m_axis_tready``  15.6 ps               20.6 ps
-   Hold margin, every output                     57.3 ps               52.8 ps
-   Domain crossings, ``axil_clk`` at most        17.7 ps late,         28.3 ps late,
-                                                 30.7 ps early         36.9 ps early
-   ============================================  ====================  ===============
+   Power, workload at TT                         88.1 mW               107.3 mW
+   IR drop, worst rail                           0.66%                 0.75%
+   ``clk`` insertion, SS/TT/FF                   308.7/217.7/166.2 ps  344.1/240.5/182.0 ps
+   ``axil_clk`` insertion, SS/TT/FF              316.0/225.5/174.6 ps  371.0/263.0/202.0 ps
+   Hold margin, ``s_axil_*`` inputs              10.9 ps               6.5 ps
+   Hold margin, ``s_axis_*``, ``m_axis_tready``  17.6 ps               17.8 ps
+   Hold margin, every output                     57.9 ps               55.3 ps
+   Domain crossings, ``axil_clk`` at most        22.4 ps late,         40.3 ps late,
+                                                 41.3 ps early         37.2 ps early
+   ============================================  ====================  ====================
 
-The grade's workload has the two mixed-size phases of the repairs, so its
-power is of a busier workload than A0's. The grade's drop is 0.75% of the
-supply (5.27 mV). Its hold
+The grade repairs internal hold against 5 ps of flow margin ahead of its
+closing ECO, so its AXI4-Lite inputs keep 6.5 ps at FF, where run F8 kept
+11.0 ps with 10 ps. The grade's drop is 0.75% of the supply. Its hold
 margins come from ``make views VIEWS_LEVEL=f12``, which reads the
 grade's hand-off netlist and FF parasitics with the updated kit's FF
 Liberty and ``constraints/func_f12.sdc`` in the open timer and writes
@@ -410,56 +403,49 @@ cycle and latency are those of the sections above in both bins.
 
 B0 drops into A0's place without a change at the top. Its outline, every
 pin's name, layer, shape and place, the abstract's pins and the M8 and M9
-straps equal A0's. Its insertion delays lie within 10 ps of A0's at every
-corner, and its port hold margins at FF are at least A0's but at the
-AXI4-Lite inputs, both read from the views in the same way, so a top closed
-to A0's views (sections 2 and 6) closes with B0's once it holds the
-AXI4-Lite inputs to B0's margin. The top's tree stays as it is for A0. The table gives
-B0's figures from its views, which are the same in both bins, beside
-A0's. B0 is timed with the updated kit and A0 with the installed kit.
+straps equal A0's. Its insertion delays lie within 10 ps of A0's as
+released at every corner, and its port hold margins at FF are at least
+A0's, both read from the views in the same way, so a top closed to A0's
+views closes with B0's. The top's tree stays as it is for A0. The table
+gives B0's figures from its views, which are the same in both bins, beside
+A0's as released (``b0/a0_views``). B0 is timed with the updated kit and A0
+with the installed kit.
 
-.. table:: B0 against A0 as released, hold margins at FF (run B7)
+.. table:: B0 against A0 as released, hold margins at FF (run B11)
 
    ============================================  ====================  ====================
    Figure                                        A0                    B0
    ============================================  ====================  ====================
-   ``clk`` insertion, SS/TT/FF                   323.0/226.9/173.0 ps  317.3/227.6/176.8 ps
-   ``axil_clk`` insertion, SS/TT/FF              343.6/243.6/186.9 ps  347.6/245.3/186.4 ps
-   Hold margin, ``s_axil_*`` inputs              10.9 ps               7.5 ps
-   Hold margin, ``s_axis_*``, ``m_axis_tready``  15.6 ps               27.4 ps
-   Hold margin, every output                     57.3 ps               73.1 ps
+   ``clk`` insertion, SS/TT/FF                   323.0/226.9/173.0 ps  325.5/230.7/177.4 ps
+   ``axil_clk`` insertion, SS/TT/FF              343.6/243.6/186.9 ps  345.6/243.8/185.7 ps
+   Hold margin, ``s_axil_*`` inputs              10.9 ps               15.6 ps
+   Hold margin, ``s_axis_*``, ``m_axis_tready``  15.6 ps               31.8 ps
+   Hold margin, every output                     57.3 ps               74.2 ps
+   Domain crossings, ``axil_clk`` at most        17.7 ps late,         18.0 ps late,
+                                                 30.7 ps early         55.3 ps early
    ============================================  ====================  ====================
 
-The AXI4-Lite inputs keep 7.5 ps, 3.4 ps less than A0's, which the drop-in
-target does not allow (open in this release). A top closed to A0's views
-must keep its skew at those inputs 3.4 ps under what A0 allowed. A top that
-times the ports from A0's clock arrival rather than B0's own loses B0's
-later ``clk`` arrival at FF (3.8 ps) on the stream inputs, which then keep
-23.6 ps, and gains B0's earlier ``axil_clk`` arrival (0.5 ps) on the
-AXI4-Lite inputs, which keep 8.0 ps. The outputs keep 72.6 ps.
-
-B0 carries the repairs of the specification's section 15. Its domain
-crossings allow ``axil_clk`` at most 16.2 ps after ``clk`` and 46.9 ps
-before it in both bins (hold at FF, section 2), so a top that allowed A0's
-17.7 ps must tighten it by 1.5 ps for B0. Inside the block, B0's
-``axil_clk`` tree lands 30.4 ps after its ``clk`` tree at SS, over the
-specification's 30 ps (A0: 20.6 ps); the crossings' slack above already
-includes it.
+A top that times the ports from A0's clock arrival rather than B0's own
+loses B0's later ``clk`` arrival at FF (4.4 ps) on the stream inputs, which
+then keep 27.4 ps, and gains B0's earlier ``axil_clk`` arrival (1.2 ps) on
+the AXI4-Lite inputs and the outputs, which keep 16.8 and 73.0 ps. Inside
+the block, B0's ``axil_clk`` tree lands 20.3 ps after its ``clk`` tree at SS,
+within the specification's 30 ps; the crossings' slack above includes it.
 
 Power and IR drop differ by bin, and the IR drop comes out of the top's
 share of the 2.5%.
 
-.. table:: B0's power and IR drop by bin (run B6)
+.. table:: B0's power and IR drop by bin (run B11)
 
    ==============================  ==============  ==============  ==============
    Figure                          A0              B0, 1.0 GHz     B0, 1.2 GHz
    ==============================  ==============  ==============  ==============
-   Power, workload at TT           86.3 mW         89.8 mW         107.5 mW
+   Power, workload at TT           86.3 mW         89.6 mW         107.2 mW
    IR drop, worst rail             0.68%           0.66%           0.79%
    ==============================  ==============  ==============  ==============
 
-B0's workload has the two mixed-size phases of the repairs, which A0's has
-not, so the power figures are of different workloads.
+B0's workload has the mixed-size phases, which A0's had not, so the power
+figures are of different workloads.
 
 The 1.0 GHz bin's drop analysis uses A0's SRAM power (8, 5 and 3 mW a
 macro) and the 1.2 GHz bin's the scaled power of section 12. A board at

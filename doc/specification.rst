@@ -815,8 +815,25 @@ The planned size is therefore 47,700 instances at synthesis. Flip-flops are
 almost three times the plan's estimate, mostly the 4,608 of the metadata
 store, the register slices on both streams and the 32 counters.
 
-The fixes made since then leave the frozen RTL at 47,506 instances (47,497
-standard cells), with the same 14,265 flip-flops.
+The release queue of section 5.4.6 holds 32 entries of 37 bits, about 1,200
+flip-flops, and adds about 400 um2 of standard cells at synthesis. Each
+level's outline is locked, so each start is over the 52% at which its outline
+was sized:
+
+.. table:: Size of each level at synthesis
+
+   ============  =============  ===================  ======================  =====
+   Level         Instances      Standard cells       Outline sized at        Start
+   ============  =============  ===================  ======================  =====
+   Frozen        49,211         7,920 um2            7,513 um2               53.0%
+   Four slots    47,825         7,690 um2            7,274 um2               52.9%
+   Grade         50,574         8,064 um2            7,678 um2               53.0%
+   B0            49,587         8,008 um2            the frozen level's      53.3%
+   ============  =============  ===================  ======================  =====
+
+Trials with the units synthesized apart at the highest effort, a queue of 28
+entries and entries of 35 bits together bring the starts to 52.4% to 53.0%,
+and were not taken (run record S12).
 
 The four-slot level of section 11 drops one window macro and the 1,850 cells
 by which the reorder manager shrinks. From release 1.1's eight-slot synthesis
@@ -1408,115 +1425,141 @@ power at TT to 93.6 mW.
 12.4 Revision 2 patch
 ---------------------
 
-The revision 2 synthesis (47,738 standard cells, 14,266 flip-flops) differs
-from revision 1 in four registers: the new ``drop_unmatched``, bits 0 and 1
-of the read data (the identifier's low bits and CONTROL bit 1), and the
-discard bit of the rewriter's active entry (``active[22]``). The patch is
-derived from the kit-update ECO's final netlist by ``eco/revision2_patch.py``
-(``make a1-patch``), which finds each joined net by its function and the
-three next-state nets by the cell that drives the register's data pin, and
-takes each spare from the cluster nearest to the register that it feeds.
-Random register states only nominate a net: the script joins a net only
-when its whole truth table, over every value of the registers and ports
-that it or the wanted function reads (at most 24), equals the function.
-The first patch took, for the core reset, a net that random states could
-not tell from it, which is also high on a register write to word 7 of the
-configuration block; that made DROP_UNMATCHED clear on such a write, and
-equivalence found it (run A1). It is committed as ``eco/revision2_netlist.tcl``.
+Revision 2 differs from revision 1 in four registers: the new
+``drop_unmatched``, bits 0 and 1 of the read data (the identifier's low bits
+and CONTROL bit 1), and the discard bit of the rewriter's active entry
+(``active[22]``). The patch is derived from the kit-update ECO's final
+netlist by ``eco/revision2_patch.py`` (``make a1-patch``) and committed as
+``eco/revision2_netlist.tcl``. The script finds each joined net by its
+function and each register group's load enable by simulation, as the net in
+the data pin's fan-in that loads in the fewest vectors while every member of
+the group holds whenever it is low. Random register states only nominate a
+function's net: the script joins it only when its whole truth table, over
+every value of the registers and ports that it or the wanted function reads
+(at most 24), equals the function. Equivalence of the routed netlist with
+revision 2's RTL proves the load enables and the gates (run A8).
 
 The next states are built as follows, with ``we`` the accepted CONTROL
-write (the existing register-write net and the address decode of word 2),
-``q`` the register's own value and ``en`` the read-data load enable:
+write, ``q`` the register's own value, ``en`` the read data's load enable,
+``access`` a configuration access with no port map access, and ``w`` the
+address word:
 
 .. table:: Next states of the patch
 
-   ===========================  ==================================================  ============================
-   Register                     Next state in revision 2                            Spares
-   ===========================  ==================================================  ============================
-   DROP_UNMATCHED               reset ? 0 : (we ? data[1] : q)                      SDFHx1, NAND2, INV, 3 NOR2,
-                                                                                    AOI21
-   Read data bit 1              en ? (old value | ID read | CONTROL read and         NAND2, 2 NOR2, INV, OAI21
-                                DROP_UNMATCHED) : q
-   Read data bit 0              en ? (old value and not ID read) : q                2 INV, AOI22
-   Active entry discard         load ? (discard | unmatched and DROP_UNMATCHED)     3 INV (two repeaters), AOI21,
-                                : q                                                 INV
-   ===========================  ==================================================  ============================
+   ===========================  ==================================================
+   Register                     Next state in revision 2
+   ===========================  ==================================================
+   DROP_UNMATCHED               reset ? 0 : (we ? data[1] : q)
+   Read data bit 1              (en ? old value : q) or (en and access and
+                                (w = 0 or w = 2 and DROP_UNMATCHED))
+   Read data bit 0              en ? (old value and not (access and w = 0)) : q
+   Active entry discard         load ? (discard or unmatched and DROP_UNMATCHED)
+                                : q
+   ===========================  ==================================================
 
-Bit 0's register gets a multiplexer of its own (AOI22 and INV) in place of
-the existing AO21, because the read data arrives late: two gates after the
-existing AO21 missed setup at SS by 90.1 ps in the first try, and the new
-multiplexer leaves +26.2 ps. The DROP_UNMATCHED net is 163 um long, so two
-spare inverters repeat it on its way to the rewriter. The patch takes 20
-spares of clusters 44 to 46 by the registers, clusters 41 and 19 for the
-repeaters and cluster 21 by the rewriter, and
-changes 41 nets, 19 of them new. The table is written by the patch script.
+The read data arrives late, so the new terms of bit 1 join its
+multiplexer's hold term, and the identifier select of bit 0 joins the hold
+term of the OA332 that feeds its data pin's inverter, so the late read data
+passes no new gate, and the access term passes two or three spares.
+A NOR2 in the inverter's place missed setup at SS by 18.4 ps. The word
+registers' outputs get one gate each, shared by both bits, since every bit's
+read data starts from them. The DROP_UNMATCHED net is 181 um long, so four
+spare inverters repeat it on its way to the rewriter. The patch takes 32
+spares and makes 87 connections. The table is written by the patch script.
 
 .. table:: Connections of the revision 2 patch
 
-   ======================================  ===================  ===  =============================  ==============================
-   Instance                                Cell                 Pin  Net                            Purpose
-   ======================================  ===================  ===  =============================  ==============================
-   spare_45_nand2_0                        NAND2x1_ASAP7_75t_R  A    _009832_                       CONTROL address
-   spare_45_nand2_0                        NAND2x1_ASAP7_75t_R  B    _032568_                       CONTROL address
-   spare_45_nand2_0                        NAND2x1_ASAP7_75t_R  Y    eco_rev2_not_word2_decode      CONTROL address
-   spare_45_inverter_0                     INVx1_ASAP7_75t_R    A    _018898_                       CONTROL write
-   spare_45_inverter_0                     INVx1_ASAP7_75t_R    Y    eco_rev2_not_register_write    CONTROL write
-   spare_45_nor2_0                         NOR2x1_ASAP7_75t_R   A    eco_rev2_not_register_write    CONTROL write
-   spare_45_nor2_0                         NOR2x1_ASAP7_75t_R   B    eco_rev2_not_word2_decode      CONTROL write
-   spare_45_nor2_0                         NOR2x1_ASAP7_75t_R   Y    eco_rev2_control_write         CONTROL write
-   spare_45_nor2_1                         NOR2x1_ASAP7_75t_R   A    eco_rev2_control_write         DROP_UNMATCHED hold
-   spare_45_nor2_1                         NOR2x1_ASAP7_75t_R   B    spare_45_flop_0_scan_QN        DROP_UNMATCHED hold
-   spare_45_nor2_1                         NOR2x1_ASAP7_75t_R   Y    eco_rev2_drop_held             DROP_UNMATCHED hold
-   spare_45_aoi21_0                        AOI21x1_ASAP7_75t_R  A1   eco_rev2_control_write         DROP_UNMATCHED next state
-   spare_45_aoi21_0                        AOI21x1_ASAP7_75t_R  A2   _016890_                       DROP_UNMATCHED next state
-   spare_45_aoi21_0                        AOI21x1_ASAP7_75t_R  B    eco_rev2_drop_held             DROP_UNMATCHED next state
-   spare_45_aoi21_0                        AOI21x1_ASAP7_75t_R  Y    eco_rev2_not_drop_next         DROP_UNMATCHED next state
-   spare_44_nor2_1                         NOR2x1_ASAP7_75t_R   A    net5374                        DROP_UNMATCHED reset
-   spare_44_nor2_1                         NOR2x1_ASAP7_75t_R   B    eco_rev2_not_drop_next         DROP_UNMATCHED reset
-   spare_44_nor2_1                         NOR2x1_ASAP7_75t_R   Y    eco_rev2_drop_next             DROP_UNMATCHED reset
-   spare_45_flop_0                         SDFHx1_ASAP7_75t_R   D    eco_rev2_drop_next             DROP_UNMATCHED register
-   spare_45_nand2_1                        NAND2x1_ASAP7_75t_R  A    net995                         CONTROL read
-   spare_45_nand2_1                        NAND2x1_ASAP7_75t_R  B    _018897_                       CONTROL read
-   spare_45_nand2_1                        NAND2x1_ASAP7_75t_R  Y    eco_rev2_not_config_read       CONTROL read
-   spare_46_nor2_0                         NOR2x1_ASAP7_75t_R   A    eco_rev2_not_config_read       CONTROL read
-   spare_46_nor2_0                         NOR2x1_ASAP7_75t_R   B    eco_rev2_not_word2_decode      CONTROL read
-   spare_46_nor2_0                         NOR2x1_ASAP7_75t_R   Y    eco_rev2_control_read          CONTROL read
-   spare_45_inverter_1                     INVx1_ASAP7_75t_R    A    eco_rev2_control_read          CONTROL read
-   spare_45_inverter_1                     INVx1_ASAP7_75t_R    Y    eco_rev2_not_control_read      CONTROL read
-   spare_46_nor2_1                         NOR2x1_ASAP7_75t_R   A    _033868_                       read data bit 1
-   spare_46_nor2_1                         NOR2x1_ASAP7_75t_R   B    _034399_                       read data bit 1
-   spare_46_nor2_1                         NOR2x1_ASAP7_75t_R   Y    eco_rev2_not_read1             read data bit 1
-   spare_45_oai21_0                        OAI21x1_ASAP7_75t_R  A1   spare_45_flop_0_scan_QN        read data bit 1
-   spare_45_oai21_0                        OAI21x1_ASAP7_75t_R  A2   eco_rev2_not_control_read      read data bit 1
-   spare_45_oai21_0                        OAI21x1_ASAP7_75t_R  B    eco_rev2_not_read1             read data bit 1
-   spare_45_oai21_0                        OAI21x1_ASAP7_75t_R  Y    eco_rev2_read1                 read data bit 1
-   _067331_                                AO32x1_ASAP7_75t_R   A2   eco_rev2_read1                 read data bit 1
-   _067331_                                AO32x1_ASAP7_75t_R   A3   eco_rev2_read1                 read data bit 1
-   spare_46_inverter_0                     INVx1_ASAP7_75t_R    A    _034399_                       read data bit 0
-   spare_46_inverter_0                     INVx1_ASAP7_75t_R    Y    eco_rev2_not_select_id         read data bit 0
-   spare_45_aoi22_0                        AOI22x1_ASAP7_75t_R  A1   _033715_                       read data bit 0
-   spare_45_aoi22_0                        AOI22x1_ASAP7_75t_R  A2   net2459                        read data bit 0
-   spare_45_aoi22_0                        AOI22x1_ASAP7_75t_R  B1   _033837_                       read data bit 0
-   spare_45_aoi22_0                        AOI22x1_ASAP7_75t_R  B2   eco_rev2_not_select_id         read data bit 0
-   spare_45_aoi22_0                        AOI22x1_ASAP7_75t_R  Y    eco_rev2_not_read0_next        read data bit 0
-   spare_44_inverter_1                     INVx1_ASAP7_75t_R    A    eco_rev2_not_read0_next        read data bit 0
-   spare_44_inverter_1                     INVx1_ASAP7_75t_R    Y    eco_rev2_read0_next            read data bit 0
-   u_core_regs.bus_read_data[0]$_DFFE_PP_  SDFHx1_ASAP7_75t_R   D    eco_rev2_read0_next            read data bit 0
-   spare_41_inverter_1                     INVx1_ASAP7_75t_R    A    spare_45_flop_0_scan_QN        DROP_UNMATCHED repeater
-   spare_41_inverter_1                     INVx1_ASAP7_75t_R    Y    eco_rev2_drop_repeated_0       DROP_UNMATCHED repeater
-   spare_19_inverter_1                     INVx1_ASAP7_75t_R    A    eco_rev2_drop_repeated_0       DROP_UNMATCHED repeater
-   spare_19_inverter_1                     INVx1_ASAP7_75t_R    Y    eco_rev2_drop_repeated_1       DROP_UNMATCHED repeater
-   spare_21_inverter_0                     INVx1_ASAP7_75t_R    A    eco_rev2_drop_repeated_1       DROP_UNMATCHED at the rewriter
-   spare_21_inverter_0                     INVx1_ASAP7_75t_R    Y    eco_rev2_drop_at_rewriter      DROP_UNMATCHED at the rewriter
-   spare_21_aoi21_0                        AOI21x1_ASAP7_75t_R  A1   _022702_                       active entry discard
-   spare_21_aoi21_0                        AOI21x1_ASAP7_75t_R  A2   eco_rev2_drop_at_rewriter      active entry discard
-   spare_21_aoi21_0                        AOI21x1_ASAP7_75t_R  B    _022743_                       active entry discard
-   spare_21_aoi21_0                        AOI21x1_ASAP7_75t_R  Y    eco_rev2_not_starting_discard  active entry discard
-   spare_21_inverter_1                     INVx1_ASAP7_75t_R    A    eco_rev2_not_starting_discard  active entry discard
-   spare_21_inverter_1                     INVx1_ASAP7_75t_R    Y    eco_rev2_starting_discard      active entry discard
-   _056352_                                AO32x1_ASAP7_75t_R   A2   eco_rev2_starting_discard      active entry discard
-   _056352_                                AO32x1_ASAP7_75t_R   A3   eco_rev2_starting_discard      active entry discard
-   ======================================  ===================  ===  =============================  ==============================
+   ===============================  ===================  ===  ============================  ==============================
+   Instance                         Cell                 Pin  Net                           Purpose
+   ===============================  ===================  ===  ============================  ==============================
+   spare_45_nand2_0                 NAND2x1_ASAP7_75t_R  A    net966                        CONTROL address
+   spare_45_nand2_0                 NAND2x1_ASAP7_75t_R  B    _034429_                      CONTROL address
+   spare_45_nand2_0                 NAND2x1_ASAP7_75t_R  Y    eco_rev2_not_word2_decode     CONTROL address
+   spare_45_inverter_0              INVx1_ASAP7_75t_R    A    _018938_                      CONTROL write
+   spare_45_inverter_0              INVx1_ASAP7_75t_R    Y    eco_rev2_not_register_write   CONTROL write
+   spare_45_nor2_0                  NOR2x1_ASAP7_75t_R   A    eco_rev2_not_register_write   CONTROL write
+   spare_45_nor2_0                  NOR2x1_ASAP7_75t_R   B    eco_rev2_not_word2_decode     CONTROL write
+   spare_45_nor2_0                  NOR2x1_ASAP7_75t_R   Y    eco_rev2_control_write        CONTROL write
+   spare_45_nor2_1                  NOR2x1_ASAP7_75t_R   A    eco_rev2_control_write        DROP_UNMATCHED hold
+   spare_45_nor2_1                  NOR2x1_ASAP7_75t_R   B    spare_45_flop_1_scan_QN       DROP_UNMATCHED hold
+   spare_45_nor2_1                  NOR2x1_ASAP7_75t_R   Y    eco_rev2_drop_held            DROP_UNMATCHED hold
+   spare_45_aoi21_0                 AOI21x1_ASAP7_75t_R  A1   eco_rev2_control_write        DROP_UNMATCHED next state
+   spare_45_aoi21_0                 AOI21x1_ASAP7_75t_R  A2   _017868_                      DROP_UNMATCHED next state
+   spare_45_aoi21_0                 AOI21x1_ASAP7_75t_R  B    eco_rev2_drop_held            DROP_UNMATCHED next state
+   spare_45_aoi21_0                 AOI21x1_ASAP7_75t_R  Y    eco_rev2_not_drop_next        DROP_UNMATCHED next state
+   spare_46_nor2_1                  NOR2x1_ASAP7_75t_R   A    net4429                       DROP_UNMATCHED reset
+   spare_46_nor2_1                  NOR2x1_ASAP7_75t_R   B    eco_rev2_not_drop_next        DROP_UNMATCHED reset
+   spare_46_nor2_1                  NOR2x1_ASAP7_75t_R   Y    eco_rev2_drop_next            DROP_UNMATCHED reset
+   spare_45_flop_1                  SDFHx1_ASAP7_75t_R   D    eco_rev2_drop_next            DROP_UNMATCHED register
+   spare_45_nand2_1                 NAND2x1_ASAP7_75t_R  A    _010869_                      read address
+   spare_45_nand2_1                 NAND2x1_ASAP7_75t_R  B    _010871_                      read address
+   spare_45_nand2_1                 NAND2x1_ASAP7_75t_R  Y    eco_rev2_word0_or_word2       read address
+   spare_45_inverter_1              INVx1_ASAP7_75t_R    A    _010870_                      read address
+   spare_45_inverter_1              INVx1_ASAP7_75t_R    Y    eco_rev2_word1                read address
+   spare_46_nand2_1                 NAND2x1_ASAP7_75t_R  A    eco_rev2_word1                read data bit 1
+   spare_46_nand2_1                 NAND2x1_ASAP7_75t_R  B    spare_45_flop_1_scan_QN       read data bit 1
+   spare_46_nand2_1                 NAND2x1_ASAP7_75t_R  Y    eco_rev2_id_or_drop           read data bit 1
+   spare_41_nand2_0                 NAND2x1_ASAP7_75t_R  A    _035718_                      read data bit 1
+   spare_41_nand2_0                 NAND2x1_ASAP7_75t_R  B    eco_rev2_id_or_drop           read data bit 1
+   spare_41_nand2_0                 NAND2x1_ASAP7_75t_R  Y    eco_rev2_not_load_id_or_drop  read data bit 1
+   spare_41_nor2_0                  NOR2x1_ASAP7_75t_R   A    eco_rev2_not_load_id_or_drop  read data bit 1
+   spare_41_nor2_0                  NOR2x1_ASAP7_75t_R   B    eco_rev2_word0_or_word2       read data bit 1
+   spare_41_nor2_0                  NOR2x1_ASAP7_75t_R   Y    eco_rev2_read1_set_early      read data bit 1
+   spare_46_inverter_0              INVx1_ASAP7_75t_R    A    eco_rev2_read1_set_early      read data bit 1
+   spare_46_inverter_0              INVx1_ASAP7_75t_R    Y    eco_rev2_not_read1_set_early  read data bit 1
+   spare_44_nand2_1                 NAND2x1_ASAP7_75t_R  A    _035555_                      read data bit 1
+   spare_44_nand2_1                 NAND2x1_ASAP7_75t_R  B    _035751_                      read data bit 1
+   spare_44_nand2_1                 NAND2x1_ASAP7_75t_R  Y    eco_rev2_not_read1_hold       read data bit 1
+   spare_41_nand2_1                 NAND2x1_ASAP7_75t_R  A    _035619_                      read data bit 1
+   spare_41_nand2_1                 NAND2x1_ASAP7_75t_R  B    _018937_                      read data bit 1
+   spare_41_nand2_1                 NAND2x1_ASAP7_75t_R  Y    eco_rev2_not_access_b1        read data bit 1
+   spare_46_oai21_0                 OAI21x1_ASAP7_75t_R  A1   eco_rev2_not_access_b1        read data bit 1
+   spare_46_oai21_0                 OAI21x1_ASAP7_75t_R  A2   eco_rev2_not_read1_set_early  read data bit 1
+   spare_46_oai21_0                 OAI21x1_ASAP7_75t_R  B    eco_rev2_not_read1_hold       read data bit 1
+   spare_46_oai21_0                 OAI21x1_ASAP7_75t_R  Y    eco_rev2_read1_other          read data bit 1
+   _069504_                         AO32x1_ASAP7_75t_R   B1   eco_rev2_read1_other          read data bit 1
+   _069504_                         AO32x1_ASAP7_75t_R   B2   eco_rev2_read1_other          read data bit 1
+   spare_41_nor2_1                  NOR2x1_ASAP7_75t_R   A    eco_rev2_word0_or_word2       read data bit 0
+   spare_41_nor2_1                  NOR2x1_ASAP7_75t_R   B    eco_rev2_word1                read data bit 0
+   spare_41_nor2_1                  NOR2x1_ASAP7_75t_R   Y    eco_rev2_words_clear          read data bit 0
+   spare_40_nand2_1                 NAND2x1_ASAP7_75t_R  A    _035619_                      read data bit 0
+   spare_40_nand2_1                 NAND2x1_ASAP7_75t_R  B    _018937_                      read data bit 0
+   spare_40_nand2_1                 NAND2x1_ASAP7_75t_R  Y    eco_rev2_not_access_b0        read data bit 0
+   spare_46_inverter_1              INVx1_ASAP7_75t_R    A    eco_rev2_not_access_b0        read data bit 0
+   spare_46_inverter_1              INVx1_ASAP7_75t_R    Y    eco_rev2_access_b0            read data bit 0
+   spare_40_nand2_0                 NAND2x1_ASAP7_75t_R  A    eco_rev2_access_b0            read data bit 0
+   spare_40_nand2_0                 NAND2x1_ASAP7_75t_R  B    eco_rev2_words_clear          read data bit 0
+   spare_40_nand2_0                 NAND2x1_ASAP7_75t_R  Y    eco_rev2_not_id_select_hold   read data bit 0
+   spare_41_inverter_0              INVx1_ASAP7_75t_R    A    _035623_                      read data bit 0
+   spare_41_inverter_0              INVx1_ASAP7_75t_R    Y    eco_rev2_not_read0_hold       read data bit 0
+   spare_46_nand2_0                 NAND2x1_ASAP7_75t_R  A    eco_rev2_not_read0_hold       read data bit 0
+   spare_46_nand2_0                 NAND2x1_ASAP7_75t_R  B    eco_rev2_not_id_select_hold   read data bit 0
+   spare_46_nand2_0                 NAND2x1_ASAP7_75t_R  Y    eco_rev2_read0_hold_or_id     read data bit 0
+   _069471_                         OA332x1_ASAP7_75t_R  A1   eco_rev2_read0_hold_or_id     read data bit 0
+   _069471_                         OA332x1_ASAP7_75t_R  B1   eco_rev2_read0_hold_or_id     read data bit 0
+   spare_41_inverter_1              INVx1_ASAP7_75t_R    A    spare_45_flop_1_scan_QN       DROP_UNMATCHED repeater
+   spare_41_inverter_1              INVx1_ASAP7_75t_R    Y    eco_rev2_drop_repeated_0      DROP_UNMATCHED repeater
+   spare_36_inverter_1              INVx1_ASAP7_75t_R    A    eco_rev2_drop_repeated_0      DROP_UNMATCHED repeater
+   spare_36_inverter_1              INVx1_ASAP7_75t_R    Y    eco_rev2_drop_repeated_1      DROP_UNMATCHED repeater
+   spare_20_inverter_0              INVx1_ASAP7_75t_R    A    eco_rev2_drop_repeated_1      DROP_UNMATCHED repeater
+   spare_20_inverter_0              INVx1_ASAP7_75t_R    Y    eco_rev2_drop_repeated_2      DROP_UNMATCHED repeater
+   spare_21_inverter_0              INVx1_ASAP7_75t_R    A    eco_rev2_drop_repeated_2      DROP_UNMATCHED repeater
+   spare_21_inverter_0              INVx1_ASAP7_75t_R    Y    eco_rev2_drop_repeated_3      DROP_UNMATCHED repeater
+   spare_22_inverter_0              INVx1_ASAP7_75t_R    A    eco_rev2_drop_repeated_3      DROP_UNMATCHED at the rewriter
+   spare_22_inverter_0              INVx1_ASAP7_75t_R    Y    eco_rev2_drop_at_rewriter     DROP_UNMATCHED at the rewriter
+   spare_22_nand2_0                 NAND2x1_ASAP7_75t_R  A    net2929                       active entry discard
+   spare_22_nand2_0                 NAND2x1_ASAP7_75t_R  B    _023480_                      active entry discard
+   spare_22_nand2_0                 NAND2x1_ASAP7_75t_R  Y    eco_rev2_not_unmatched_loads  active entry discard
+   spare_22_inverter_1              INVx1_ASAP7_75t_R    A    eco_rev2_not_unmatched_loads  active entry discard
+   spare_22_inverter_1              INVx1_ASAP7_75t_R    Y    eco_rev2_unmatched_loads      active entry discard
+   spare_22_nand2_1                 NAND2x1_ASAP7_75t_R  A    eco_rev2_unmatched_loads      active entry discard
+   spare_22_nand2_1                 NAND2x1_ASAP7_75t_R  B    eco_rev2_drop_at_rewriter     active entry discard
+   spare_22_nand2_1                 NAND2x1_ASAP7_75t_R  Y    eco_rev2_not_dropping         active entry discard
+   spare_08_nand2_0                 NAND2x1_ASAP7_75t_R  A    _023915_                      active entry discard
+   spare_08_nand2_0                 NAND2x1_ASAP7_75t_R  B    eco_rev2_not_dropping         active entry discard
+   spare_08_nand2_0                 NAND2x1_ASAP7_75t_R  Y    eco_rev2_starting_discard     active entry discard
+   u_rewriter.active[22]$_DFFE_PP_  SDFHx1_ASAP7_75t_R   D    eco_rev2_starting_discard     active entry discard
+   ===============================  ===================  ===  ============================  ==============================
 
 13. 1.2 GHz grade
 =================
@@ -1823,8 +1866,8 @@ which a global route of this block still leaves free tracks on every edge.
 14.1 Purpose and build
 ----------------------
 
-The eight-slot block went to masks as A0, the frozen level of sections 1 to
-9, and took revision 2 in metal as A1 (``sctp_demux_a1``). B0 is the next
+The eight-slot block went to masks as A0, the frozen level's layout of
+releases 1.3 to 1.5.1, and took revision 2 in metal as A1. B0 is the next
 all-layer stepping: one layout that ships on the boards of both line rates
 and drops into A0's place in the chip without a change at the top. It is
 signed off twice, on one synthesis netlist, one DEF and one GDS:
@@ -1838,12 +1881,16 @@ signed off twice, on one synthesis netlist, one DEF and one GDS:
    ``sctp_demux_b0_f12``   0.833 ns    1.666 ns      the grade's, with A0's die area
    ======================  ==========  ============  ===================================
 
-B0 carries revision 2, the grade's two RTL changes and the repairs of
-section 15 in its base layers: the patches of revision 2, of the grade and of
-the repairs, applied in that order to a copy of the RTL and testbench,
-exactly as the grade builds its copy. B0 adds no RTL change of its own, so
-its copy equals the grade's, and revision 2's four planted faults and the
-grade's three apply to it unchanged. It is synthesized once, at the
+B0 carries revision 2 and the grade's two RTL changes in its base layers:
+the patches of revision 2 and of the grade, applied in that order to a copy
+of the RTL and testbench, exactly as the grade builds its copy. Its own
+patch (``b0/b0_rtl.patch``) follows them. It gates ``s_axis_tready`` with
+the core reset synchronizer's last flip-flop, where the other levels gate it
+with the reset after the scan bypass. The two are the same in functional
+mode, but B0's gate-level simulation did not converge with the path from
+the reset and scan ports to the output that the bypass gives (run record
+S14). Revision 2's four planted faults and the grade's three apply to B0
+unchanged. It is synthesized once, at the
 1.2 GHz bin's periods, on the updated kit of section 10, and every layout
 step uses the updated kit as the grade does.
 
@@ -1859,9 +1906,12 @@ is half the core clock in both. The layout is therefore built to the
 
 B0 keeps what the chip was built and timed to around A0. Its outline, pins
 and supply straps come from the same scripts on A0's outline, and the tree
-and the port repair are aimed at A0's figures. A0's figures are read from
-its hand-off views as released: the views of the frozen level's final
-layout with its spare cells, on the installed kit.
+and the port repair are aimed at A0's figures. A0's insertion delays and
+port hold margins are those of its hand-off views as released, built from
+the frozen level's final layout of releases 1.3 to 1.5.1 on the installed
+kit and kept in ``b0/a0_views``. Its pins, abstract, outline and straps are
+read from the frozen level's present layout, which the same scripts draw
+with the same result.
 
 .. table:: What B0 keeps of A0
 
@@ -1990,8 +2040,8 @@ More endpoints lie between 0 and 42 ps, most of them the egress slice's
 ``m_axis_tready`` select (55) and the lookup's slot writes (34), which the
 borders keep from being built together with the paths around them. The
 worst is 12.6 ps better, and no class is new. All of them lie within the
-repair that closed the grade, so B0 changes no RTL, and its RTL freeze is
-the grade's RTL with B0's synthesis settings.
+repair that closed the grade, so B0 changed no RTL for timing, and its RTL
+freeze was the grade's RTL with B0's synthesis settings.
 
 14.5 Clock tree and hold buffers
 --------------------------------
@@ -2013,11 +2063,12 @@ ECO turns the tree's RVT buffers to their LVT twins, a level at a time from
 the port, while both corners come nearer A0's. The twins keep footprint and
 pins, so no wire changes, and LVT gains about twice as much at SS as at FF.
 
-The chains visit one clock gate's flip-flops at a time, as in the grade
-(section 13.9). B0 repairs internal hold paths against 5 ps of its own
-margin, where the other levels use 10 ps. The ports keep A0's margins
-through the constraints of B0's layout flow alone: the AXI4-Lite inputs are
-repaired against a minimum input delay 6 ps lower, the stream inputs and
+The chains visit one clock gate's flip-flops at a time, as on every level.
+B0 repairs internal hold paths against 5 ps of its own margin, as the grade
+does, where the frozen and four-slot levels use 10 ps. The ports keep A0's
+margins through the constraints of B0's layout flow alone: the AXI4-Lite
+inputs are repaired against a minimum input delay 10 ps lower (6 ps left
+them 3.4 ps under A0's on the layout of run B7), the stream inputs and
 ``m_axis_tready`` against one 5 ps lower, and the outputs against a minimum
 output delay 45 ps lower. The stream inputs' 5 ps covers a ``clk`` tree up
 to 10 ps after A0's at FF, which a top closed to A0's clock takes off their
@@ -2033,61 +2084,60 @@ each, against 16 ps for BUFx2, so a chain ahead of a port's input buffer
 or an SRAM input needs fewer cells. B0's flow frees them around each
 timing repair of the tree stage and of the global routes, and a second
 repair with the plain buffers takes the endpoints whose setup slack is too
-small for a delay cell. B0's routed hold buffers are held to the grade's
-6,532 and counted by load beside A0's and the grade's in section 14.6.
+small for a delay cell. Every level's flow does the same from release 1.6.
+B0's routed hold buffers are held to the grade's 6,532 and counted by load
+beside A0's and the grade's in section 14.6.
 
 14.6 Closure
 ------------
 
-B0's released layout (run B5, built from a clean checkout and equal to run
-B4's) closes both bins. It routes at 59.1% of A0's core with 62,580 cells,
-against the grade's 59.1% of a 0.8% larger core, so the area recovered in
-synthesis survives routing. The core tree came out of routing 13.7 ps after
-A0's at SS and 12.2 ps at FF. The closing ECO turned its root buffer to
-LVT, which brought it to 0.9 ps before A0's at SS and 7.1 ps after at FF,
-and the bus tree took one delay buffer at its port.
+B0's layout of release 1.6 (run B11, built from a clean checkout) closes
+both bins. It routes at 60.8% of A0's core with 65,298 cells, over the
+project's 60% ceiling, since the release queue adds about 400 um2 of cells
+(section 7). The core tree came out of routing 2.5 ps after A0's at SS and
+4.4 ps at FF, so the closing ECO left it as it was, and gave the bus tree
+one delay buffer at its port, which keeps it 20.3 ps after the core tree at
+SS, under the clock check's 30 ps.
 
-.. table:: B0 against A0 at the drop-in items (run B5)
+.. table:: B0 against A0 at the drop-in items (run B11)
 
    ====================================  ====================  ====================
    Item                                  A0, as released       B0
    ====================================  ====================  ====================
-   ``clk`` insertion, SS/TT/FF           323.0/226.9/173.0 ps  322.1/231.3/180.1 ps
-   ``axil_clk`` insertion, SS/TT/FF      343.6/243.6/186.9 ps  345.2/243.5/185.0 ps
-   Hold margin at FF, ``s_axil_*``       10.9 ps               13.4 ps
-   Hold margin at FF, ``s_axis_*`` and   15.6 ps               24.7 ps
+   ``clk`` insertion, SS/TT/FF           323.0/226.9/173.0 ps  325.5/230.7/177.4 ps
+   ``axil_clk`` insertion, SS/TT/FF      343.6/243.6/186.9 ps  345.6/243.8/185.7 ps
+   Hold margin at FF, ``s_axil_*``       10.9 ps               15.6 ps
+   Hold margin at FF, ``s_axis_*`` and   15.6 ps               31.8 ps
    ``m_axis_tready``
-   Hold margin at FF, every output       57.3 ps               72.3 ps
+   Hold margin at FF, every output       57.3 ps               74.2 ps
    Outline, pins, abstract, straps       --                    equal
    ====================================  ====================  ====================
 
-Every item holds. As a top closed to A0's clock sees them, the stream
-inputs keep 17.6 ps at FF, since B0's ``clk`` tree arrives 7.1 ps after
-A0's there, 2.0 ps over A0's 15.6 ps. Run B3's layout kept 13.7 ps with
-the common constraints on those inputs, which is why B0's flow now repairs
-them against 5 ps less minimum input delay.
+Every item holds. As a top closed to A0's clock sees them, the AXI4-Lite
+inputs keep 16.8 ps, the stream inputs 27.4 ps and the outputs 73.0 ps at
+FF.
 
-The hold buffers by load are below. B0 has 5,756, 776 fewer than the grade.
-Of them, 4,535 are delay cells. Chains are shorter, so few buffers remain
-ahead of the ports' input buffers and the outputs, and more are charged to
-the flip-flop inputs at the chain ends.
+The hold buffers by load are below. B0 has 7,561, over the grade's 6,532
+of run F4, where run B9's layout of the same settings, before B0's own
+patch, had 6,326. The new layout pads more flip-flop data, scan and other
+cell inputs. This stands open.
 
 .. table:: Routed hold buffers by load
 
    ========================  ==============  ==============  ==============  ==============
-   Load                      A0              Grade (F4)      B0 (B3)         B0 (B5)
+   Load                      A0              Grade (F4)      B0 (B9)         B0 (B11)
    ========================  ==============  ==============  ==============  ==============
-   Scan inputs               6,428           1,025           888             1,432
-   Flip-flop data inputs     2,496           2,529           1,756           2,682
-   SRAM inputs               1,445           1,673           1,694           1,101
-   Output ports              0               0               538             48
-   Other cell inputs         620             1,305           2,684           493
-   Total                     10,989          6,532           7,560           5,756
+   Scan inputs               6,428           1,025           1,288           1,608
+   Flip-flop data inputs     2,496           2,529           2,806           3,436
+   SRAM inputs               1,445           1,673           1,586           1,242
+   Output ports              0               0               132             91
+   Other cell inputs         620             1,305           514             1,184
+   Total                     10,989          6,532           6,326           7,561
    ========================  ==============  ==============  ==============  ==============
 
-The clock gate branches' means lie within 17.8 ps of the ungated
-registers' mean at SS and 9.6 ps at FF (127 branches, run B5), under the
-spread limit of section 9.2. SLVT holds 6.96% of the cells.
+The clock gate branches' means lie within 22.3 ps of the ungated
+registers' mean at SS and 11.9 ps at FF (155 branches, run B11), under the
+spread limit of section 9.2. SLVT holds 6.10% of the cells.
 
 14.7 Supply, IR drop and power
 ------------------------------
@@ -2104,9 +2154,9 @@ clocks, against 93.6 mW at 1.0 GHz (A0 drew 86.3 mW) and 112.0 mW at
 The SRAMs have a typical view only. As for the grade (section 13.7), the
 paths launched by the SRAMs are counted against a read that slows like the
 cells, 74 ps at SS, in both bins (``make LEVEL=sctp_demux_b0
-b0-sram-paths``). In the 1.2 GHz bin, 49 endpoints lie within it on the
-released layout with the repairs (run B7), 47 of them in the reorder manager,
-most of them the window update's ``bypass_cum`` and ``bypass_valid`` from the
-state macro's read data, the worst at 35.2 ps, so such an SRAM would fail
-them by up to 39 ps. The 1.0 GHz bin has none. The figures rest on the typical view and are
-estimates.
+b0-sram-paths``). On the layout of release 1.6 (run B11) none lies within
+it in the 1.0 GHz bin and 7 do in the 1.2 GHz bin, the worst at 45.9 ps
+(the lookup's ``aged_pulse`` from the keys macro's read data), so such an
+SRAM would fail them by up to 28 ps. The previous layout of the same
+settings (run B9) had none in either bin. The figures rest on the
+typical view and are estimates.
