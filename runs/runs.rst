@@ -78,6 +78,25 @@ on the placed design. Area is the die.
                                    rep.
    F8    2b6048d     sign-off      grade rep.  +32.7    0         +9.7      --        0    36,159
    B7    2b6048d     sign-off      B0 repairs  +19.7    0         +7.2      --        0    35,869
+   S12   (tree)      final         1.6 RTL     +62.5    0         +3.7      --        --   35,869
+   F9    (tree)      closing ECO   grade 1.6   +37.4    0         +10.5     --        --   36,159
+   W10   (tree)      clock tree    4 slots     +33.3    0         +10.4     --        --   32,758
+                                   1.6
+   S13   (tree)      final         1.6 RTL     +49.0    0         +10.6     --        --   35,869
+   W11   (tree)      final         4 slots     +51.7    0         +11.0     --        --   32,758
+                                   1.6
+   F10   (tree)      closing ECO   grade 1.6   +33.1    0         +6.4      --        --   36,159
+   B8    (tree)      closing ECO   B0 1.6      +25.2    0         +5.2      --        --   35,869
+   B9    (tree)      closing ECO   B0 1.6      +25.2    0         +5.8      --        --   35,869
+   A8    (tree)      metal ECO     rev. 2 1.6  +28.5    0         +10.6     --        --   35,869
+   S14   e8dc8af     sign-off      1.6 RTL     +61.2    0         +10.1     --        0    35,869
+   E10   e8dc8af     ECO sign-off  1.6 RTL     +50.3    0         +10.4     --        0    35,869
+   A9    e8dc8af     metal ECO     rev. 2 1.6  +50.3    0         +10.4     --        0    35,869
+   W12   e8dc8af     sign-off      4 slots     +68.0    0         +10.0     --        0    32,758
+                                   1.6
+   F11   e8dc8af     sign-off      grade 1.6   +38.3    0         +5.8      --        0    36,159
+   B10   e8dc8af     sign-off      B0 1.6      +42.4    0         +9.5      --        0    35,869
+   B11   b3a9786     sign-off      B0 1.6      +14.9    0         +9.3      --        0    35,869
    ====  ==========  ============  ==========  =======  ========  ========  ========  ===  ===========
 
 P1 ran on an uncommitted tree, with the byte rotators and several units still
@@ -188,3 +207,17 @@ signed off by one ``make signoff`` in a clean checkout of commit 2b6048d;
 S11, E8 and A7 have release 1.5's final DEFs, and B7's row gives B0's
 1.2 GHz bin.
 
+S12, F9 and W10 are the first layouts of the repaired RTL with the stream
+ready gate, in the working build folder; W10 stopped in global routing on
+the stock flow's power recovery, and its row gives the tree stage. S13, W11
+and F10 are the second layouts, with scan chains ordered by clock gate and
+hold repaired with delay cells on every level (record S12). B8 and B9 are
+B0's layouts with the larger AXI4-Lite input margin, B9 with the closing
+ECO's gap between the trees (record B8); their rows give the 1.2 GHz
+constraints of the closing summary. A8 is revision 2's metal-only patch
+derived again on the new ECO database (record A8). S14, E10, A9, W12, F11
+and B10 are release 1.6, all seven configurations built and signed off by
+one ``make signoff`` in a clean checkout of commit e8dc8af; B10 failed B0's
+gate-level simulation in both bins. B11 is B0 with its own patch, built
+and signed off by ``make signoff-b0`` in the same clone pulled to commit
+b3a9786 (record S14). The rows of B10 and B11 give B0's 1.2 GHz bin.
