@@ -8,6 +8,13 @@ PNR_EXE   := laypnr
 SIM_EXE   := poppy
 EQUIV_EXE := eqcheck
 
+# ---------------------------------------------------------------- router options
+# The router's option by which hold repair pads only the ends that miss the
+# hold margin, and keeps no slack in hand at ends that meet it. The layout
+# flow passes it to the stock flow as HOLD_MISSED_ONLY_ARGS, and a level's
+# flow settings ask for it with HOLD_MISSED_ONLY = 1.
+PNR_HOLD_MISSED_ONLY := -hold_missed_only
+
 # ---------------------------------------------------------------- sources
 # The RTL list and defines are the ones that sign-off reads for the level,
 # package first.
