@@ -12,21 +12,23 @@ source [file join [file dirname [info script]] func_f12.sdc]
 # ---------------------------------------------------------------- port hold margins
 # The chip was closed to the frozen level's hold margins at the ports, and
 # B0 must keep at least those at FF: 10.9 ps at the AXI4-Lite inputs, 15.6
-# ps at the stream inputs and 57.3 ps at the outputs. B0's flow repairs
-# internal paths to 5 ps of its own margin. The AXI4-Lite inputs are
-# therefore repaired against 10 ps less minimum input delay, since 6 ps left
-# them 3.4 ps under the frozen level's in the views, and the outputs
-# against 45 ps more minimum output delay. The stream inputs read 21 ps more
-# at FF in the views than in the flow, and are repaired against 5 ps less
-# minimum input delay, since the clk tree may arrive up to 10 ps after the
-# frozen level's at FF and a top closed to that level's clock sees their
-# margin less that much. Sign-off times the ports as the bins' constraints
-# give them.
+# ps at the stream inputs and 57.3 ps at the outputs. B0's flow pads only the
+# paths that miss its margin, so a port keeps about what its minimum delay
+# here asks for, and the views read it 3 to 6 ps higher at the inputs and
+# 18 ps higher at the outputs. A top closed to the frozen level's clock
+# takes a tree's lateness at FF off the inputs' margin and its earliness off
+# the outputs', up to the 10 ps by which a tree may differ from that level's.
+# The stream inputs and m_axis_tready are therefore repaired against 20 ps
+# less minimum input delay, the AXI4-Lite inputs against 15 ps less, the
+# core's outputs against 45 ps more minimum output delay and the bus
+# outputs, whose tree the closing ECO can only move in steps of a delay
+# buffer, against 55 ps more. Sign-off times the ports as the bins'
+# constraints give them.
 if {[info exists ::env(SCAN_PINS_FREE)]} {
-  set_input_delay  {*}$core_edge -min -5  $ingress_inputs
-  set_input_delay  {*}$core_edge -min -5  [get_ports m_axis_tready]
-  set_input_delay  {*}$bus_edge  -min -10 $bus_inputs
+  set_input_delay  {*}$core_edge -min -20 $ingress_inputs
+  set_input_delay  {*}$core_edge -min -20 [get_ports m_axis_tready]
+  set_input_delay  {*}$bus_edge  -min -15 $bus_inputs
   set_output_delay {*}$core_edge -min -45 [get_ports s_axis_tready]
   set_output_delay {*}$core_edge -min -45 $egress_outputs
-  set_output_delay {*}$bus_edge  -min -45 $bus_outputs
+  set_output_delay {*}$bus_edge  -min -55 $bus_outputs
 }

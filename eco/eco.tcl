@@ -320,6 +320,27 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# The clock aim's delay buffers stand on the tree's root until legalization,
+# and a repair that places its own cells may shift the root to make room.
+# No repair changes a cell that drives a clock net, so these cells are
+# locked from here.
+set held {}
+set locked_early [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $frozen_cells $name] || [$inst getPlacementStatus] ni {PLACED FIRM}} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      dict set locked_early $name 1
+      lappend held $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+      break
+    }
+  }
+}
+summary_emit $summary [format "%-40s %8d" "tree cells locked through repair" [dict size $locked_early]]
+
 # Only what the updated kit makes fail is repaired. Slew and capacitance
 # repair acts on violations alone. Setup and hold repair run only when a path
 # misses at SS or FF, with no margin, because the router's hold repair also
@@ -360,11 +381,11 @@ if {$hold_worst < 0.0} {
 }
 
 set changed_insts {}
-set held {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[physical_only $master]} continue
   set name [$inst getName]
+  if {[dict exists $locked_early $name]} continue
   if {[dict exists $vt_swapped $name]} {
     lappend held $inst [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED

@@ -10,7 +10,8 @@ FLOW_CONFIG   := $(ROOT)/$(shell python3 -c 'import json; print(json.load(open("
 FINAL_DIR     := $(ROOT)/$(BUILD)/final
 
 FLOW_NETLIST  ?= $(BUILD)/synth/$(DESIGN).v
-FLOW_INPUTS   := $(FLOW_NETLIST) $(sort $(ROOT)/flow/config.mk $(FLOW_CONFIG)) $(wildcard flow/*.tcl) $(wildcard constraints/*.sdc)
+FLOW_INPUTS   := $(FLOW_NETLIST) $(sort $(ROOT)/flow/config.mk $(FLOW_CONFIG)) $(wildcard flow/*.tcl) $(wildcard constraints/*.sdc) \
+                 tools/tools.mk
 
 # Pictures and the floorplan check read DEF in the open tool.
 VIEW_EXE      ?= openroad
@@ -40,7 +41,8 @@ FLOW_INPUTS    += $(if $(filter updated,$(LEVEL_KIT)),$(KIT_REPORT))
 # ---------------------------------------------------------------- flow call
 FLOW_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
-              DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_KIT_ARGS)
+              DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_KIT_ARGS) \
+              HOLD_MISSED_ONLY_ARGS='$(PNR_HOLD_MISSED_ONLY)'
 
 # Synthesis runs outside the stock flow, so its two outputs are marked old
 # (-o) and only the inputs stamp below refreshes them.
