@@ -32,3 +32,17 @@ if {[info exists ::env(SCAN_PINS_FREE)]} {
   set_output_delay {*}$core_edge -min -45 $egress_outputs
   set_output_delay {*}$bus_edge  -min -55 $bus_outputs
 }
+
+# ---------------------------------------------------------------- crossing hold margins
+# The top delivers both clocks with the frozen level's skew between their
+# pins, which its crossings allowed up to 17.7 ps with axil_clk late and
+# 30.7 ps with it early, both set by hold at FF. The crossings are repaired
+# for hold against that much more uncertainty and about 2 ps beyond, a late
+# axil_clk taking from the crossings into it and an early one from those
+# out of it.
+if {[info exists ::env(SCAN_PINS_FREE)]} {
+  set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axil_clk] -setup 30
+  set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axil_clk] -hold  [expr {8 + 20}]
+  set_clock_uncertainty -from [get_clocks axil_clk] -to [get_clocks clk] -setup 30
+  set_clock_uncertainty -from [get_clocks axil_clk] -to [get_clocks clk] -hold  [expr {8 + 33}]
+}

@@ -313,34 +313,6 @@ foreach scene [sta::scenes] {
 }
 
 # ---------------------------------------------------------------- repair
-# Fillers make room for the new and larger cells and come back after.
-# Cells that repair leaves alone are locked through legalization, so only
-# new and resized cells move.
-remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-
-# The clock aim's delay buffers stand on the tree's root until legalization,
-# and a repair that places its own cells may shift the root to make room.
-# No repair changes a cell that drives a clock net, so these cells are
-# locked from here.
-set held {}
-set locked_early [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $frozen_cells $name] || [$inst getPlacementStatus] ni {PLACED FIRM}} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      dict set locked_early $name 1
-      lappend held $inst [$inst getPlacementStatus]
-      $inst setPlacementStatus LOCKED
-      break
-    }
-  }
-}
-summary_emit $summary [format "%-40s %8d" "tree cells locked through repair" [dict size $locked_early]]
-
 # Only what the updated kit makes fail is repaired. Slew and capacitance
 # repair acts on violations alone. Setup and hold repair run only when a path
 # misses at SS or FF, with no margin, because the router's hold repair also
@@ -362,83 +334,129 @@ proc worst_slack_of {side} {
   return $worst
 }
 
-repair_design -verbose
-set setup_worst [worst_slack_of max]
-set hold_worst [worst_slack_of min]
-summary_emit $summary [format "%-40s %8.1f ps" "worst setup slack before repair" $setup_worst]
-summary_emit $summary [format "%-40s %8.1f ps" "worst hold slack before repair" $hold_worst]
-if {$setup_worst < 0.0} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-} else {
-  summary_emit $summary "setup repair skipped: every path meets setup"
-}
-if {$hold_worst < 0.0} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
-    -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-} else {
-  summary_emit $summary "hold repair skipped: every path meets hold"
-}
-
-set changed_insts {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[physical_only $master]} continue
-  set name [$inst getName]
-  if {[dict exists $locked_early $name]} continue
-  if {[dict exists $vt_swapped $name]} {
-    lappend held $inst [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  } elseif {![dict exists $frozen_cells $name] || [lindex [dict get $frozen_cells $name] 0] ne [$master getName]} {
-    lappend changed_insts $inst
-  } elseif {[$inst getPlacementStatus] in {PLACED FIRM}} {
-    lappend held $inst [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
+# The first pass times the new clock nets on estimated wires. Where a path
+# still fails, or a slew or capacitance is over its limit, on the wires that
+# detailed routing then gives, up to two more passes repair it on those.
+for {set pass 1} {1} {incr pass} {
+  if {$pass > 1} {
+    summary_emit $summary "repair pass $pass, on the extracted wires"
   }
-}
-detailed_placement
-set shifted 0
-foreach {inst status} $held {
-  $inst setPlacementStatus $status
-  if {[lindex [dict get $frozen_cells [$inst getName]] 1] ne [$inst getLocation]} {
-    puts "eco: legalization moved [$inst getName], which was held"
-    incr shifted
-  }
-}
-if {$shifted} {
-  error "eco: $shifted held cells moved in legalization"
-}
-check_placement -verbose
+  # Fillers make room for the new and larger cells and come back after.
+  # Cells that repair leaves alone are locked through legalization, so only
+  # new and resized cells move.
+  remove_fillers
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
 
-# Routes of every net whose pins changed or moved go, and are routed again.
-set touched [dict create]
-foreach inst $changed_insts {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
+  # The clock aim's delay buffers stand on the tree's root until legalization,
+  # and a repair that places its own cells may shift the root to make room.
+  # No repair changes a cell that drives a clock net, so these cells are
+  # locked from here.
+  set held {}
+  set locked_early [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $frozen_cells $name] || [$inst getPlacementStatus] ni {PLACED FIRM}} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        dict set locked_early $name 1
+        lappend held $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+        break
+      }
+    }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  summary_emit $summary [format "%-40s %8d" "tree cells locked through repair" [dict size $locked_early]]
+
+  repair_design -verbose
+  set setup_worst [worst_slack_of max]
+  set hold_worst [worst_slack_of min]
+  summary_emit $summary [format "%-40s %8.1f ps" "worst setup slack before repair" $setup_worst]
+  summary_emit $summary [format "%-40s %8.1f ps" "worst hold slack before repair" $hold_worst]
+  if {$setup_worst < 0.0} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+      -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  } else {
+    summary_emit $summary "setup repair skipped: every path meets setup"
   }
-}
-summary_emit $summary [format "%-40s %8d" "nets rerouted" [dict size $touched]]
-global_route -end_incremental
+  if {$hold_worst < 0.0} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+      -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+    # A hold buffer loads the net that it is put on, so the slews and
+    # capacitances that this pushes over their limits are repaired after it.
+    repair_design -verbose
+  } else {
+    summary_emit $summary "hold repair skipped: every path meets hold"
+  }
 
-# ---------------------------------------------------------------- detailed route
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-if {![design_is_routed]} {
-  error "eco: nets are left unrouted"
-}
+  set changed_insts {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[physical_only $master]} continue
+    set name [$inst getName]
+    if {[dict exists $locked_early $name]} continue
+    if {[dict exists $vt_swapped $name]} {
+      lappend held $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    } elseif {![dict exists $frozen_cells $name] || [lindex [dict get $frozen_cells $name] 0] ne [$master getName]} {
+      lappend changed_insts $inst
+    } elseif {[$inst getPlacementStatus] in {PLACED FIRM}} {
+      lappend held $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  set shifted 0
+  foreach {inst status} $held {
+    $inst setPlacementStatus $status
+    if {[lindex [dict get $frozen_cells [$inst getName]] 1] ne [$inst getLocation]} {
+      puts "eco: legalization moved [$inst getName], which was held"
+      incr shifted
+    }
+  }
+  if {$shifted} {
+    error "eco: $shifted held cells moved in legalization"
+  }
+  check_placement -verbose
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+  # Routes of every net whose pins changed or moved go, and are routed again.
+  set touched [dict create]
+  foreach inst $changed_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  summary_emit $summary [format "%-40s %8d" "nets rerouted" [dict size $touched]]
+  global_route -end_incremental
+
+  # ---------------------------------------------------------------- detailed route
+  set_thread_count $::env(NUM_CORES)
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  if {![design_is_routed]} {
+    error "eco: nets are left unrouted"
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  extract_all $::env(ECO_SPEF).after
+  with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -violators }
+  if {[worst_slack_of max] >= 0.0 && [worst_slack_of min] >= 0.0 && [string trim $electrical] eq ""} break
+  if {$pass >= 3} break
+  summary_timing $summary "after repair pass $pass, extracted, scan_en free"
+  summary_electrical $summary
+}
 
 # ---------------------------------------------------------------- changes
 set added 0
@@ -492,7 +510,6 @@ summary_emit $summary [format "%-40s %8d" "filler cells removed to make room" \
                          [expr {[dict size $frozen_fillers] - $refilled}]]
 
 # ---------------------------------------------------------------- result
-extract_all $::env(ECO_SPEF).after
 summary_timing $summary "after the ECO, extracted, scan_en free"
 foreach side {max min} {
   if {[worst_slack_of $side] < 0.0} {
