@@ -14,10 +14,10 @@ source [file join [file dirname [info script]] func_f12.sdc]
 # B0 must keep at least those at FF: 10.9 ps at the AXI4-Lite inputs, 15.6
 # ps at the stream inputs and 57.3 ps at the outputs. B0's flow pads only the
 # paths that miss its margin, so a port keeps about what its minimum delay
-# here asks for, and the views read it 3 to 6 ps higher at the inputs and
-# 18 ps higher at the outputs. A top closed to the frozen level's clock
-# takes a tree's lateness at FF off the inputs' margin and its earliness off
-# the outputs', up to the 10 ps by which a tree may differ from that level's.
+# here asks for, and the views read a few ps more. A top closed to the frozen
+# level's clock takes a tree's lateness at FF off the inputs' margin and its
+# earliness off the outputs', up to the 10 ps by which a tree may differ
+# from that level's.
 # The stream inputs and m_axis_tready are therefore repaired against 20 ps
 # less minimum input delay, the AXI4-Lite inputs against 15 ps less, the
 # core's outputs against 45 ps more minimum output delay and the bus
