@@ -12,18 +12,20 @@ source [file join [file dirname [info script]] func_f12.sdc]
 # ---------------------------------------------------------------- port hold margins
 # The chip was closed to the frozen level's hold margins at the ports, and
 # B0 must keep at least those at FF: 10.9 ps at the AXI4-Lite inputs, 15.6
-# ps at the stream inputs and 57.3 ps at the outputs. B0's flow pads only the
-# paths that miss its margin, so a port keeps about what its minimum delay
-# here asks for, and the views read a few ps more. A top closed to the frozen
-# level's clock takes a tree's lateness at FF off the inputs' margin and its
-# earliness off the outputs', up to the 10 ps by which a tree may differ
-# from that level's.
-# The stream inputs and m_axis_tready are therefore repaired against 20 ps
-# less minimum input delay, the AXI4-Lite inputs against 15 ps less, the
-# core's outputs against 45 ps more minimum output delay and the bus
-# outputs, whose tree the closing ECO can only move in steps of a delay
-# buffer, against 55 ps more. Sign-off times the ports as the bins'
-# constraints give them.
+# ps at the stream inputs and 57.3 ps at the outputs, also as a top closed
+# to that level's clock sees them, which takes a tree's lateness at FF off
+# the inputs' margin and its earliness off the outputs'. B0's flow pads only
+# the paths that miss its margin, so a port keeps about what its minimum
+# delay here asks for, and the views read a few ps more. The stream inputs
+# and m_axis_tready are repaired against a minimum input delay 20 ps lower,
+# which leaves room for a clk tree about 10 ps after that level's; the
+# AXI4-Lite inputs against one 15 ps lower; the core's outputs against a
+# minimum output delay 45 ps lower; and the bus outputs, whose tree the
+# closing ECO moves only in steps of a delay buffer, against one 55 ps
+# lower. The inputs and outputs of the bus and the core's outputs leave
+# room for a few ps of tree difference only, and the drop-in check reads
+# the margins with the trees as they land. Sign-off times the ports as the
+# bins' constraints give them.
 if {[info exists ::env(SCAN_PINS_FREE)]} {
   set_input_delay  {*}$core_edge -min -20 $ingress_inputs
   set_input_delay  {*}$core_edge -min -20 [get_ports m_axis_tready]
@@ -39,7 +41,9 @@ if {[info exists ::env(SCAN_PINS_FREE)]} {
 # 30.7 ps with it early, both set by hold at FF. The crossings are repaired
 # for hold against that much more uncertainty and about 2 ps beyond, a late
 # axil_clk taking from the crossings into it and an early one from those
-# out of it.
+# out of it. An uncertainty between two clocks takes the place of each
+# clock's own, so the setup lines repeat constraints/func.sdc's 30 ps and
+# the hold lines add to its 8 ps.
 if {[info exists ::env(SCAN_PINS_FREE)]} {
   set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axil_clk] -setup 30
   set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axil_clk] -hold  [expr {8 + 20}]

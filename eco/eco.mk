@@ -13,8 +13,10 @@ SRAM_EARLY_PS := 20
 
 # Repair margins in ps, on top of the constraints' uncertainty, used only
 # when a path fails. The ECO extracts with sign-off's rules and reads the
-# result at each corner, so its slack is sign-off's. A hold margin just under
-# 0 keeps the router from padding endpoints that already meet hold.
+# result at each corner, so its slack comes near sign-off's, though not to
+# the picosecond: on B0's layouts sign-off read up to 4 ps less (run record
+# B12). A hold margin just under 0 keeps the router from padding endpoints
+# that already meet hold.
 ECO_SETUP_MARGIN := 0
 ECO_HOLD_MARGIN  := -0.01
 

@@ -348,15 +348,30 @@ for {set pass 1} {1} {incr pass} {
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
 
+  # The first pass changes cells against the frozen layout; a later pass
+  # changes them against the cells as the pass before left them, so that
+  # only what it adds or resizes moves and is routed again.
+  if {$pass == 1} {
+    set reference $frozen_cells
+  } else {
+    set reference [dict create]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[physical_only $master]} continue
+      dict set reference [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
+    }
+  }
+
   # The clock aim's delay buffers stand on the tree's root until legalization,
   # and a repair that places its own cells may shift the root to make room.
   # No repair changes a cell that drives a clock net, so these cells are
-  # locked from here.
+  # locked from here: in the first pass those of the frozen layout, so that
+  # the aim's buffers are legalized, and in a later pass all of them.
   set held {}
   set locked_early [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $frozen_cells $name] || [$inst getPlacementStatus] ni {PLACED FIRM}} continue
+    if {![dict exists $reference $name] || [$inst getPlacementStatus] ni {PLACED FIRM}} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
@@ -395,11 +410,19 @@ for {set pass 1} {1} {incr pass} {
     set master [$inst getMaster]
     if {[physical_only $master]} continue
     set name [$inst getName]
-    if {[dict exists $locked_early $name]} continue
-    if {[dict exists $vt_swapped $name]} {
+    set unchanged [expr {[dict exists $reference $name] && [lindex [dict get $reference $name] 0] eq [$master getName]}]
+    if {[dict exists $locked_early $name]} {
+      # A tree cell stays where it is; one that a repair resized has its
+      # nets routed again.
+      if {!$unchanged && !($pass == 1 && [dict exists $vt_swapped $name])} {
+        lappend changed_insts $inst
+      }
+      continue
+    }
+    if {$pass == 1 && [dict exists $vt_swapped $name]} {
       lappend held $inst [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
-    } elseif {![dict exists $frozen_cells $name] || [lindex [dict get $frozen_cells $name] 0] ne [$master getName]} {
+    } elseif {!$unchanged} {
       lappend changed_insts $inst
     } elseif {[$inst getPlacementStatus] in {PLACED FIRM}} {
       lappend held $inst [$inst getPlacementStatus]
@@ -410,7 +433,7 @@ for {set pass 1} {1} {incr pass} {
   set shifted 0
   foreach {inst status} $held {
     $inst setPlacementStatus $status
-    if {[lindex [dict get $frozen_cells [$inst getName]] 1] ne [$inst getLocation]} {
+    if {[lindex [dict get $reference [$inst getName]] 1] ne [$inst getLocation]} {
       puts "eco: legalization moved [$inst getName], which was held"
       incr shifted
     }
@@ -457,6 +480,7 @@ for {set pass 1} {1} {incr pass} {
   summary_timing $summary "after repair pass $pass, extracted, scan_en free"
   summary_electrical $summary
 }
+summary_emit $summary [format "%-40s %8d" "repair passes" $pass]
 
 # ---------------------------------------------------------------- changes
 set added 0
@@ -515,6 +539,11 @@ foreach side {max min} {
   if {[worst_slack_of $side] < 0.0} {
     error "eco: a $side path fails after the ECO"
   }
+}
+with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -violators }
+if {[string trim $electrical] ne ""} {
+  summary_electrical $summary
+  error "eco: a slew or capacitance is over its limit after the ECO"
 }
 summary_tree $summary "after the ECO"
 summary_area $summary

@@ -51,9 +51,8 @@ export ECO_INSERTION_GAP_PS = 25
 # constraints.
 export HOLD_SLACK_MARGIN   = 5
 # Beyond that margin the router's hold repair also pads ends that already
-# meet it, for coupling and variation, up to 3% of the cell area where the
-# tree holds skew on purpose, as B0's tree does. The 5 ps margin and the
-# constraints' 8 ps of hold uncertainty already stand for both, so B0's
+# meet it, for coupling and variation (tools/README.rst). The 5 ps margin and
+# the constraints' 8 ps of hold uncertainty already stand for both, so B0's
 # repairs pad only the ends that miss the margin; a miss after detailed
 # routing is left to the closing ECO.
 export HOLD_MISSED_ONLY    = 1
