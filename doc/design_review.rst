@@ -591,3 +591,44 @@ gate run through the bench. The findings are DR-86 to DR-91.
    DR-91  low     A gate on the synchronizer's second stage     The stream-edge case also fails a low ready   ``resets +bus_resets +stream_edge``,
                   tripped only the bench's alignment check      on edges 1 to 3                               which fails on that mutant
    =====  ======  ============================================  ============================================  ==========================================
+
+13. Findings on B0's hold repair
+================================
+
+B0's hold repairs now pad only the ends that miss the flow's margin, its
+layout constraints carry A0's port and crossing margins, and its closing
+ECO repairs again on the routed wires. The change was reviewed from the
+statement of work, the diffs, the closing summaries of runs B12 to B15 and
+the documents. The findings are DR-92 to DR-99.
+
+.. table:: Findings DR-92 to DR-99
+
+   =====  ======  ============================================  ============================================  ==========================================
+   ID     Sev.    Failing case                                  Fix                                           Covered by
+   =====  ======  ============================================  ============================================  ==========================================
+   DR-92  high    B0's figures were credited to the release     The documents give the figures of the         Record S15
+                  run before it had made them, its power and    release run (B17) and say which run made
+                  IR drop still those of run B11                each
+   DR-93  medium  The port margins were said to cover a tree    Section 14.5 and the constraints say that     ``check-dropin`` of both bins, which reads
+                  10 ps off A0's; at the AXI4-Lite inputs and   they leave room for about 10 ps at the        the margins as a top closed to A0's clock
+                  the outputs they cover a few ps               stream inputs and a few ps elsewhere          sees them (run B17)
+   DR-94  medium  The closing ECO's later passes let its new    Each later pass locks every cell that drives  Run B16 (58 and 2 nets routed again)
+                  clock buffers move and routed every changed   a clock net and routes again only what it
+                  net again                                     changes
+   DR-95  medium  A tree cell that a repair resized was not     Its nets are routed again                     None: no repair has resized a tree cell
+                  routed again                                                                                on any layout
+   DR-96  medium  The ECO's settings said that its slack is     The comment says that sign-off read up to     Sign-off's slack of both bins (runs B12 to
+                  sign-off's; sign-off read 4.2 ps less         4 ps less                                     B17)
+                  setup slack on run B15
+   DR-97  medium  The router's own message and figures stood    The log lines are in the tools notes; the     This change's documents
+                  in a run record, the flow settings and        others describe the padding without them
+                  section 14.5
+   DR-98  medium  Section 14.3 gave B0 a start of 52.0%, from   Section 14.3 points to section 7              Section 7 and ``signoff/pending``
+                  a synthesis before the release queue
+   DR-99  low     A slew or capacitance over its limit after    The ECO stops on it                           The grade's and the kit-update ECO's
+                  the ECO's last pass ended without an error                                                  layouts, which rebuilt unchanged
+   =====  ======  ============================================  ============================================  ==========================================
+
+Two low findings stand: ``HOLD_MISSED_ONLY`` must be 0 or 1, and another
+value stops the flow with an error; and the commit of the tool bindings
+names the router's option in its message.

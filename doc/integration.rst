@@ -411,36 +411,39 @@ gives B0's figures from its views, which are the same in both bins, beside
 A0's as released (``b0/a0_views``). B0 is timed with the updated kit and A0
 with the installed kit.
 
-.. table:: B0 against A0 as released, hold margins at FF (run B11)
+.. table:: B0 against A0 as released, hold margins at FF (run B17)
 
    ============================================  ====================  ====================
    Figure                                        A0                    B0
    ============================================  ====================  ====================
-   ``clk`` insertion, SS/TT/FF                   323.0/226.9/173.0 ps  325.5/230.7/177.4 ps
-   ``axil_clk`` insertion, SS/TT/FF              343.6/243.6/186.9 ps  345.6/243.8/185.7 ps
-   Hold margin, ``s_axil_*`` inputs              10.9 ps               15.6 ps
-   Hold margin, ``s_axis_*``, ``m_axis_tready``  15.6 ps               31.8 ps
-   Hold margin, every output                     57.3 ps               74.2 ps
-   Domain crossings, ``axil_clk`` at most        17.7 ps late,         18.0 ps late,
-                                                 30.7 ps early         55.3 ps early
+   ``clk`` insertion, SS/TT/FF                   323.0/226.9/173.0 ps  320.0/230.6/179.9 ps
+   ``axil_clk`` insertion, SS/TT/FF              343.6/243.6/186.9 ps  341.7/242.6/185.9 ps
+   Hold margin, ``s_axil_*`` inputs              10.9 ps               19.6 ps
+   Hold margin, ``s_axis_*``, ``m_axis_tready``  15.6 ps               27.0 ps
+   Hold margin, every output                     57.3 ps               62.7 ps
+   Domain crossings, ``axil_clk`` at most        17.7 ps late,         31.7 ps late,
+                                                 30.7 ps early         71.9 ps early
    ============================================  ====================  ====================
 
 A top that times the ports from A0's clock arrival rather than B0's own
-loses B0's later ``clk`` arrival at FF (4.4 ps) on the stream inputs, which
-then keep 27.4 ps, and gains B0's earlier ``axil_clk`` arrival (1.2 ps) on
-the AXI4-Lite inputs and the outputs, which keep 16.8 and 73.0 ps. Inside
-the block, B0's ``axil_clk`` tree lands 20.3 ps after its ``clk`` tree at SS,
-within the specification's 30 ps; the crossings' slack above includes it.
+loses B0's later ``clk`` arrival at FF (6.9 ps) on the stream inputs, which
+then keep 20.1 ps, and B0's earlier ``axil_clk`` arrival (1.0 ps) on the
+outputs, which keep 61.7 ps, and gains the latter on the AXI4-Lite inputs,
+which keep 20.6 ps. B0's layout constraints hold these margins and the
+crossings' bounds at A0's or more (specification, section 14.5). Inside
+the block, B0's ``axil_clk`` tree lands 21.9 ps after its ``clk`` tree at
+SS, within the specification's 30 ps; the crossings' slack above includes
+it.
 
 Power and IR drop differ by bin, and the IR drop comes out of the top's
 share of the 2.5%.
 
-.. table:: B0's power and IR drop by bin (run B11)
+.. table:: B0's power and IR drop by bin (run B17)
 
    ==============================  ==============  ==============  ==============
    Figure                          A0              B0, 1.0 GHz     B0, 1.2 GHz
    ==============================  ==============  ==============  ==============
-   Power, workload at TT           86.3 mW         89.6 mW         107.2 mW
+   Power, workload at TT           86.3 mW         89.7 mW         107.4 mW
    IR drop, worst rail             0.68%           0.66%           0.79%
    ==============================  ==============  ==============  ==============
 

@@ -828,7 +828,7 @@ was sized:
    Frozen        49,211         7,920 um2            7,513 um2               53.0%
    Four slots    47,825         7,690 um2            7,274 um2               52.9%
    Grade         50,574         8,064 um2            7,678 um2               53.0%
-   B0            49,587         8,008 um2            the frozen level's      53.3%
+   B0            48,957         7,960 um2            the frozen level's      53.1%
    ============  =============  ===================  ======================  =====
 
 Trials with the units synthesized apart at the highest effort, a queue of 28
@@ -1997,8 +1997,9 @@ read-data selection between them falls to one side or the other depending
 on where the borders are. The saving comes from the reorder manager, the
 register block and the logic between the units. It is spread over many
 cell types, the largest being 1,130 fewer INVx1 (49 um2) and 410 fewer
-AO32x1 (48 um2). The registers are the same 14,274. B0 starts at 52.0%
-(7,568 um2 of cells).
+AO32x1 (48 um2). The registers are the same 14,274. This synthesis came
+before the release queue of section 5.4.6; B0's present size and start are
+those of section 7.
 
 Built apart, the units no longer share the top's logic, and synthesis
 gave the core reset synchronizer's scan bypass (``scan_mode ? raw : synced``)
@@ -2065,79 +2066,104 @@ pins, so no wire changes, and LVT gains about twice as much at SS as at FF.
 
 The chains visit one clock gate's flip-flops at a time, as on every level.
 B0 repairs internal hold paths against 5 ps of its own margin, as the grade
-does, where the frozen and four-slot levels use 10 ps. The ports keep A0's
-margins through the constraints of B0's layout flow alone: the AXI4-Lite
-inputs are repaired against a minimum input delay 10 ps lower (6 ps left
-them 3.4 ps under A0's on the layout of run B7), the stream inputs and
-``m_axis_tready`` against one 5 ps lower, and the outputs against a minimum
-output delay 45 ps lower. The stream inputs' 5 ps covers a ``clk`` tree up
-to 10 ps after A0's at FF, which a top closed to A0's clock takes off their
-margin. Sign-off and the views read each bin's own constraints, in which
-none of this appears. The grade's hold buffers sat at flip-flop data
-inputs behind the ingress ports (about 2,000 of them after the tree), at
-the SRAM inputs and at scan inputs, and the skew between gate branches is
-measured by the project's clock check.
+does, where the frozen and four-slot levels use 10 ps. The grade's hold
+buffers sat at flip-flop data inputs behind the ingress ports (about 2,000
+of them after the tree), at the SRAM inputs and at scan inputs, and the
+skew between gate branches is measured by the project's clock check.
 
 Hold is repaired with the RVT delay cells HB1xp67 to HB4xp67, which the
 platform bars with the other ``xp`` cells. At FF they give 18 to 48 ps
 each, against 16 ps for BUFx2, so a chain ahead of a port's input buffer
-or an SRAM input needs fewer cells. B0's flow frees them around each
-timing repair of the tree stage and of the global routes, and a second
-repair with the plain buffers takes the endpoints whose setup slack is too
-small for a delay cell. Every level's flow does the same from release 1.6.
-B0's routed hold buffers are held to the grade's 6,532 and counted by load
+or an SRAM input needs fewer cells. The flow frees them around each timing
+repair of the tree stage and of the global routes, and a second repair
+with the plain buffers takes the endpoints whose setup slack is too small
+for a delay cell. Every level's flow does the same. The router's hold
+repair also pads ends that already meet the margin, for coupling and
+variation. The margin and the constraints' 8 ps of hold uncertainty stand
+for those, so B0's repairs pad only the ends that miss the margin, and the
+closing ECO repairs what misses after detailed routing. B0's routed hold
+buffers are held to the grade's 6,532 and counted by load
 beside A0's and the grade's in section 14.6.
+
+With nothing padded beyond the margin, each port keeps about what its
+minimum delay in B0's layout constraints asks for, so these carry A0's
+port margins; sign-off and the views read each bin's own constraints, in
+which none of this appears. A top closed to A0's clock takes a tree's
+lateness at FF off the inputs' margin and its earliness off the outputs',
+and a tree may differ from A0's by up to 10 ps. The stream inputs and
+``m_axis_tready`` are repaired against a minimum input delay 20 ps lower,
+which leaves room for a ``clk`` tree about 10 ps after A0's, the AXI4-Lite
+inputs against one 15 ps lower, the core's outputs against a minimum
+output delay 45 ps lower and the bus outputs, whose tree the closing ECO
+moves only in steps of a delay buffer, against one 55 ps lower. At the
+AXI4-Lite inputs and the outputs this leaves room for a few ps of tree
+difference only, and the drop-in check reads each margin with the trees as
+they land. In B0's views the inputs keep 4 to 8 ps more than these
+minimum delays ask for.
+
+The crossings between the two clocks carry A0's allowed skew between the
+clock pins in the same way. A0's crossings allowed ``axil_clk`` at most
+17.7 ps after ``clk`` and 30.7 ps before it, both set by hold at FF, so
+B0's layout constraints repair the crossings into ``axil_clk`` against
+20 ps more hold uncertainty and those out of it against 33 ps more.
+
+The closing ECO times its clock aim's new buffers on estimated wires. Where
+a path then fails, or a slew or capacitance is over its limit, on the wires
+that detailed routing gives, it repairs again on the extracted wires, in up
+to three passes in all.
 
 14.6 Closure
 ------------
 
-B0's layout of release 1.6 (run B11, built from a clean checkout) closes
-both bins. It routes at 60.8% of A0's core with 65,298 cells, over the
-project's 60% ceiling, since the release queue adds about 400 um2 of cells
-(section 7). The core tree came out of routing 2.5 ps after A0's at SS and
-4.4 ps at FF, so the closing ECO left it as it was, and gave the bus tree
-one delay buffer at its port, which keeps it 20.3 ps after the core tree at
-SS, under the clock check's 30 ps.
+B0's layout of release 1.6.1 (run B17, built from a clean checkout) closes
+both bins. It routes at 59.9% of A0's core with 60,307 cells. The core tree
+came out of routing 11.3 ps after A0's at SS and 11.9 ps at FF, so the
+closing ECO turned its root to LVT, which put it 3.0 ps under A0's at SS
+and 6.9 ps over it at FF. It gave the bus tree one LVT delay buffer at its
+port, which keeps it 21.9 ps after the core tree at SS, under the clock
+check's 30 ps.
 
-.. table:: B0 against A0 at the drop-in items (run B11)
+.. table:: B0 against A0 at the drop-in items (run B17)
 
    ====================================  ====================  ====================
    Item                                  A0, as released       B0
    ====================================  ====================  ====================
-   ``clk`` insertion, SS/TT/FF           323.0/226.9/173.0 ps  325.5/230.7/177.4 ps
-   ``axil_clk`` insertion, SS/TT/FF      343.6/243.6/186.9 ps  345.6/243.8/185.7 ps
-   Hold margin at FF, ``s_axil_*``       10.9 ps               15.6 ps
-   Hold margin at FF, ``s_axis_*`` and   15.6 ps               31.8 ps
+   ``clk`` insertion, SS/TT/FF           323.0/226.9/173.0 ps  320.0/230.6/179.9 ps
+   ``axil_clk`` insertion, SS/TT/FF      343.6/243.6/186.9 ps  341.7/242.6/185.9 ps
+   Hold margin at FF, ``s_axil_*``       10.9 ps               19.6 ps
+   Hold margin at FF, ``s_axis_*`` and   15.6 ps               27.0 ps
    ``m_axis_tready``
-   Hold margin at FF, every output       57.3 ps               74.2 ps
+   Hold margin at FF, every output       57.3 ps               62.7 ps
    Outline, pins, abstract, straps       --                    equal
    ====================================  ====================  ====================
 
 Every item holds. As a top closed to A0's clock sees them, the AXI4-Lite
-inputs keep 16.8 ps, the stream inputs 27.4 ps and the outputs 73.0 ps at
-FF.
+inputs keep 20.6 ps, the stream inputs 20.1 ps and the outputs 61.7 ps at
+FF. The crossings allow ``axil_clk`` at most 31.7 ps after ``clk`` and
+71.9 ps before it at FF.
 
-The hold buffers by load are below. B0 has 7,561, over the grade's 6,532
-of run F4, where run B9's layout of the same settings, before B0's own
-patch, had 6,326. The new layout pads more flip-flop data, scan and other
-cell inputs. This stands open.
+B0 has 2,822 routed hold buffers, within the grade's 6,532 of run F4. By
+load:
 
 .. table:: Routed hold buffers by load
 
-   ========================  ==============  ==============  ==============  ==============
-   Load                      A0              Grade (F4)      B0 (B9)         B0 (B11)
-   ========================  ==============  ==============  ==============  ==============
-   Scan inputs               6,428           1,025           1,288           1,608
-   Flip-flop data inputs     2,496           2,529           2,806           3,436
-   SRAM inputs               1,445           1,673           1,586           1,242
-   Output ports              0               0               132             91
-   Other cell inputs         620             1,305           514             1,184
-   Total                     10,989          6,532           6,326           7,561
-   ========================  ==============  ==============  ==============  ==============
+   ========================  ==============  ==============  ==============
+   Load                      A0              Grade (F4)      B0 (B17)
+   ========================  ==============  ==============  ==============
+   Scan inputs               6,428           1,025           370
+   Flip-flop data inputs     2,496           2,529           1,230
+   SRAM inputs               1,445           1,673           767
+   Output ports              0               0               131
+   Other cell inputs         620             1,305           324
+   Total                     10,989          6,532           2,822
+   ========================  ==============  ==============  ==============
 
-The clock gate branches' means lie within 22.3 ps of the ungated
-registers' mean at SS and 11.9 ps at FF (155 branches, run B11), under the
-spread limit of section 9.2. SLVT holds 6.10% of the cells.
+Sign-off's worst slack in the 1.2 GHz bin is +0.8 ps for setup at SS, on
+``m_axis_tready`` into the egress register, whose clock the root's turn to
+LVT made 14.5 ps earlier at SS, and +2.4 ps for hold at FF beyond the constraints' 8 ps of
+hold uncertainty. The clock gate branches' means lie within 29.5 ps of the
+ungated registers' mean at SS and 14.7 ps at FF (154 branches, run B17),
+under the spread limit of section 9.2. SLVT holds 7.45% of the cells.
 
 14.7 Supply, IR drop and power
 ------------------------------
@@ -2154,9 +2180,8 @@ clocks, against 93.6 mW at 1.0 GHz (A0 drew 86.3 mW) and 112.0 mW at
 The SRAMs have a typical view only. As for the grade (section 13.7), the
 paths launched by the SRAMs are counted against a read that slows like the
 cells, 74 ps at SS, in both bins (``make LEVEL=sctp_demux_b0
-b0-sram-paths``). On the layout of release 1.6 (run B11) none lies within
-it in the 1.0 GHz bin and 7 do in the 1.2 GHz bin, the worst at 45.9 ps
-(the lookup's ``aged_pulse`` from the keys macro's read data), so such an
-SRAM would fail them by up to 28 ps. The previous layout of the same
-settings (run B9) had none in either bin. The figures rest on the
-typical view and are estimates.
+b0-sram-paths``). On the layout of release 1.6.1 (run B17) none lies
+within it in the 1.0 GHz bin and 9 do in the 1.2 GHz bin, the worst at
+56.3 ps (the reorder manager's ``bypass_cum`` from a window macro's read
+data), so such an SRAM would fail them by up to 18 ps. The figures rest on
+the typical view and are estimates.

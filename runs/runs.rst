@@ -97,6 +97,12 @@ on the placed design. Area is the die.
    F11   e8dc8af     sign-off      grade 1.6   +38.3    0         +5.8      --        0    36,159
    B10   e8dc8af     sign-off      B0 1.6      +42.4    0         +9.5      --        0    35,869
    B11   b3a9786     sign-off      B0 1.6      +14.9    0         +9.3      --        0    35,869
+   B12   (tree)      closing ECO   B0 1.6      +39.1    0         +0.6      --        --   35,869
+   B13   (tree)      closing ECO   B0 1.6      +14.0    0         +1.5      --        --   35,869
+   B14   (tree)      closing ECO   B0 1.6      +32.0    0         +2.7      --        --   35,869
+   B15   (tree)      closing ECO   B0 1.6      +4.8     0         +3.3      --        --   35,869
+   B16   (tree)      closing ECO   B0 1.6      +4.8     0         +3.3      --        --   35,869
+   B17   110453a     sign-off      B0 1.6      +0.8     0         +2.4      --        0    35,869
    ====  ==========  ============  ==========  =======  ========  ========  ========  ===  ===========
 
 P1 ran on an uncommitted tree, with the byte rotators and several units still
@@ -221,3 +227,11 @@ one ``make signoff`` in a clean checkout of commit e8dc8af; B10 failed B0's
 gate-level simulation in both bins. B11 is B0 with its own patch, built
 and signed off by ``make signoff-b0`` in the same clone pulled to commit
 b3a9786 (record S14). The rows of B10 and B11 give B0's 1.2 GHz bin.
+
+B12 to B16 are B0's layouts with hold repairs that pad only the ends that
+miss the margin, in the working build folder, with the port margins, then
+the crossing margins of its layout constraints and then the closing ECO's
+passes changed between them (record B12); their rows give the 1.2 GHz
+constraints of the closing summary. B17 is release 1.6.1, B0 built and
+signed off by ``make signoff-b0`` in a clean checkout of commit 110453a
+(record S15); its row gives the 1.2 GHz bin.

@@ -41,37 +41,37 @@ sctp_demux_b0,bench_cycles,28853
 sctp_demux_b0,bench_egress_beats_per_kcycle,1000
 sctp_demux_b0,bench_ingress_beats_per_kcycle,1000
 sctp_demux_b0,bench_latency_max_cycles,20
-sctp_demux_b0,cell_area_um2,10458.2
+sctp_demux_b0,cell_area_um2,10148
 sctp_demux_b0,core_area_um2,34152.2
 sctp_demux_b0,die_area_um2,35869.1
 sctp_demux_b0,excepted_endpoints,7748
 sctp_demux_b0,exceptions,20
-sctp_demux_b0,hold_slack_ns,0.009275
+sctp_demux_b0,hold_slack_ns,0.002401
 sctp_demux_b0,max_delays_ns,13
 sctp_demux_b0,period_ns,1
-sctp_demux_b0,power_mw,89.5514
-sctp_demux_b0,setup_slack_ns,0.181934
+sctp_demux_b0,power_mw,89.7234
+sctp_demux_b0,setup_slack_ns,0.167787
 sctp_demux_b0,synth_cells,48948
 sctp_demux_b0,timed_endpoints,64375
-sctp_demux_b0,wire_length_um,559072
+sctp_demux_b0,wire_length_um,576738
 sctp_demux_b0_f12,bench_chunks_per_kcycle,500
 sctp_demux_b0_f12,bench_cycles,28853
 sctp_demux_b0_f12,bench_egress_beats_per_kcycle,1000
 sctp_demux_b0_f12,bench_ingress_beats_per_kcycle,1000
 sctp_demux_b0_f12,bench_latency_max_cycles,20
-sctp_demux_b0_f12,cell_area_um2,10458.2
+sctp_demux_b0_f12,cell_area_um2,10148
 sctp_demux_b0_f12,core_area_um2,34152.2
 sctp_demux_b0_f12,die_area_um2,35869.1
 sctp_demux_b0_f12,excepted_endpoints,7748
 sctp_demux_b0_f12,exceptions,20
-sctp_demux_b0_f12,hold_slack_ns,0.009275
+sctp_demux_b0_f12,hold_slack_ns,0.002401
 sctp_demux_b0_f12,max_delays_ns,12.499
 sctp_demux_b0_f12,period_ns,0.833
-sctp_demux_b0_f12,power_mw,107.187
-sctp_demux_b0_f12,setup_slack_ns,0.014934
+sctp_demux_b0_f12,power_mw,107.392
+sctp_demux_b0_f12,setup_slack_ns,0.000787
 sctp_demux_b0_f12,synth_cells,48948
 sctp_demux_b0_f12,timed_endpoints,64375
-sctp_demux_b0_f12,wire_length_um,559072
+sctp_demux_b0_f12,wire_length_um,576738
 sctp_demux_eco,bench_chunks_per_kcycle,500
 sctp_demux_eco,bench_cycles,28853
 sctp_demux_eco,bench_egress_beats_per_kcycle,1000
